@@ -1,0 +1,501 @@
+=====================================
+Rakaposhi-TF track fitter: datasheet
+=====================================
+
+1 Design
+========
+
+The track fitter takes the drift-tube hits of one muon chamber and returns
+the best four straight-line segments of every window. It is built in IHP
+SG13G2 at 160 MHz as one hardened engine design (``tf_engine``), placed four
+times, inside a top level (``tf_top``) that calibrates and dispatches hits,
+merges and sorts the results, and holds configuration and test.
+
+The main clock ``clk_main`` runs at 160 MHz, four times the 40 MHz
+bunch-crossing (BX) rate. A window is 512 main-clock cycles (128 BX). Every
+hit that arrives during one window is fitted during the next, while the
+following window fills the other buffer.
+
+The interface at the pins and registers is given in the interface
+specification (``interface.rst``). This document gives the function, the
+number formats and the implementation plan.
+
+1.1 Levels and names
+--------------------
+
+The following table gives the fixed names.
+
+=============================  ==============================================
+Item                           Name
+=============================  ==============================================
+Top level                      ``tf_top``
+Partition                      ``tf_engine``, instances ``u_engine0`` to
+                               ``u_engine3``; engine k serves quarter k
+Modes                          ``func``, ``shift`` (scan shift),
+                               ``mbist`` (memory BIST)
+Clocks                         ``clk_main`` 6.25 ns, ``clk_cfg`` 25 ns,
+                               ``clk_test`` 40 ns, mutually asynchronous
+Resets, active low             ``rst_main_n``, ``rst_cfg_n``,
+                               ``rst_test_n`` (TAP reset)
+Sizing parameter               ``LANES`` of ``tf_engine``, 1 to 3, set to 2
+=============================  ==============================================
+
+2 Chamber, hits and windows
+===========================
+
+2.1 Geometry
+------------
+
+The chamber has 8 layers (0 to 7) of 128 wires (0 to 127). Odd layers are
+staggered by half a cell. Positions are in position units (pu) of 1/512 of
+the wire pitch, measured across the chamber from the left edge of wire 0 of
+layer 0. Wire g of layer l sits at
+
+    xw(l, g) = 512 g + 256 + 256 (l mod 2)
+
+The z coordinate is the layer index, so a slope is in pu per layer.
+
+2.2 Hit streams
+---------------
+
+Hit stream s (0 to 3) carries layers 2s and 2s+1. Its hit word is given in
+the following table.
+
+=========  ========  ==================================================
+Bits       Field     Meaning
+=========  ========  ==================================================
+31:28      --        reserved, ignored
+27:8       time      TDC time, 20 bits, 1/32 BX (0.78125 ns) a count
+7          layer     0: layer 2s, 1: layer 2s+1
+6:0        wire      wire g within the layer
+=========  ========  ==================================================
+
+Bits 7:0 form the stream-local wire address (0 to 255). Hit streams have no
+ready signal. Every hit that arrives while ``rst_main_n`` is released is
+either passed to the engines or counted in exactly one drop counter.
+
+2.3 Windows
+-----------
+
+The top counts main-clock cycles from the release of its synchronized
+``rst_main_n``. Window 0 fills during cycles 0 to 511, window n during cycles
+512n to 512n+511. The window tick is the boundary between two windows. The
+window number is 16 bits wide and wraps.
+
+The TDC counter is taken as reset together with ``rst_main_n`` and counting
+32 per BX, so that window n starts at TDC time 4096 n (modulo 2^20). The
+window-relative time of a hit is
+
+    td = (tc - 4096 n) mod 2^16, read as a signed 16-bit number
+
+where tc is the calibrated time (section 3) and n is the window in which the
+hit is accepted by its calibration unit.
+
+3 Calibration
+=============
+
+Each hit stream has a 256x32 single-port calibration SRAM, addressed by the
+stream-local wire address. The calibration word is given in the following
+table.
+
+=========  ========  ==================================================
+Bits       Field     Meaning
+=========  ========  ==================================================
+31         mask      1: the wire is masked and its hits are dropped
+30:20      --        reserved, write 0, read back as written
+19:0       offset    time offset in TDC counts
+=========  ========  ==================================================
+
+A written flag for each word is held in reset flops. It is set by a register
+write to the word and cleared by ``rst_main_n`` and by the exit from memory
+BIST. A hit on a word whose flag is clear, or whose mask bit is set, is
+dropped and counted in ``HITS_MASKED``. Otherwise the calibrated time is
+
+    tc = (time - offset) mod 2^20
+
+The SRAM read data is captured in flops at the macro and the subtraction
+happens in the following cycle.
+
+A register access to a calibration word takes the stream's SRAM for one
+cycle. It has priority over hits. A hit of that stream that needs the SRAM in
+the same cycle is dropped and counted in ``HITS_CONFLICT``. A register access
+never waits for hits, so the register port never hangs under full hit rate.
+
+4 Dispatch
+==========
+
+Engine k serves global wires 32k to 32k+31 of every layer and also receives
+the two wires on each side of its quarter (overlap wires), so that a wire g
+goes to engine g div 32, to engine (g div 32) - 1 if g mod 32 is 0 or 1, and
+to engine (g div 32) + 1 if g mod 32 is 30 or 31, where such an engine
+exists. In engine k the local wire index is j = g - 32k + 2 (0 to 35). Engine
+0 never receives j = 0 or 1, and engine 3 never receives j = 34 or 35.
+
+There is one 4-deep FIFO for each stream and engine (16 in all), ahead of an
+arbiter for each engine that passes one hit a cycle, taking the streams in
+round-robin order. A hit whose FIFO is full is dropped and counted in
+``HITS_OVERFLOW``. An overlap hit can be kept by one engine and dropped by the
+other.
+
+Each FIFO entry carries the parity of the window in which its hit was
+accepted. The window tick is passed to an engine in order with its hits: the
+arbiter issues the tick after the last hit of the old window has left the
+engine's four FIFOs and before the first hit of the new window. A hit is
+therefore always written into the bank of the window in which it arrived.
+
+While hit intake is stopped (``CONTROL.RUN`` clear, or memory BIST from its
+entry to its exit) every valid hit is dropped and counted in ``HITS_STOPPED``.
+While ``rst_main_n`` is asserted hits are dropped uncounted.
+
+5 Fitting engine
+================
+
+5.1 Hit buffer
+--------------
+
+Each engine has two 256x32 single-port SRAMs used as a ping-pong pair. One
+fills with the hits of the current window while the other is read for the
+fit of the previous one. The banks swap at the window tick.
+
+A hit on layer l and local wire j is stored at buffer address a = 36 l + j
+(0 to 287): in word a div 2 (0 to 143), in bits 15:0 when a is even and in
+bits 31:16 when a is odd, written with the macro's bit mask. The stored value
+is td. There is therefore one hit per wire and window. A second hit on an
+occupied wire in the same window is dropped and counted in
+``HITS_REPEATED``.
+
+An occupancy map with one reset flop per wire and bank shows which words hold
+a hit of the current window. The map of the bank that starts filling is
+cleared at the tick. SRAM data is read only for wires whose occupancy bit is
+set.
+
+5.2 Candidates and seeds
+------------------------
+
+At the start of the fit of a window the manager makes candidates in this
+order: every occupied wire of layer 0 in ascending j, then every occupied
+wire j of layer 1 for which neither wire j nor wire j+1 of layer 0 is
+occupied, in ascending j. Each makes one candidate with seed layer L0 (0 or
+1), until ``CAND_MAX`` candidates exist (at most 8). Further seeds are counted
+in ``CAND_DROPPED``.
+
+A candidate starts with two hypotheses, sigma0 = -1 (left, rank 0) and
+sigma0 = +1 (right, rank 1), made from its seed hit with drift distance
+dm0 (section 5.4) and wire position xw0 = xw(L0, j):
+
+=========  ==================================================================
+Field      Seed value
+=========  ==================================================================
+x          xw0 + sigma0 * SEED_D
+s          0
+t          dm0 - SEED_D
+c00        P_X
+c11        P_S
+c22        P_T
+c02        -sigma0 * P_XT
+c01, c12   0
+chi2       0
+lat        bit L0 set for sigma0 = +1, all others 0
+hits       1
+=========  ==================================================================
+
+The candidate is then updated on layers L0+1 to 7 in order. One update of one
+layer takes every hypothesis of the candidate (its parents) against the road
+on that layer. The next layer is issued only after the survivors of the
+current layer are written.
+
+5.3 Roads
+---------
+
+For a parent with state (x, s, ...) the prediction at layer l is
+xp = x + l s. With q = xp - 256 (l mod 2) and jc = floor(q / 512), the road
+is the set of wires jc-1, jc and jc+1 that lie in 0 to 35 and are occupied on
+layer l. Road wires are ordered by |xw - xp|, where xw is the local wire
+position 512 j + 256 + 256 (l mod 2), and then by ascending j. The first is
+hit A and the second hit B. A third road hit is not used and is counted in
+``ROAD_EXTRA``.
+
+5.4 Kalman update
+-----------------
+
+The state is x (position at layer 0, pu), s (slope, pu per layer) and t (the
+event time expressed as a drift distance, pu). With laterality sigma (-1
+left, +1 right) a hit on wire position xw with drift distance dm gives the
+linear measurement
+
+    y = xw + sigma dm = x + l s + sigma t
+
+so the measurement row is H = (1, l, sigma). All arithmetic is on integers.
+``a >>> n`` is the floor of a / 2^n, sat16 limits to -32768..32767, sat12 to
+-2048..2047, sat14 to -8192..8191.
+
+The drift distance of a hit with window-relative time td is
+
+    dm = (td * VDRIFT) >>> 15
+
+Once for each sigma, from the parent's covariance C (16-bit values):
+
+::
+
+    u0 = c00 + l c01 + sigma c02
+    u1 = c01 + l c11 + sigma c12
+    u2 = c02 + l c12 + sigma c22
+    S  = max(1, u0 + l u1 + sigma u2 + V_HIT)
+    v_i = sat16(u_i)
+
+The reciprocal of S takes a table seed and one Newton step. With
+n = floor(log2 S) and sh = n - 15, the mantissa is m = S >>> sh for sh >= 0
+and S * 2^-sh otherwise, so that 32768 <= m <= 65535. Then
+
+::
+
+    y0 = RECIP[(m >>> 9) mod 64],  RECIP[i] = floor(2^31 / (32768 + 512 i + 256))
+    p  = (m * y0) >>> 15
+    y1 = min(65535, (y0 * (131072 - p)) >>> 16)
+
+so that 1/S is close to y1 * 2^-(31 + sh). The gain, in units of 2^-15, and
+the covariance update are
+
+::
+
+    K_i  = sat16((v_i * y1) >>> (16 + sh))
+    c'_ij = sat16(c_ij - ((K_i * v_j) >>> 15))   for ij in 00, 01, 02, 11, 12, 22
+
+For each hit in the road, with its td and wire position xw, and the same
+sigma:
+
+::
+
+    r   = sat16(xw + sigma dm - (x + l s + sigma t))
+    x'  = sat16(x + ((K_0 * r) >>> 15))
+    s'  = sat12(s + ((K_1 * r) >>> 15))
+    t'  = sat14(t + ((K_2 * r) >>> 15))
+    a   = sat16((r * y1) >>> (23 + sh))
+    dchi = (r * a) >>> 6
+    chi2' = min(4095, chi2 + dchi)
+
+chi2 is in units of 1/4. The child's laterality bit l is set for sigma = +1,
+and its hit count is the parent's plus one. The covariance is stored packed
+(section 5.6) and unpacked before the next update, so c_ij above is always
+the unpacked value.
+
+An update with hits A and B gives four children in the order (A, -1),
+(A, +1), (B, -1), (B, +1). With hit A only it gives two. With an empty road
+it gives one child: the parent unchanged except chi2' = min(4095, chi2 +
+MISS_PEN) and laterality bit l clear.
+
+5.5 Pruning and retirement
+--------------------------
+
+Every child carries the sort key {chi2 (12 bits), parent rank (2 bits), hit
+(0 for A or an empty road, 1 for B), sigma bit (1 for +1)}. Of all children
+of one candidate on one layer, the four with the smallest keys survive, in
+ascending key order, and take ranks 0 to 3 for the next layer. The result
+does not depend on the order in which children arrive.
+
+After layer 7 the rank-0 survivor is retired as the candidate's segment if
+its hit count is at least ``MIN_HITS``. Otherwise the candidate ends without
+a segment and is counted in ``SEG_REJECTED``.
+
+The manager stops issuing layers when fewer than 48 cycles remain before the
+next tick (cycle 464 of the fit). Every candidate not finished by then is
+retired as it stands, from the rank-0 survivor of its last completed layer
+with the same hit-count rule, and the window is counted in ``WINDOWS_LATE``.
+The bank swap never waits.
+
+An engine's segments of one window leave in ascending candidate order,
+followed by one end-of-window beat. The engine's segment word is given in
+section 6.2.
+
+5.6 Hypothesis record
+---------------------
+
+A hypothesis is one 128-bit record, stored at one address of all four store
+SRAMs (SRAM b holds bits 32b+31 to 32b). Its fields are given in the following
+table.
+
+==========  ======  ====================================================
+Bits        Width   Field
+==========  ======  ====================================================
+127:112     16      x, signed
+111:100     12      s, signed
+99:86       14      t, signed
+85:76       10      c00, packed diagonal
+75:66       10      c11, packed diagonal
+65:56       10      c22, packed diagonal
+55:46       10      c01, packed off-diagonal
+45:36       10      c02, packed off-diagonal
+35:26       10      c12, packed off-diagonal
+25:14       12      chi2, unsigned, 1/4 a unit
+13:6        8       lat, bit l is the laterality on layer l
+5:2         4       hits, number of hits used
+1:0         2       0
+==========  ======  ====================================================
+
+A packed diagonal term is {e (4 bits), m (6 bits)} with value m for e = 0
+and (64 + m) * 2^(e-1) otherwise. A value v is packed from
+min(max(v, 0), 32767): e = 0 and m = v below 64, else
+e = floor(log2 v) - 5 and m = (v >>> (e - 1)) - 64.
+
+A packed off-diagonal term is {sign, e (4 bits), m (5 bits)} with magnitude m
+for e = 0 and (32 + m) * 2^(e-1) otherwise. A value v is packed from
+a = min(|v|, 32767): e = 0 and m = a below 32, else
+e = floor(log2 a) - 4 and m = (a >>> (e - 1)) - 32, with the sign set when v
+is negative and the magnitude is not zero.
+
+The store holds 256 records per engine. Slot valid bits live in reset flops.
+A slot is freed once the last read of it has issued, so the store's read port
+(A) and write port (B) never meet on one address. Port A serves parent reads
+and port B survivor writes.
+
+5.7 Update rate
+---------------
+
+Each lane starts one update every four cycles. With two lanes an engine has
+256 update slots in a window. The full-load workload (6 candidates per engine
+and window, both hypotheses of layer 1 and four on every later layer, two
+hits in every road) needs 6 x (2 + 6 x 4) = 156 updates, 61% of the slots.
+The candidate limit of 8 needs 208 (81%). From the store read of a
+candidate's first parent to the write of its survivors takes at most 36
+cycles, and the manager checks it with an assertion.
+
+6 Merge and segment link
+========================
+
+6.1 Merge
+---------
+
+For each window the merge unit collects the segments of all four engines,
+until every engine has sent its end-of-window beat for that window. A segment
+of engine k and one of engine k+1 are duplicates when their x differ by at
+most ``DUP_DX`` and their s by at most ``DUP_DS``. Of a duplicate pair the one
+with the larger chi2 is removed (the one of engine k+1 on a tie) and counted
+in ``SEG_DUPLICATES``. Every pair is judged on the segments as sent, so the
+result does not depend on arrival order.
+
+The remaining segments are sorted by chi2, then x, then engine, then s, all
+ascending, and the first four (or fewer) are sent on the segment link in that
+order. A window with no segment sends nothing. The link buffer holds two
+windows. When a third window's segments are ready and both are still held, the
+new window's segments are dropped and counted in ``SEG_DROPPED``.
+
+6.2 Segment word
+----------------
+
+The segment word on ``seg_data[63:0]`` is given in the following table. The
+engine sends the same word in four 16-bit beats, bits 63:48 first, with x in
+its local frame (local wire 0 = global wire 32k-2); the merge unit adds
+512 (32k - 2) and saturates to 0..65535.
+
+=========  ======  ====================================================
+Bits       Width   Field
+=========  ======  ====================================================
+63:48      16      x at layer 0, unsigned, pu from the chamber's left edge
+47:36      12      s, signed, pu per layer
+35:22      14      t, signed, pu of drift distance
+21:10      12      chi2, 1/4 a unit
+9:6        4       hits
+5:0        6       window number, low six bits
+=========  ======  ====================================================
+
+7 Memory BIST
+=============
+
+Memory BIST runs March C- at speed on ``clk_main`` on all 28 macros through
+their BIST pins: ⇑(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇑(r0), with
+all-zero and all-one words. On a two-port macro the first element writes
+through port B and the rest run on port A. Every engine runs its own
+sequencer on its six macros, started and collected by the top's sequencer,
+which also tests the four calibration SRAMs.
+
+BIST is started through the register port (``CONTROL.BIST_START``) or the TAP
+(instruction ``BIST_START``). Entry stops hit intake, waits until every
+engine is idle, and then holds every macro enable low for at least one cycle
+on each side of each ``BIST_EN`` change. BIST leaves every word at zero, so
+its exit clears every valid state (calibration written flags, occupancy maps,
+slot valid bits, candidate states), sets ``STATUS.CLEARED`` and restarts hit
+intake at the next tick. The result is in ``STATUS`` and in the TAP's
+``BIST_STATUS`` register.
+
+8 Clocks, resets and clock gating
+=================================
+
+8.1 Clocks
+----------
+
+``clk_main`` (160 MHz), ``clk_cfg`` (40 MHz) and ``clk_test`` (25 MHz) are
+mutually asynchronous. Each clock root has a test multiplexer: with
+``test_mode`` set, every flop is clocked by ``clk_test``. There is no gate at
+the root. The first gating level is one gate per engine at the engine's clock
+entry, whose enable comes from a flop on the same ungated branch placed
+beside the gate. The gate is open while any of these holds:
+
+- ``rst_main_n`` asserted, and for 16 cycles after its release
+- a hit waiting for the engine in the dispatcher
+- the engine busy (candidates in progress or segments to send)
+- cycles 508 to 3 around each window tick
+- a parameter write or status read pending for the engine
+- memory BIST active
+- ``test_mode`` or ``scan_en`` set
+
+The test and register-port resets do not open it. All other gates are
+local, derived from the load enable of a register bank.
+
+8.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. Each level synchronizes its own resets. A port whose domain
+is in reset accepts no transfer: hits are dropped uncounted, ``seg_valid`` is
+low and ``cfg_ack`` stays low. The minimum lengths and the effect of each
+reset alone are given in the following table.
+
+=============  ==========  ====================================================
+Reset          Minimum     Effect when asserted alone
+=============  ==========  ====================================================
+rst_main_n     100 ns      Clears the main domain: windows, buffers, store,
+                           merge, counters, parameters, calibration written
+                           flags and the main side of the register port. A
+                           register request that is pending waits and is
+                           served after the release.
+rst_cfg_n      100 ns      Clears the clk_cfg side of the register port.
+                           ``cfg_ack`` stays low. An access that the main
+                           side had already taken is completed there and its
+                           acknowledge is discarded; the host repeats it.
+rst_test_n     160 ns      Resets the TAP to Test-Logic-Reset with IDCODE
+                           selected. A running BIST goes on.
+=============  ==========  ====================================================
+
+100 ns is four ``clk_cfg`` periods and 16 ``clk_main`` periods, which covers
+the two-stage reset synchronizers and both synchronizers of the register
+port's handshake. 160 ns is four ``clk_test`` periods.
+
+9 Test
+======
+
+Scan uses mux-D flops with asynchronous reset, 4 chains in each engine and 4
+in the top, 20 at the pins: engine k drives ``scan_out[4k+3:4k]`` from
+``scan_in[4k+3:4k]`` and the top's own chains use bits 19 to 16. The chains
+are stitched by placement. The TAP and the first stages of the reset
+synchronizers lie outside the chains. ``test_mode`` and ``scan_en`` are
+static within each mode, as given in the following table.
+
+=========  =============  ===========  ========================================
+Mode       ``test_mode``  ``scan_en``  Clocks
+=========  =============  ===========  ========================================
+func       0              0            clk_main, clk_cfg, clk_test (TAP)
+shift      1              1            clk_test on every flop
+mbist      0              0            as func, with BIST running
+=========  =============  ===========  ========================================
+
+The TAP follows IEEE 1149.1 on ``clk_test`` with ``rst_test_n`` as its reset.
+Its instructions are given in the interface specification.
+
+10 Open items
+=============
+
+Hits are assigned to windows by arrival. A muon whose hits arrive on both
+sides of a window tick is split between two windows and is lost or fitted
+twice with fewer hits. The reference model follows the same rule, so the
+tests do not show the loss. Copying the hits of the last maximum drift time
+into the new bank, with duplicate removal between windows, is not built.
