@@ -44,6 +44,12 @@ A hit is transferred in every ``clk_main`` cycle in which ``hit_valid_s`` is
 high, with the word on ``hit_data_s`` (format in the datasheet, section 2.2).
 There is no back-pressure. All four streams may deliver in the same cycle.
 
+Window n takes the hits presented at the pins in cycles 512n+3 to 512n+514,
+where cycle 0 is the first rising edge of ``clk_main`` at which
+``rst_main_n`` is high. The offset of 3 is the reset synchronizer and the
+input register. A bench that compares with the reference model keeps hits 8
+cycles away from a window boundary, so that the exact offset never matters.
+
 1.2 Segment link
 ----------------
 
