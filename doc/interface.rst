@@ -127,11 +127,11 @@ value. They are given in the following table.
 n    Name        Reset    Meaning
 ===  ==========  =======  =====================================================
 0    VDRIFT      17164    drift velocity, pu per TDC count, 2^-15 units
-1    V_HIT       9        hit variance, pu squared
-2    P_X         21845    seed variance of x
+1    V_HIT       256      measurement variance, pu squared
+2    P_X         5461     seed variance of x
 3    P_S         4096     seed variance of s
-4    P_T         21845    seed variance of t
-5    P_XT        0        seed covariance of x and t, signed
+4    P_T         5461     seed variance of t
+5    P_XT        5400     seed covariance of x and t, signed
 6    SEED_D      128      assumed drift distance of a seed, pu
 7    MISS_PEN    64       chi2 penalty of an empty road, 1/4 units
 8    MIN_HITS    6        least hits of a segment (1 to 8)

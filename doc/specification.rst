@@ -143,6 +143,11 @@ arbiter issues the tick after the last hit of the old window has left the
 engine's four FIFOs and before the first hit of the new window. A hit is
 therefore always written into the bank of the window in which it arrived.
 
+A hit that meets several drop reasons is counted once, in the first of
+``HITS_STOPPED``, ``HITS_CONFLICT`` and ``HITS_MASKED``. ``HITS_OVERFLOW``
+counts refusals by a FIFO, so an overlap hit refused by both of its engines
+counts twice there.
+
 While hit intake is stopped (``CONTROL.RUN`` clear, or memory BIST from its
 entry to its exit) every valid hit is dropped and counted in ``HITS_STOPPED``.
 While ``rst_main_n`` is asserted hits are dropped uncounted.
@@ -198,6 +203,11 @@ chi2       0
 lat        bit L0 set for sigma0 = +1, all others 0
 hits       1
 =========  ==================================================================
+
+Seed x and t are saturated to their field widths (sat16 and sat14). The
+seed variances follow from a seed error of up to 128 pu (128^2/3 = 5461), and
+P_XT carries the correlation of x and t, because x + sigma0 t is exact for
+the seed hit.
 
 The candidate is then updated on layers L0+1 to 7 in order. One update of one
 layer takes every hypothesis of the candidate (its parents) against the road
@@ -267,14 +277,15 @@ sigma:
 ::
 
     r   = sat16(xw + sigma dm - (x + l s + sigma t))
-    x'  = sat16(x + ((K_0 * r) >>> 15))
-    s'  = sat12(s + ((K_1 * r) >>> 15))
-    t'  = sat14(t + ((K_2 * r) >>> 15))
+    x'  = sat16(x + ((K_0 * r + 2^14) >>> 15))
+    s'  = sat12(s + ((K_1 * r + 2^14) >>> 15))
+    t'  = sat14(t + ((K_2 * r + 2^14) >>> 15))
     a   = sat16((r * y1) >>> (23 + sh))
     dchi = (r * a) >>> 6
     chi2' = min(4095, chi2 + dchi)
 
-chi2 is in units of 1/4. The child's laterality bit l is set for sigma = +1,
+The state update rounds to nearest, because a floor there biases x by about
+6 pu over seven layers. chi2 is in units of 1/4. The child's laterality bit l is set for sigma = +1,
 and its hit count is the parent's plus one. The covariance is stored packed
 (section 5.6) and unpacked before the next update, so c_ij above is always
 the unpacked value.
@@ -282,7 +293,11 @@ the unpacked value.
 An update with hits A and B gives four children in the order (A, -1),
 (A, +1), (B, -1), (B, +1). With hit A only it gives two. With an empty road
 it gives one child: the parent unchanged except chi2' = min(4095, chi2 +
-MISS_PEN) and laterality bit l clear.
+MISS_PEN) and laterality bit l clear. Only bits 11:0 of MISS_PEN are used.
+
+Packed codes above the range that packing gives (diagonal e above 9,
+off-diagonal e above 10) never occur, because the store is written only
+with packed values.
 
 5.5 Pruning and retirement
 --------------------------
