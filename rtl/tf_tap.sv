@@ -1,0 +1,163 @@
+// ============================================================================
+// tf_tap.sv
+// IEEE 1149.1 test access port with BIST registers
+// ============================================================================
+
+module tf_tap #(
+  parameter logic [31:0] IDCODE = 32'h1000_0001
+) (
+  input  logic       clk_test,
+  input  logic       rst_test_n,
+
+  input  logic       tap_tms,
+  input  logic       tap_tdi,
+  output logic       tap_tdo,
+
+  output logic       bist_start_toggle,
+  input  logic [7:0] bist_status
+);
+
+  // ==========================================================================
+  // Controller
+  // ==========================================================================
+
+  typedef enum logic [3:0] {
+    TAP_RESET,
+    TAP_IDLE,
+    TAP_SELECT_DR,
+    TAP_CAPTURE_DR,
+    TAP_SHIFT_DR,
+    TAP_EXIT1_DR,
+    TAP_PAUSE_DR,
+    TAP_EXIT2_DR,
+    TAP_UPDATE_DR,
+    TAP_SELECT_IR,
+    TAP_CAPTURE_IR,
+    TAP_SHIFT_IR,
+    TAP_EXIT1_IR,
+    TAP_PAUSE_IR,
+    TAP_EXIT2_IR,
+    TAP_UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t state;
+  tap_state_t state_next;
+
+  always_comb begin
+    case (state)
+      TAP_RESET:      state_next = tap_tms ? TAP_RESET     : TAP_IDLE;
+      TAP_IDLE:       state_next = tap_tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR:  state_next = tap_tms ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: state_next = tap_tms ? TAP_EXIT1_DR  : TAP_SHIFT_DR;
+      TAP_SHIFT_DR:   state_next = tap_tms ? TAP_EXIT1_DR  : TAP_SHIFT_DR;
+      TAP_EXIT1_DR:   state_next = tap_tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR:   state_next = tap_tms ? TAP_EXIT2_DR  : TAP_PAUSE_DR;
+      TAP_EXIT2_DR:   state_next = tap_tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR:  state_next = tap_tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR:  state_next = tap_tms ? TAP_RESET     : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: state_next = tap_tms ? TAP_EXIT1_IR  : TAP_SHIFT_IR;
+      TAP_SHIFT_IR:   state_next = tap_tms ? TAP_EXIT1_IR  : TAP_SHIFT_IR;
+      TAP_EXIT1_IR:   state_next = tap_tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR:   state_next = tap_tms ? TAP_EXIT2_IR  : TAP_PAUSE_IR;
+      TAP_EXIT2_IR:   state_next = tap_tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      TAP_UPDATE_IR:  state_next = tap_tms ? TAP_SELECT_DR : TAP_IDLE;
+      default:        state_next = TAP_RESET;
+    endcase
+  end
+
+  always_ff @(posedge clk_test or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      state <= TAP_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // ==========================================================================
+  // Instruction register
+  // ==========================================================================
+
+  localparam logic [3:0] INSTR_IDCODE      = 4'b0001;
+  localparam logic [3:0] INSTR_BIST_START  = 4'b0100;
+  localparam logic [3:0] INSTR_BIST_STATUS = 4'b0101;
+
+  logic [3:0] ir_shift;
+  logic [3:0] instruction;
+
+  always_ff @(posedge clk_test) begin
+    if (state == TAP_CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == TAP_SHIFT_IR) begin
+      ir_shift <= {tap_tdi, ir_shift[3:1]};
+    end
+  end
+
+  always_ff @(posedge clk_test or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      instruction <= INSTR_IDCODE;
+    end else if (state == TAP_RESET) begin
+      instruction <= INSTR_IDCODE;
+    end else if (state == TAP_UPDATE_IR) begin
+      instruction <= ir_shift;
+    end
+  end
+
+  // ==========================================================================
+  // Data registers
+  // ==========================================================================
+
+  // One shift register serves every data register. TDI enters at the top bit
+  // of the selected length, and all of them leave through bit 0.
+  logic [7:0]  status_sync;
+  logic [31:0] dr_shift;
+
+  tf_sync #(
+    .WIDTH (8)
+  ) u_status_sync (
+    .clk   (clk_test),
+    .rst_n (rst_test_n),
+    .d     (bist_status),
+    .q     (status_sync)
+  );
+
+  always_ff @(posedge clk_test) begin
+    if (state == TAP_CAPTURE_DR) begin
+      case (instruction)
+        INSTR_IDCODE:      dr_shift <= IDCODE;
+        INSTR_BIST_STATUS: dr_shift <= {24'd0, status_sync};
+        default:           dr_shift <= 32'd0;
+      endcase
+    end else if (state == TAP_SHIFT_DR) begin
+      case (instruction)
+        INSTR_IDCODE:      dr_shift       <= {tap_tdi, dr_shift[31:1]};
+        INSTR_BIST_STATUS: dr_shift[7:0]  <= {tap_tdi, dr_shift[7:1]};
+        default:           dr_shift[0]    <= tap_tdi;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_test or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      bist_start_toggle <= 1'b0;
+    end else if (state == TAP_UPDATE_DR && instruction == INSTR_BIST_START && dr_shift[0]) begin
+      bist_start_toggle <= ~bist_start_toggle;
+    end
+  end
+
+  // ==========================================================================
+  // TDO
+  // ==========================================================================
+
+  always_ff @(negedge clk_test or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      tap_tdo <= 1'b0;
+    end else if (state == TAP_SHIFT_IR) begin
+      tap_tdo <= ir_shift[0];
+    end else if (state == TAP_SHIFT_DR) begin
+      tap_tdo <= dr_shift[0];
+    end else begin
+      tap_tdo <= 1'b0;
+    end
+  end
+
+endmodule
