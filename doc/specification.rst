@@ -134,7 +134,10 @@ exists. In engine k the local wire index is j = g - 32k + 2 (0 to 35). Engine
 There is one 4-deep FIFO for each stream and engine (16 in all), ahead of an
 arbiter for each engine that passes one hit a cycle, taking the streams in
 round-robin order. A hit whose FIFO is full is dropped and counted in
-``HITS_OVERFLOW``. An overlap hit can be kept by one engine and dropped by the
+``HITS_OVERFLOW``. A FIFO is full when it holds four entries at the start of
+a cycle, so an entry that leaves in a cycle does not make room for a hit that
+arrives in the same cycle. An entry can leave at the earliest in the cycle
+after it was written. An overlap hit can be kept by one engine and dropped by the
 other.
 
 Each FIFO entry carries the parity of the window in which its hit was
