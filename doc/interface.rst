@@ -175,15 +175,19 @@ no update waits.
 3 Test access port
 ==================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``tap_tdo``
-changes on the falling edge of ``clk_test``. The instructions are given in
-the following table.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, except that
+``tap_tdo`` changes after the rising edge of ``clk_test`` and holds for a
+whole period. The port budget of the test access port (half the
+``clk_test`` period each way, against the rising edge) leaves no time for a
+launch on the falling edge. A tester that samples on the rising edge reads
+the same bits. The instructions are given in the following table.
 
 ======  ===========  ======  ==================================================
 Code    Name         DR      Function
 ======  ===========  ======  ==================================================
 0001    IDCODE       32      10000001; manufacturer code assigned at integration
-0100    BIST_START   1       Update-DR with 1 starts memory BIST
+0100    BIST_START   1       Update-DR loads the bit; a change from 0 to 1
+                             starts memory BIST, and the TAP reset clears it
 0101    BIST_STATUS  8       capture: bits 0 busy, 1 done, 2 fail, 3 cleared,
                              7:4 engine failure flags
 1111    BYPASS       1       bypass

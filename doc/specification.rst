@@ -432,7 +432,9 @@ engine is idle, and then holds every macro enable low for at least one cycle
 on each side of each ``BIST_EN`` change. BIST leaves every word at zero, so
 its exit clears every valid state (calibration written flags, occupancy maps,
 slot valid bits, candidate states), sets ``STATUS.CLEARED`` and restarts hit
-intake at the next tick. The result is in ``STATUS`` and in the TAP's
+intake at the next tick. The top waits at most 4096 cycles for the
+engines' results; an engine that has not finished by then counts as failed,
+so BIST always ends. The result is in ``STATUS`` and in the TAP's
 ``BIST_STATUS`` register.
 
 8 Clocks, resets and clock gating
