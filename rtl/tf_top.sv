@@ -1,0 +1,559 @@
+// ============================================================================
+// tf_top.sv
+// Track fitter top level
+// ============================================================================
+
+module tf_top (
+  input  logic        clk_main,
+  input  logic        rst_main_n,
+  input  logic        clk_cfg,
+  input  logic        rst_cfg_n,
+  input  logic        clk_test,
+  input  logic        rst_test_n,
+
+  input  logic        hit_valid_0,
+  input  logic [31:0] hit_data_0,
+  input  logic        hit_valid_1,
+  input  logic [31:0] hit_data_1,
+  input  logic        hit_valid_2,
+  input  logic [31:0] hit_data_2,
+  input  logic        hit_valid_3,
+  input  logic [31:0] hit_data_3,
+
+  output logic        seg_valid,
+  output logic [63:0] seg_data,
+  input  logic        seg_ready,
+
+  input  logic        cfg_req,
+  input  logic        cfg_we,
+  input  logic [11:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic [31:0] cfg_rdata,
+  output logic        cfg_ack,
+
+  input  logic        tap_tms,
+  input  logic        tap_tdi,
+  output logic        tap_tdo,
+
+  input  logic        test_mode,
+  input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [19:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [19:0] scan_out
+);
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic       clk_main_root;
+  logic       clk_cfg_root;
+  logic       clk_test_root;
+  logic [3:0] engine_clk;
+  // Assertions read the synchronized reset as a plain enable.
+  /* verilator lint_off SYNCASYNCNET */
+  logic       rst_main_sync_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic       rst_cfg_sync_n;
+  logic       rst_test_sync_n;
+  logic [3:0] engine_open;
+  logic       bist_active;
+
+  tf_clk_rst u_clk_rst (
+    .clk_main        (clk_main),
+    .clk_cfg         (clk_cfg),
+    .clk_test        (clk_test),
+    .rst_main_n      (rst_main_n),
+    .rst_cfg_n       (rst_cfg_n),
+    .rst_test_n      (rst_test_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .engine_open     (engine_open),
+    .bist_active     (bist_active),
+    .clk_main_root   (clk_main_root),
+    .clk_cfg_root    (clk_cfg_root),
+    .clk_test_root   (clk_test_root),
+    .engine_clk      (engine_clk),
+    .rst_main_sync_n (rst_main_sync_n),
+    .rst_cfg_sync_n  (rst_cfg_sync_n),
+    .rst_test_sync_n (rst_test_sync_n)
+  );
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  logic        reg_req;
+  logic        reg_we;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+
+  tf_cfg_port u_cfg_port (
+    .clk_cfg    (clk_cfg_root),
+    .rst_cfg_n  (rst_cfg_sync_n),
+    .clk_main   (clk_main_root),
+    .rst_main_n (rst_main_sync_n),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rdata  (cfg_rdata),
+    .cfg_ack    (cfg_ack),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Test access port
+  // ==========================================================================
+
+  logic       bist_start_toggle;
+  logic [7:0] bist_status;
+
+  tf_tap u_tap (
+    .clk_test          (clk_test_root),
+    .rst_test_n        (rst_test_sync_n),
+    .tap_tms           (tap_tms),
+    .tap_tdi           (tap_tdi),
+    .tap_tdo           (tap_tdo),
+    .bist_start_toggle (bist_start_toggle),
+    .bist_status       (bist_status)
+  );
+
+  // ==========================================================================
+  // Memory BIST
+  // ==========================================================================
+
+  logic         bist_start;
+  logic         bist_stop;
+  logic         bist_idle;
+  logic         bist_busy;
+  logic         bist_done;
+  logic         bist_fail;
+  logic         bist_en;
+  logic         bist_req;
+  logic         bist_we;
+  logic [7:0]   bist_addr;
+  logic         bist_data;
+  logic [127:0] bist_rdata;
+  logic [3:0]   engine_bist_run;
+  logic [3:0]   engine_bist_done;
+  logic [3:0]   engine_bist_fail;
+  logic         bist_clear;
+
+  tf_mbist #(
+    .N_MACROS  (4),
+    .TP_MASK   (0),
+    .N_ENGINES (4)
+  ) u_mbist (
+    .clk         (clk_main_root),
+    .rst_n       (rst_main_sync_n),
+    .start       (bist_start),
+    .intake_stop (bist_stop),
+    .idle        (bist_idle),
+    .busy        (bist_busy),
+    .done        (bist_done),
+    .fail        (bist_fail),
+    .bist_en     (bist_en),
+    .bist_req    (bist_req),
+    .bist_we     (bist_we),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .bist_port_b (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .rdata       (bist_rdata),
+    .engine_run  (engine_bist_run),
+    .engine_done (engine_bist_done),
+    .engine_fail (engine_bist_fail),
+    .clear       (bist_clear)
+  );
+
+  assign bist_active = bist_stop || bist_busy;
+
+  // ==========================================================================
+  // Calibration
+  // ==========================================================================
+
+  logic [3:0]        hit_valid;
+  logic [3:0][31:0]  hit_data;
+
+  assign hit_valid = {hit_valid_3, hit_valid_2, hit_valid_1, hit_valid_0};
+  assign hit_data  = {hit_data_3, hit_data_2, hit_data_1, hit_data_0};
+
+  logic              intake_run;
+  logic [15:0]       window;
+
+  logic [3:0]        cal_req;
+  logic              cal_we;
+  logic [7:0]        cal_addr;
+  logic [31:0]       cal_wdata;
+  logic [3:0]        cal_ack;
+  logic [3:0][31:0]  cal_rdata;
+
+  logic [3:0]        calib_valid;
+  logic [3:0][2:0]   calib_layer;
+  logic [3:0][6:0]   calib_wire;
+  logic [3:0][15:0]  calib_time;
+  logic [3:0]        calib_parity;
+  logic [3:0]        calib_busy;
+
+  logic [3:0]        event_seen;
+  logic [3:0]        event_stopped;
+  logic [3:0]        event_conflict;
+  logic [3:0]        event_masked;
+
+  for (genvar s = 0; s < 4; s++) begin : g_calib
+    tf_calib #(
+      .STREAM (2'(s))
+    ) u_calib (
+      .clk            (clk_main_root),
+      .rst_n          (rst_main_sync_n),
+      .hit_valid      (hit_valid[s]),
+      .hit_data       (hit_data[s]),
+      .intake_run     (intake_run),
+      .window         (window[3:0]),
+      .clear          (bist_clear),
+      .cal_req        (cal_req[s]),
+      .cal_we         (cal_we),
+      .cal_addr       (cal_addr),
+      .cal_wdata      (cal_wdata),
+      .cal_ack        (cal_ack[s]),
+      .cal_rdata      (cal_rdata[s]),
+      .out_valid      (calib_valid[s]),
+      .out_layer      (calib_layer[s]),
+      .out_wire       (calib_wire[s]),
+      .out_time       (calib_time[s]),
+      .out_parity     (calib_parity[s]),
+      .event_seen     (event_seen[s]),
+      .event_stopped  (event_stopped[s]),
+      .event_conflict (event_conflict[s]),
+      .event_masked   (event_masked[s]),
+      .busy           (calib_busy[s]),
+      .bist_en        (bist_en),
+      .bist_req       (bist_req),
+      .bist_we        (bist_we),
+      .bist_addr      (bist_addr),
+      .bist_data      (bist_data),
+      .sram_rdata     (bist_rdata[32*s +: 32])
+    );
+  end
+
+  // ==========================================================================
+  // Dispatch
+  // ==========================================================================
+
+  logic             run;
+  logic [3:0]       gate_open;
+  logic [3:0]       dispatch_wake;
+  logic             dispatch_empty;
+  logic [2:0]       event_overflow;
+
+  logic [3:0]       eng_hit_valid;
+  logic [3:0]       eng_hit_tick;
+  logic [3:0][2:0]  eng_hit_layer;
+  logic [3:0][5:0]  eng_hit_wire;
+  logic [3:0][15:0] eng_hit_time;
+
+  tf_dispatch u_dispatch (
+    .clk            (clk_main_root),
+    .rst_n          (rst_main_sync_n),
+    .in_valid       (calib_valid),
+    .in_layer       (calib_layer),
+    .in_wire        (calib_wire),
+    .in_time        (calib_time),
+    .in_parity      (calib_parity),
+    .run            (run),
+    .bist_stop      (bist_stop),
+    .intake_run     (intake_run),
+    .window         (window),
+    .gate_open      (gate_open),
+    .engine_wake    (dispatch_wake),
+    .empty          (dispatch_empty),
+    .eng_hit_valid  (eng_hit_valid),
+    .eng_hit_tick   (eng_hit_tick),
+    .eng_hit_layer  (eng_hit_layer),
+    .eng_hit_wire   (eng_hit_wire),
+    .eng_hit_time   (eng_hit_time),
+    .event_overflow (event_overflow)
+  );
+
+  // ==========================================================================
+  // Engines
+  // ==========================================================================
+
+  logic             par_we;
+  logic [3:0]       par_addr;
+  logic [15:0]      par_data;
+  logic [3:0]       sts_req;
+  logic [3:0]       sts_addr;
+
+  logic [3:0]       eng_seg_valid;
+  logic [3:0]       eng_seg_eow;
+  logic [3:0]       eng_seg_last;
+  logic [3:0][15:0] eng_seg_data;
+  logic [3:0][15:0] eng_sts_data;
+  logic [3:0]       eng_sts_ack;
+  logic [3:0]       eng_bist_done;
+  logic [3:0]       eng_bist_fail;
+  logic [3:0]       eng_busy;
+  logic             engine_clear;
+
+  tf_engine u_engine0 (
+    .clk_main   (engine_clk[0]),
+    .rst_main_n (rst_main_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[3:0]),
+    .scan_out   (scan_out[3:0]),
+    .hit_valid  (eng_hit_valid[0]),
+    .hit_tick   (eng_hit_tick[0]),
+    .hit_layer  (eng_hit_layer[0]),
+    .hit_wire   (eng_hit_wire[0]),
+    .hit_time   (eng_hit_time[0]),
+    .seg_valid  (eng_seg_valid[0]),
+    .seg_eow    (eng_seg_eow[0]),
+    .seg_last   (eng_seg_last[0]),
+    .seg_data   (eng_seg_data[0]),
+    .par_we     (par_we),
+    .par_addr   (par_addr),
+    .par_data   (par_data),
+    .sts_req    (sts_req[0]),
+    .sts_addr   (sts_addr),
+    .sts_data   (eng_sts_data[0]),
+    .sts_ack    (eng_sts_ack[0]),
+    .bist_run   (engine_bist_run[0]),
+    .bist_done  (eng_bist_done[0]),
+    .bist_fail  (eng_bist_fail[0]),
+    .eng_busy   (eng_busy[0]),
+    .eng_clear  (engine_clear)
+  );
+
+  tf_engine u_engine1 (
+    .clk_main   (engine_clk[1]),
+    .rst_main_n (rst_main_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[7:4]),
+    .scan_out   (scan_out[7:4]),
+    .hit_valid  (eng_hit_valid[1]),
+    .hit_tick   (eng_hit_tick[1]),
+    .hit_layer  (eng_hit_layer[1]),
+    .hit_wire   (eng_hit_wire[1]),
+    .hit_time   (eng_hit_time[1]),
+    .seg_valid  (eng_seg_valid[1]),
+    .seg_eow    (eng_seg_eow[1]),
+    .seg_last   (eng_seg_last[1]),
+    .seg_data   (eng_seg_data[1]),
+    .par_we     (par_we),
+    .par_addr   (par_addr),
+    .par_data   (par_data),
+    .sts_req    (sts_req[1]),
+    .sts_addr   (sts_addr),
+    .sts_data   (eng_sts_data[1]),
+    .sts_ack    (eng_sts_ack[1]),
+    .bist_run   (engine_bist_run[1]),
+    .bist_done  (eng_bist_done[1]),
+    .bist_fail  (eng_bist_fail[1]),
+    .eng_busy   (eng_busy[1]),
+    .eng_clear  (engine_clear)
+  );
+
+  tf_engine u_engine2 (
+    .clk_main   (engine_clk[2]),
+    .rst_main_n (rst_main_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[11:8]),
+    .scan_out   (scan_out[11:8]),
+    .hit_valid  (eng_hit_valid[2]),
+    .hit_tick   (eng_hit_tick[2]),
+    .hit_layer  (eng_hit_layer[2]),
+    .hit_wire   (eng_hit_wire[2]),
+    .hit_time   (eng_hit_time[2]),
+    .seg_valid  (eng_seg_valid[2]),
+    .seg_eow    (eng_seg_eow[2]),
+    .seg_last   (eng_seg_last[2]),
+    .seg_data   (eng_seg_data[2]),
+    .par_we     (par_we),
+    .par_addr   (par_addr),
+    .par_data   (par_data),
+    .sts_req    (sts_req[2]),
+    .sts_addr   (sts_addr),
+    .sts_data   (eng_sts_data[2]),
+    .sts_ack    (eng_sts_ack[2]),
+    .bist_run   (engine_bist_run[2]),
+    .bist_done  (eng_bist_done[2]),
+    .bist_fail  (eng_bist_fail[2]),
+    .eng_busy   (eng_busy[2]),
+    .eng_clear  (engine_clear)
+  );
+
+  tf_engine u_engine3 (
+    .clk_main   (engine_clk[3]),
+    .rst_main_n (rst_main_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[15:12]),
+    .scan_out   (scan_out[15:12]),
+    .hit_valid  (eng_hit_valid[3]),
+    .hit_tick   (eng_hit_tick[3]),
+    .hit_layer  (eng_hit_layer[3]),
+    .hit_wire   (eng_hit_wire[3]),
+    .hit_time   (eng_hit_time[3]),
+    .seg_valid  (eng_seg_valid[3]),
+    .seg_eow    (eng_seg_eow[3]),
+    .seg_last   (eng_seg_last[3]),
+    .seg_data   (eng_seg_data[3]),
+    .par_we     (par_we),
+    .par_addr   (par_addr),
+    .par_data   (par_data),
+    .sts_req    (sts_req[3]),
+    .sts_addr   (sts_addr),
+    .sts_data   (eng_sts_data[3]),
+    .sts_ack    (eng_sts_ack[3]),
+    .bist_run   (engine_bist_run[3]),
+    .bist_done  (eng_bist_done[3]),
+    .bist_fail  (eng_bist_fail[3]),
+    .eng_busy   (eng_busy[3]),
+    .eng_clear  (engine_clear)
+  );
+
+  // The top's own chains are stitched after synthesis.
+  assign scan_out[19:16] = 4'd0;
+
+  // ==========================================================================
+  // Engine returns
+  // ==========================================================================
+
+  logic [3:0]       engine_busy;
+  logic [3:0]       sts_ack;
+  logic [3:0][15:0] sts_data;
+
+  always_ff @(posedge clk_main_root or negedge rst_main_sync_n) begin
+    if (!rst_main_sync_n) begin
+      engine_busy      <= '0;
+      engine_bist_done <= '0;
+      engine_bist_fail <= '0;
+      sts_ack          <= '0;
+      engine_clear     <= 1'b0;
+    end else begin
+      engine_busy      <= eng_busy;
+      engine_bist_done <= eng_bist_done;
+      engine_bist_fail <= eng_bist_fail;
+      sts_ack          <= eng_sts_ack;
+      engine_clear     <= bist_clear;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_status
+    always_ff @(posedge clk_main_root) begin
+      if (eng_sts_ack[k]) sts_data[k] <= eng_sts_data[k];
+    end
+  end
+
+  // ==========================================================================
+  // Engine clock gates
+  // ==========================================================================
+
+  // gate_open is registered alongside the gate's own enable flop. Transfers
+  // to an engine wait for it, so the gate passes the edge that loads them.
+  logic [3:0] regs_request;
+
+  assign engine_open = dispatch_wake | regs_request | engine_busy;
+  assign bist_idle   = dispatch_empty && calib_busy == 4'd0 && engine_busy == 4'd0;
+
+  always_ff @(posedge clk_main_root or negedge rst_main_sync_n) begin
+    if (!rst_main_sync_n) begin
+      gate_open <= '0;
+    end else begin
+      gate_open <= engine_open;
+    end
+  end
+
+  // ==========================================================================
+  // Merge and link
+  // ==========================================================================
+
+  logic       event_out;
+  logic       event_duplicate;
+  logic [2:0] event_dropped;
+
+  tf_merge u_merge (
+    .clk             (clk_main_root),
+    .rst_n           (rst_main_sync_n),
+    .eng_seg_valid   (eng_seg_valid),
+    .eng_seg_last    (eng_seg_last),
+    .eng_seg_eow     (eng_seg_eow),
+    .eng_seg_data    (eng_seg_data),
+    .par_we          (par_we),
+    .par_addr        (par_addr),
+    .par_data        (par_data),
+    .seg_valid       (seg_valid),
+    .seg_data        (seg_data),
+    .seg_ready       (seg_ready),
+    .event_out       (event_out),
+    .event_duplicate (event_duplicate),
+    .event_dropped   (event_dropped)
+  );
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  tf_regs u_regs (
+    .clk               (clk_main_root),
+    .rst_n             (rst_main_sync_n),
+    .reg_req           (reg_req),
+    .reg_we            (reg_we),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata),
+    .cal_req           (cal_req),
+    .cal_we            (cal_we),
+    .cal_addr          (cal_addr),
+    .cal_wdata         (cal_wdata),
+    .cal_ack           (cal_ack),
+    .cal_rdata         (cal_rdata),
+    .par_we            (par_we),
+    .par_addr          (par_addr),
+    .par_data          (par_data),
+    .sts_req           (sts_req),
+    .sts_addr          (sts_addr),
+    .sts_ack           (sts_ack),
+    .sts_data          (sts_data),
+    .gate_open         (gate_open),
+    .engine_request    (regs_request),
+    .run               (run),
+    .window            (window),
+    .event_seen        (event_seen),
+    .event_masked      (event_masked),
+    .event_conflict    (event_conflict),
+    .event_stopped     (event_stopped),
+    .event_overflow    (event_overflow),
+    .event_out         (event_out),
+    .event_duplicate   (event_duplicate),
+    .event_dropped     (event_dropped),
+    .bist_start_toggle (bist_start_toggle),
+    .bist_start        (bist_start),
+    .bist_busy         (bist_busy),
+    .bist_done         (bist_done),
+    .bist_fail         (bist_fail),
+    .bist_stop         (bist_stop),
+    .bist_en           (bist_en),
+    .bist_clear        (bist_clear),
+    .engine_busy       (engine_busy),
+    .engine_bist_done  (engine_bist_done),
+    .engine_bist_fail  (engine_bist_fail),
+    .bist_status       (bist_status)
+  );
+
+endmodule
