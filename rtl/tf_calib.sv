@@ -7,7 +7,10 @@ module tf_calib #(
   parameter logic [1:0] STREAM = 2'd0
 ) (
   input  logic        clk,
+  // The checks read the reset as a plain enable.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  logic        hit_valid,
   /* verilator lint_off UNUSEDSIGNAL */

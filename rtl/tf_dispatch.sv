@@ -5,7 +5,10 @@
 
 module tf_dispatch (
   input  logic             clk,
+  // The checks read the reset as a plain enable.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic             rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  logic [3:0]       in_valid,
   input  logic [3:0][2:0]  in_layer,
@@ -28,7 +31,7 @@ module tf_dispatch (
   output logic [3:0][5:0]  eng_hit_wire,
   output logic [3:0][15:0] eng_hit_time,
 
-  output logic [2:0]       event_overflow
+  output logic [3:0]       event_overflow
 );
 
   // ==========================================================================
@@ -86,21 +89,21 @@ module tf_dispatch (
   // Tick request
   // ==========================================================================
 
-  // The window parity reaches the arbiters four cycles late. A hit tagged
-  // in the last cycle of a window needs that long to leave the calibration
-  // pipeline and enter its FIFO.
-  logic [3:0] parity_delay;
+  // The window parity reaches the arbiters three cycles after the counter,
+  // in the cycle in which the last hit of the old window first shows in its
+  // FIFO. A longer delay idles the arbiters for a cycle at every boundary.
+  logic [2:0] parity_delay;
   logic       tick_parity;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity_delay <= '0;
     end else begin
-      parity_delay <= {parity_delay[2:0], window[0]};
+      parity_delay <= {parity_delay[1:0], window[0]};
     end
   end
 
-  assign tick_parity = parity_delay[3];
+  assign tick_parity = parity_delay[2];
 
   // ==========================================================================
   // Targets and local wires
@@ -143,16 +146,22 @@ module tf_dispatch (
   logic [3:0][3:0]                  full;
   logic [3:0][3:0]                  nonempty;
   logic [ENTRY_WIDTH-1:0]           head [4][4];
-  logic [3:0]                       overflow_hit;
+  logic [3:0][3:0]                  refused;
+  logic [3:0]                       arriving;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      overflow_hit[s] = 1'b0;
       for (int k = 0; k < 4; k++) begin
         full[s][k]     = fill[s][k][2];
         nonempty[s][k] = fill[s][k] != 3'd0;
         push[s][k]     = in_valid[s] && target[s][k] && !full[s][k];
-        if (in_valid[s] && target[s][k] && full[s][k]) overflow_hit[s] = 1'b1;
+        refused[s][k]  = in_valid[s] && target[s][k] && full[s][k];
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      arriving[k] = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        if (in_valid[s] && target[s][k]) arriving[k] = 1'b1;
       end
     end
   end
@@ -256,6 +265,8 @@ module tf_dispatch (
   // Gate terms
   // ==========================================================================
 
+  // A hit arriving at a FIFO opens the gate for the next cycle, so that it
+  // can leave in the cycle after it is written even from an idle engine.
   // The engine's input and ingress stages still need clock edges after the
   // last transfer, so the term is held for 15 cycles.
   logic [3:0][3:0] wake_hold;
@@ -263,7 +274,7 @@ module tf_dispatch (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      waiting[k] = eng_hit_valid[k] || tick_pending[k];
+      waiting[k] = arriving[k] || eng_hit_valid[k] || tick_pending[k];
       for (int s = 0; s < 4; s++) begin
         if (nonempty[s][k]) waiting[k] = 1'b1;
       end
@@ -287,11 +298,24 @@ module tf_dispatch (
   // Drops and idle
   // ==========================================================================
 
+  // Every refusing FIFO counts, so an overlap hit refused by both of its
+  // engines counts twice.
+  logic [3:0] refusals;
+
+  always_comb begin
+    refusals = '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        refusals = refusals + 4'(refused[s][k]);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_overflow <= '0;
     end else begin
-      event_overflow <= 3'(overflow_hit[0]) + 3'(overflow_hit[1]) + 3'(overflow_hit[2]) + 3'(overflow_hit[3]);
+      event_overflow <= refusals;
     end
   end
 
@@ -307,12 +331,15 @@ module tf_dispatch (
   // ==========================================================================
 
   // The FIFOs keep only the layer's low bit, since stream s carries layers
-  // 2s and 2s+1.
+  // 2s and 2s+1. A hit must reach its FIFO with the parity that the arbiters
+  // are ticking towards, or the tick could pass it.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (rst_n && in_valid[s]) begin
         assert (in_layer[s][2:1] == s[1:0])
           else $error("stream %0d delivered layer %0d", s, in_layer[s]);
+        assert (in_parity[s] == tick_parity)
+          else $error("stream %0d delivered a hit of parity %0d after the tick request", s, in_parity[s]);
       end
     end
   end

@@ -169,6 +169,7 @@ module tf_mbist #(
   logic [ENGINE_WIDTH-1:0] engine_fail_q;
   logic                    idle_q;
   logic                    engines_finished;
+  logic                    engines_timed_out;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,6 +184,30 @@ module tf_mbist #(
   end
 
   assign engines_finished = !TOP_LEVEL || (&engine_done_q);
+
+  // ==========================================================================
+  // Engine time-out
+  // ==========================================================================
+
+  // The wait for the engines is cut after 4096 cycles, so that a dead engine
+  // cannot leave hit intake stopped. Such an engine counts as failed.
+  if (TOP_LEVEL) begin : g_timeout
+    logic [11:0] wait_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wait_count <= '0;
+      end else if (state == STATE_DRAIN) begin
+        wait_count <= '0;
+      end else if (state == STATE_ENGINES && !engines_timed_out) begin
+        wait_count <= wait_count + 12'd1;
+      end
+    end
+
+    assign engines_timed_out = &wait_count;
+  end else begin : g_no_timeout
+    assign engines_timed_out = 1'b0;
+  end
 
   // ==========================================================================
   // Sequencer
@@ -241,8 +266,8 @@ module tf_mbist #(
         end
 
         STATE_ENGINES: begin
-          if (engines_finished) begin
-            engine_fail_seen <= |engine_fail_q;
+          if (engines_finished || engines_timed_out) begin
+            engine_fail_seen <= |(engine_fail_q | ~engine_done_q);
             state            <= STATE_EXIT;
           end
         end

@@ -5,7 +5,10 @@
 
 module tf_merge (
   input  logic             clk,
+  // The checks read the reset as a plain enable.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic             rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  logic [3:0]       eng_seg_valid,
   input  logic [3:0]       eng_seg_last,

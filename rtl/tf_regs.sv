@@ -5,7 +5,10 @@
 
 module tf_regs (
   input  logic             clk,
+  // The checks read the reset as a plain enable.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic             rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  logic             reg_req,
   input  logic             reg_we,
@@ -40,12 +43,12 @@ module tf_regs (
   input  logic [3:0]       event_masked,
   input  logic [3:0]       event_conflict,
   input  logic [3:0]       event_stopped,
-  input  logic [2:0]       event_overflow,
+  input  logic [3:0]       event_overflow,
   input  logic             event_out,
   input  logic             event_duplicate,
   input  logic [2:0]       event_dropped,
 
-  input  logic             bist_start_toggle,
+  input  logic             bist_start_request,
   output logic             bist_start,
   input  logic             bist_busy,
   input  logic             bist_done,
@@ -129,39 +132,39 @@ module tf_regs (
   // BIST start
   // ==========================================================================
 
-  // The TAP's toggle is only trusted once the synchronizer has settled
-  // after reset, or a toggle left at one would start BIST.
-  logic       toggle_sync;
-  logic       toggle_seen;
+  // The TAP's level is only trusted once the synchronizer has settled after
+  // reset, or a level left at one would look like a rising edge.
+  logic       request_sync;
+  logic       request_seen;
   logic [1:0] settle_count;
   logic       settled;
-  logic       toggle_edge;
+  logic       request_rise;
   logic       control_write;
   logic       start_request;
 
   tf_sync #(
     .WIDTH (1)
-  ) u_toggle_sync (
+  ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (bist_start_toggle),
-    .q     (toggle_sync)
+    .d     (bist_start_request),
+    .q     (request_sync)
   );
 
   assign settled       = settle_count == 2'd3;
-  assign toggle_edge   = settled && toggle_sync != toggle_seen;
+  assign request_rise  = settled && request_sync && !request_seen;
   assign control_write = reg_req && reg_we && reg_addr == ADDR_CONTROL;
-  assign start_request = (control_write && reg_wdata[1]) || toggle_edge;
+  assign start_request = (control_write && reg_wdata[1]) || request_rise;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= '0;
-      toggle_seen  <= 1'b0;
+      request_seen <= 1'b0;
       bist_start   <= 1'b0;
     end else begin
       if (!settled) settle_count <= settle_count + 2'd1;
-      toggle_seen <= toggle_sync;
-      bist_start  <= start_request && !bist_busy && !bist_stop;
+      request_seen <= request_sync;
+      bist_start   <= start_request && !bist_busy && !bist_stop;
     end
   end
 
@@ -169,21 +172,29 @@ module tf_regs (
   // Status
   // ==========================================================================
 
+  // An engine that never reported done by the BIST exit was cut off by the
+  // time-out, so its failure flag is set at the clear pulse.
   logic       cleared;
   logic [3:0] engine_fail;
+  logic [3:0] engine_done_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cleared     <= 1'b0;
-      engine_fail <= '0;
-      bist_status <= '0;
+      cleared          <= 1'b0;
+      engine_fail      <= '0;
+      engine_done_seen <= '0;
+      bist_status      <= '0;
     end else begin
       if (bist_start) begin
-        cleared     <= 1'b0;
-        engine_fail <= '0;
+        cleared          <= 1'b0;
+        engine_fail      <= '0;
+        engine_done_seen <= '0;
       end else begin
         if (bist_clear) cleared <= 1'b1;
-        engine_fail <= engine_fail | (engine_bist_done & engine_bist_fail);
+        if (bist_en) engine_done_seen <= engine_done_seen | engine_bist_done;
+        engine_fail <= engine_fail
+                     | (engine_bist_done & engine_bist_fail)
+                     | ({4{bist_clear}} & ~engine_done_seen);
       end
       bist_status <= {engine_fail, cleared, bist_fail, bist_done, bist_busy};
     end
@@ -223,24 +234,26 @@ module tf_regs (
   // Counters
   // ==========================================================================
 
+  // An overlap hit can be refused by the FIFOs of both its engines, so
+  // HITS_OVERFLOW can take up to eight in one cycle.
   logic [31:0] counter   [COUNTERS];
-  logic [2:0]  increment [COUNTERS];
+  logic [3:0]  increment [COUNTERS];
 
-  function automatic logic [2:0] ones(input logic [3:0] bits);
-    return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
+  function automatic logic [3:0] ones(input logic [3:0] bits);
+    return 4'(bits[0]) + 4'(bits[1]) + 4'(bits[2]) + 4'(bits[3]);
   endfunction
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      increment[s] = {2'b00, event_seen[s]};
+      increment[s] = {3'b000, event_seen[s]};
     end
     increment[HITS_MASKED]    = ones(event_masked);
     increment[HITS_OVERFLOW]  = event_overflow;
     increment[HITS_CONFLICT]  = ones(event_conflict);
     increment[HITS_STOPPED]   = ones(event_stopped);
-    increment[SEG_OUT]        = {2'b00, event_out};
-    increment[SEG_DUPLICATES] = {2'b00, event_duplicate};
-    increment[SEG_DROPPED]    = event_dropped;
+    increment[SEG_OUT]        = {3'b000, event_out};
+    increment[SEG_DUPLICATES] = {3'b000, event_duplicate};
+    increment[SEG_DROPPED]    = {1'b0, event_dropped};
   end
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
@@ -249,7 +262,7 @@ module tf_regs (
         counter[i] <= '0;
       end else if (count_clear) begin
         counter[i] <= '0;
-      end else if (increment[i] != 3'd0) begin
+      end else if (increment[i] != 4'd0) begin
         counter[i] <= counter[i] + 32'(increment[i]);
       end
     end

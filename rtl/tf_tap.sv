@@ -13,7 +13,7 @@ module tf_tap #(
   input  logic       tap_tdi,
   output logic       tap_tdo,
 
-  output logic       bist_start_toggle,
+  output logic       bist_start_request,
   input  logic [7:0] bist_status
 );
 
@@ -82,14 +82,19 @@ module tf_tap #(
   localparam logic [3:0] INSTR_BIST_STATUS = 4'b0101;
 
   logic [3:0] ir_shift;
+  logic [3:0] ir_shift_next;
   logic [3:0] instruction;
 
+  always_comb begin
+    case (state)
+      TAP_CAPTURE_IR: ir_shift_next = 4'b0001;
+      TAP_SHIFT_IR:   ir_shift_next = {tap_tdi, ir_shift[3:1]};
+      default:        ir_shift_next = ir_shift;
+    endcase
+  end
+
   always_ff @(posedge clk_test) begin
-    if (state == TAP_CAPTURE_IR) begin
-      ir_shift <= 4'b0001;
-    end else if (state == TAP_SHIFT_IR) begin
-      ir_shift <= {tap_tdi, ir_shift[3:1]};
-    end
+    if (state == TAP_CAPTURE_IR || state == TAP_SHIFT_IR) ir_shift <= ir_shift_next;
   end
 
   always_ff @(posedge clk_test or negedge rst_test_n) begin
@@ -110,6 +115,7 @@ module tf_tap #(
   // of the selected length, and all of them leave through bit 0.
   logic [7:0]  status_sync;
   logic [31:0] dr_shift;
+  logic [31:0] dr_shift_next;
 
   tf_sync #(
     .WIDTH (8)
@@ -120,27 +126,38 @@ module tf_tap #(
     .q     (status_sync)
   );
 
-  always_ff @(posedge clk_test) begin
+  always_comb begin
+    dr_shift_next = dr_shift;
     if (state == TAP_CAPTURE_DR) begin
       case (instruction)
-        INSTR_IDCODE:      dr_shift <= IDCODE;
-        INSTR_BIST_STATUS: dr_shift <= {24'd0, status_sync};
-        default:           dr_shift <= 32'd0;
+        INSTR_IDCODE:      dr_shift_next = IDCODE;
+        INSTR_BIST_STATUS: dr_shift_next = {24'd0, status_sync};
+        default:           dr_shift_next = 32'd0;
       endcase
     end else if (state == TAP_SHIFT_DR) begin
       case (instruction)
-        INSTR_IDCODE:      dr_shift       <= {tap_tdi, dr_shift[31:1]};
-        INSTR_BIST_STATUS: dr_shift[7:0]  <= {tap_tdi, dr_shift[7:1]};
-        default:           dr_shift[0]    <= tap_tdi;
+        INSTR_IDCODE:      dr_shift_next       = {tap_tdi, dr_shift[31:1]};
+        INSTR_BIST_STATUS: dr_shift_next[7:0]  = {tap_tdi, dr_shift[7:1]};
+        default:           dr_shift_next[0]    = tap_tdi;
       endcase
     end
   end
 
+  always_ff @(posedge clk_test) begin
+    if (state == TAP_CAPTURE_DR || state == TAP_SHIFT_DR) dr_shift <= dr_shift_next;
+  end
+
+  // ==========================================================================
+  // BIST start level
+  // ==========================================================================
+
   always_ff @(posedge clk_test or negedge rst_test_n) begin
     if (!rst_test_n) begin
-      bist_start_toggle <= 1'b0;
-    end else if (state == TAP_UPDATE_DR && instruction == INSTR_BIST_START && dr_shift[0]) begin
-      bist_start_toggle <= ~bist_start_toggle;
+      bist_start_request <= 1'b0;
+    end else if (state == TAP_RESET) begin
+      bist_start_request <= 1'b0;
+    end else if (state == TAP_UPDATE_DR && instruction == INSTR_BIST_START) begin
+      bist_start_request <= dr_shift[0];
     end
   end
 
@@ -148,13 +165,16 @@ module tf_tap #(
   // TDO
   // ==========================================================================
 
-  always_ff @(negedge clk_test or negedge rst_test_n) begin
+  // TDO is launched on the rising edge that enters each Shift-xR cycle, with
+  // the bit that a falling-edge TDO would show in that cycle. The tester's
+  // rising-edge sample then reads the bits of a standard TAP.
+  always_ff @(posedge clk_test or negedge rst_test_n) begin
     if (!rst_test_n) begin
       tap_tdo <= 1'b0;
-    end else if (state == TAP_SHIFT_IR) begin
-      tap_tdo <= ir_shift[0];
-    end else if (state == TAP_SHIFT_DR) begin
-      tap_tdo <= dr_shift[0];
+    end else if (state_next == TAP_SHIFT_IR) begin
+      tap_tdo <= ir_shift_next[0];
+    end else if (state_next == TAP_SHIFT_DR) begin
+      tap_tdo <= dr_shift_next[0];
     end else begin
       tap_tdo <= 1'b0;
     end

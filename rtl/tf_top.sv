@@ -114,17 +114,17 @@ module tf_top (
   // Test access port
   // ==========================================================================
 
-  logic       bist_start_toggle;
+  logic       bist_start_request;
   logic [7:0] bist_status;
 
   tf_tap u_tap (
-    .clk_test          (clk_test_root),
-    .rst_test_n        (rst_test_sync_n),
-    .tap_tms           (tap_tms),
-    .tap_tdi           (tap_tdi),
-    .tap_tdo           (tap_tdo),
-    .bist_start_toggle (bist_start_toggle),
-    .bist_status       (bist_status)
+    .clk_test           (clk_test_root),
+    .rst_test_n         (rst_test_sync_n),
+    .tap_tms            (tap_tms),
+    .tap_tdi            (tap_tdi),
+    .tap_tdo            (tap_tdo),
+    .bist_start_request (bist_start_request),
+    .bist_status        (bist_status)
   );
 
   // ==========================================================================
@@ -254,7 +254,7 @@ module tf_top (
   logic [3:0]       gate_open;
   logic [3:0]       dispatch_wake;
   logic             dispatch_empty;
-  logic [2:0]       event_overflow;
+  logic [3:0]       event_overflow;
 
   logic [3:0]       eng_hit_valid;
   logic [3:0]       eng_hit_tick;
@@ -509,51 +509,51 @@ module tf_top (
   // ==========================================================================
 
   tf_regs u_regs (
-    .clk               (clk_main_root),
-    .rst_n             (rst_main_sync_n),
-    .reg_req           (reg_req),
-    .reg_we            (reg_we),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
-    .reg_ack           (reg_ack),
-    .reg_rdata         (reg_rdata),
-    .cal_req           (cal_req),
-    .cal_we            (cal_we),
-    .cal_addr          (cal_addr),
-    .cal_wdata         (cal_wdata),
-    .cal_ack           (cal_ack),
-    .cal_rdata         (cal_rdata),
-    .par_we            (par_we),
-    .par_addr          (par_addr),
-    .par_data          (par_data),
-    .sts_req           (sts_req),
-    .sts_addr          (sts_addr),
-    .sts_ack           (sts_ack),
-    .sts_data          (sts_data),
-    .gate_open         (gate_open),
-    .engine_request    (regs_request),
-    .run               (run),
-    .window            (window),
-    .event_seen        (event_seen),
-    .event_masked      (event_masked),
-    .event_conflict    (event_conflict),
-    .event_stopped     (event_stopped),
-    .event_overflow    (event_overflow),
-    .event_out         (event_out),
-    .event_duplicate   (event_duplicate),
-    .event_dropped     (event_dropped),
-    .bist_start_toggle (bist_start_toggle),
-    .bist_start        (bist_start),
-    .bist_busy         (bist_busy),
-    .bist_done         (bist_done),
-    .bist_fail         (bist_fail),
-    .bist_stop         (bist_stop),
-    .bist_en           (bist_en),
-    .bist_clear        (bist_clear),
-    .engine_busy       (engine_busy),
-    .engine_bist_done  (engine_bist_done),
-    .engine_bist_fail  (engine_bist_fail),
-    .bist_status       (bist_status)
+    .clk                (clk_main_root),
+    .rst_n              (rst_main_sync_n),
+    .reg_req            (reg_req),
+    .reg_we             (reg_we),
+    .reg_addr           (reg_addr),
+    .reg_wdata          (reg_wdata),
+    .reg_ack            (reg_ack),
+    .reg_rdata          (reg_rdata),
+    .cal_req            (cal_req),
+    .cal_we             (cal_we),
+    .cal_addr           (cal_addr),
+    .cal_wdata          (cal_wdata),
+    .cal_ack            (cal_ack),
+    .cal_rdata          (cal_rdata),
+    .par_we             (par_we),
+    .par_addr           (par_addr),
+    .par_data           (par_data),
+    .sts_req            (sts_req),
+    .sts_addr           (sts_addr),
+    .sts_ack            (sts_ack),
+    .sts_data           (sts_data),
+    .gate_open          (gate_open),
+    .engine_request     (regs_request),
+    .run                (run),
+    .window             (window),
+    .event_seen         (event_seen),
+    .event_masked       (event_masked),
+    .event_conflict     (event_conflict),
+    .event_stopped      (event_stopped),
+    .event_overflow     (event_overflow),
+    .event_out          (event_out),
+    .event_duplicate    (event_duplicate),
+    .event_dropped      (event_dropped),
+    .bist_start_request (bist_start_request),
+    .bist_start         (bist_start),
+    .bist_busy          (bist_busy),
+    .bist_done          (bist_done),
+    .bist_fail          (bist_fail),
+    .bist_stop          (bist_stop),
+    .bist_en            (bist_en),
+    .bist_clear         (bist_clear),
+    .engine_busy        (engine_busy),
+    .engine_bist_done   (engine_bist_done),
+    .engine_bist_fail   (engine_bist_fail),
+    .bist_status        (bist_status)
   );
 
 endmodule

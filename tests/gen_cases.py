@@ -32,8 +32,10 @@ GUARD         = 8
 REG_PARAM     = 0x020
 REG_CALIB     = 0x400
 
-# The partial run holds seg_ready low from window 1 to window 4 of its phase, so window 3 is dropped.
-STALL_DROPPED = 3
+# The partial run holds seg_ready low from window 1 to window 4 of its phase. Window 1's
+# segments are ready only after the stall has begun, so windows 1 and 2 are held and the
+# third window with segments, window 3, is dropped.
+STALL_DROPPED = 2
 
 RUNS = ("workload", "idle", "partial", "overflow", "regs", "reset_main",
         "reset_cfg", "reset_test", "reset_all", "bist_reg", "bist_tap")

@@ -30,7 +30,7 @@ module tf_dispatch_tb;
   logic [3:0][2:0]  eng_hit_layer;
   logic [3:0][5:0]  eng_hit_wire;
   logic [3:0][15:0] eng_hit_time;
-  logic [2:0]       event_overflow;
+  logic [3:0]       event_overflow;
 
   tf_dispatch dut (
     .clk            (clk),
@@ -68,8 +68,10 @@ module tf_dispatch_tb;
   // ==========================================================================
 
   // The gate's enable flop follows the wake term by one cycle. A blocked
-  // engine keeps its gate shut whatever the dispatcher asks.
+  // engine keeps its gate shut whatever the dispatcher asks, and the model
+  // counts the fill of a held engine's FIFOs, which nothing leaves.
   logic [3:0] block = '0;
+  logic [3:0] hold  = '0;
   logic [3:0] gate_history;
 
   always @(posedge clk or negedge rst_n) begin
@@ -111,27 +113,29 @@ module tf_dispatch_tb;
 
   task automatic present(input int stream, input logic layer_bit, input logic [6:0] wire_index, input logic [15:0] td);
     logic [15:0] tag;
-    logic        dropped;
     tag                 = tag_window();
     in_valid[stream]    = 1'b1;
     in_layer[stream]    = {2'(stream), layer_bit};
     in_wire[stream]     = wire_index;
     in_time[stream]     = td;
     in_parity[stream]   = tag[0];
-    dropped             = 1'b0;
     for (int k = 0; k < 4; k++) begin
       int j;
       j = int'(wire_index) - 32 * k + 2;
       if (j >= 0 && j <= 35) begin
-        if (fill[stream][k] < 4 || !block[k]) begin
+        if (fill[stream][k] < 4 || !hold[k]) begin
           expected[stream][k].push_back({tag, layer_bit, 6'(j), td});
-          if (block[k]) fill[stream][k]++;
+          if (hold[k]) fill[stream][k]++;
         end else begin
-          dropped = 1'b1;
+          expected_overflow++;
         end
       end
     end
-    if (dropped) expected_overflow++;
+  endtask
+
+  task automatic release_hold(input int engine);
+    hold[engine] = 1'b0;
+    for (int s = 0; s < 4; s++) fill[s][engine] = 0;
   endtask
 
   always @(posedge clk) begin
@@ -179,6 +183,13 @@ module tf_dispatch_tb;
   // ==========================================================================
   // Stimulus
   // ==========================================================================
+
+  task automatic check_overflow(input int expected_total);
+    if (seen_overflow != expected_overflow || expected_overflow != expected_total) begin
+      $error("overflow counted %0d, model %0d, expected %0d", seen_overflow, expected_overflow, expected_total);
+      errors++;
+    end
+  endtask
 
   task automatic idle_cycles(input int count);
     in_valid = '0;
@@ -228,6 +239,7 @@ module tf_dispatch_tb;
     // A full FIFO drops, and a hit kept by one neighbour counts once
     wait_phase(100);
     block[2] = 1'b1;
+    hold[2]  = 1'b1;
     repeat (3) @(negedge clk);
     for (int n = 0; n < 6; n++) begin
       present(0, 1'b0, 7'd70, 16'(n));
@@ -239,12 +251,77 @@ module tf_dispatch_tb;
     @(negedge clk);
     idle_cycles(10);
     block[2] = 1'b0;
-    for (int s = 0; s < 4; s++) fill[s][2] = 0;
+    release_hold(2);
     idle_cycles(40);
-    if (seen_overflow != expected_overflow || expected_overflow != 4) begin
-      $error("overflow counted %0d, expected %0d", seen_overflow, expected_overflow);
+    check_overflow(4);
+
+    // An overlap hit refused by both of its engines counts twice
+    block[2:1] = 2'b11;
+    hold[2:1]  = 2'b11;
+    repeat (3) @(negedge clk);
+    for (int n = 0; n < 6; n++) begin
+      present(1, 1'b0, 7'd64, 16'(100 + n));
+      @(negedge clk);
+    end
+    idle_cycles(10);
+    block[2:1] = 2'b00;
+    release_hold(1);
+    release_hold(2);
+    idle_cycles(40);
+    check_overflow(8);
+
+    // An entry leaving in a cycle makes no room for a hit arriving in it
+    block[2] = 1'b1;
+    hold[2]  = 1'b1;
+    repeat (3) @(negedge clk);
+    for (int n = 0; n < 4; n++) begin
+      present(3, 1'b1, 7'd80, 16'(200 + n));
+      @(negedge clk);
+    end
+    idle_cycles(5);
+    block[2] = 1'b0;
+    @(negedge clk);
+    present(3, 1'b1, 7'd81, 16'h0dead);
+    if (!dut.pop[3][2]) begin
+      $error("no entry leaves in the cycle of the refused hit");
       errors++;
     end
+    @(negedge clk);
+    release_hold(2);
+    present(3, 1'b1, 7'd82, 16'h0f00);
+    @(negedge clk);
+    idle_cycles(40);
+    check_overflow(9);
+
+    // A hit into an idle engine leaves in the cycle after it is written
+    wait_phase(200);
+    if (engine_wake != 4'b0000) begin
+      $error("engines awake before the latency check: %b", engine_wake);
+      errors++;
+    end
+    present(2, 1'b0, 7'd45, 16'h1234);
+    @(negedge clk);
+    in_valid = '0;
+    @(negedge clk);
+    if (!eng_hit_valid[1] || eng_hit_tick[1]) begin
+      $error("hit into an idle engine not passed on two cycles after it was presented");
+      errors++;
+    end
+    idle_cycles(40);
+
+    // The tick leaves three cycles after the window changes
+    wait_phase(0);
+    repeat (3) @(negedge clk);
+    if (eng_hit_valid != 4'b0000) begin
+      $error("engine transfer before the tick cycle: %b", eng_hit_valid);
+      errors++;
+    end
+    @(negedge clk);
+    if (eng_hit_valid != 4'b1111 || eng_hit_tick != 4'b1111) begin
+      $error("ticks not passed four cycles after the window change: valid %b tick %b", eng_hit_valid, eng_hit_tick);
+      errors++;
+    end
+    idle_cycles(40);
 
     // Random traffic over several windows
     for (int n = 0; n < 3000; n++) begin

@@ -16,8 +16,11 @@ module tf_mbist_tb;
 
   always #3.125 clk = ~clk;
 
+  int cycle       = 0;
+  int start_cycle = 0;
+
   initial begin
-    #200000;
+    #300000;
     $error("watchdog expired");
     $finish;
   end
@@ -106,10 +109,20 @@ module tf_mbist_tb;
   // Engines, each with its own sequencer and two macros
   // ==========================================================================
 
-  // Registered at both sides of the boundary, as in the partitions
+  // Registered at both sides of the boundary, as in the partitions. An
+  // engine's results can be held back from the top for a number of cycles
+  // after the start, which makes it slow or, with a huge delay, dead.
   logic [N_ENGINES-1:0] run_q;
   logic [N_ENGINES-1:0] engine_done_raw;
   logic [N_ENGINES-1:0] engine_fail_raw;
+  logic [N_ENGINES-1:0] engine_visible;
+  int                   result_delay [N_ENGINES];
+
+  always_comb begin
+    for (int k = 0; k < N_ENGINES; k++) begin
+      engine_visible[k] = cycle - start_cycle >= result_delay[k];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,8 +131,8 @@ module tf_mbist_tb;
       engine_fail <= '0;
     end else begin
       run_q       <= engine_run;
-      engine_done <= engine_done_raw;
-      engine_fail <= engine_fail_raw;
+      engine_done <= engine_done_raw & engine_visible;
+      engine_fail <= engine_fail_raw & engine_visible;
     end
   end
 
@@ -220,7 +233,6 @@ module tf_mbist_tb;
   // Sequence monitors
   // ==========================================================================
 
-  int  cycle         = 0;
   int  enable_rises  = 0;
   int  clear_pulses  = 0;
   logic idle_seen    = 1'b0;
@@ -284,6 +296,18 @@ module tf_mbist_tb;
     end
   end
 
+  // Cycles spent waiting for the engines after the top's own march. The
+  // code of STATE_ENGINES is written out, because Verilator faults on a
+  // hierarchical reference to an enum member.
+  localparam logic [3:0] STATE_ENGINES = 4'd6;
+
+  int wait_cycles = 0;
+
+  always @(posedge clk) begin
+    if (start) wait_cycles <= 0;
+    else if (dut.state == STATE_ENGINES) wait_cycles <= wait_cycles + 1;
+  end
+
   // Failure flags of each engine, as reported with its done
   logic [N_ENGINES-1:0] engine_failed = '0;
 
@@ -305,7 +329,6 @@ module tf_mbist_tb;
   // Run helpers
   // ==========================================================================
 
-  int start_cycle;
   int run_cycles;
 
   task automatic run_bist(input int idle_delay, input logic extra_start);
@@ -356,6 +379,7 @@ module tf_mbist_tb;
   // ==========================================================================
 
   initial begin
+    for (int k = 0; k < N_ENGINES; k++) result_delay[k] = 0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
@@ -413,6 +437,22 @@ module tf_mbist_tb;
     if (!fail) $error("fault seen only by the last read not found");
     if (engine_failed != 2'b01) $error("engine failure flags %b", engine_failed);
     $display("late fault, engine 0 single-port macro, word 255 bit 17: fail seen");
+
+    // A slow engine that reports well inside the time-out passes
+    stuck_site      = 0;
+    result_delay[1] = 6000;
+    run_bist(5, 1'b0);
+    if (fail) $error("slow engine failed inside the time-out");
+    $display("engine 1 reporting %0d cycles after the start: pass, %0d cycles", result_delay[1], run_cycles);
+
+    // A dead engine is cut off by the time-out and counts as failed
+    result_delay[1] = 1 << 30;
+    run_bist(5, 1'b0);
+    if (!fail) $error("dead engine not counted as failed");
+    if (engine_failed != 2'b00) $error("engine failure flags %b", engine_failed);
+    if (wait_cycles != 4096) $error("waited %0d cycles for the engines, expected 4096", wait_cycles);
+    $display("engine 1 dead: fail after %0d cycles, %0d of them waiting", run_cycles, wait_cycles);
+    result_delay[1] = 0;
 
     stuck_site = 0;
     run_bist(5, 1'b0);

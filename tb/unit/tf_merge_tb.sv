@@ -126,15 +126,9 @@ module tf_merge_tb;
     windows.push_back(list);
   endtask
 
-  // Reference result of one window, appended to the expected stream
-  task automatic judge_window(input int number, input bit dropped);
-    bit       removed [4][8];
-    int       order_engine [$];
-    int       order_slot [$];
-    int       duplicates;
-    int       kept;
+  // Segments of one window that the duplicate rule removes
+  function automatic void mark_duplicates(input int number, output bit removed [4][8]);
     segment_t list [4][$];
-
     list = windows[number];
     for (int k = 0; k < 4; k++) for (int m = 0; m < 8; m++) removed[k][m] = 0;
     for (int k = 0; k < 3; k++) begin
@@ -153,6 +147,28 @@ module tf_merge_tb;
         end
       end
     end
+  endfunction
+
+  function automatic int survivors(input int number);
+    bit removed [4][8];
+    int count;
+    mark_duplicates(number, removed);
+    count = 0;
+    for (int k = 0; k < 4; k++) foreach (windows[number][k][m]) count += !removed[k][m];
+    return count;
+  endfunction
+
+  // Reference result of one window, appended to the expected stream
+  task automatic judge_window(input int number, input bit dropped);
+    bit       removed [4][8];
+    int       order_engine [$];
+    int       order_slot [$];
+    int       duplicates;
+    int       kept;
+    segment_t list [4][$];
+
+    list = windows[number];
+    mark_duplicates(number, removed);
     duplicates = 0;
     for (int k = 0; k < 4; k++) for (int m = 0; m < 8; m++) duplicates += removed[k][m];
     expected_duplicates += duplicates;
@@ -328,6 +344,34 @@ module tf_merge_tb;
     run_windows(40, 4);
     repeat (100) @(negedge clk);
     seg_ready = 1'b1;
+    repeat (100) @(negedge clk);
+
+    // Link stalled after the first word of a window: that window and the
+    // next are held, the third is dropped, and the fourth, ready after the
+    // link resumes, is sent
+    make_window(8, 1, 0);
+    while (survivors(44) < 2) begin
+      void'(windows.pop_back());
+      make_window(8, 1, 0);
+    end
+    for (int w = 45; w < 48; w++) make_window(6, 1, 0);
+    judge_window(44, 0);
+    judge_window(45, 0);
+    judge_window(46, 1);
+    judge_window(47, 0);
+    fork
+      run_windows(44, 3);
+      begin
+        seg_ready = 1'b1;
+        @(posedge clk iff seg_valid === 1'b1);
+        @(negedge clk);
+        seg_ready = 1'b0;
+      end
+    join
+    repeat (100) @(negedge clk);
+    seg_ready = 1'b1;
+    repeat (100) @(negedge clk);
+    run_windows(47, 1);
     repeat (100) @(negedge clk);
 
     if (expected.size() != 0) begin

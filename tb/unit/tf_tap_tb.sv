@@ -12,17 +12,17 @@ module tf_tap_tb;
   logic       tap_tms     = 1'b1;
   logic       tap_tdi     = 1'b0;
   logic       tap_tdo;
-  logic       bist_start_toggle;
+  logic       bist_start_request;
   logic [7:0] bist_status = 8'h00;
 
   tf_tap dut (
-    .clk_test          (clk_test),
-    .rst_test_n        (rst_test_n),
-    .tap_tms           (tap_tms),
-    .tap_tdi           (tap_tdi),
-    .tap_tdo           (tap_tdo),
-    .bist_start_toggle (bist_start_toggle),
-    .bist_status       (bist_status)
+    .clk_test           (clk_test),
+    .rst_test_n         (rst_test_n),
+    .tap_tms            (tap_tms),
+    .tap_tdi            (tap_tdi),
+    .tap_tdo            (tap_tdo),
+    .bist_start_request (bist_start_request),
+    .bist_status        (bist_status)
   );
 
   always #20 clk_test = ~clk_test;
@@ -33,9 +33,13 @@ module tf_tap_tb;
     $finish;
   end
 
-  // TDO may change only on the falling edge
+  // TDO may change only at a rising edge, outside reset
+  time last_rise = 0;
+
+  always @(posedge clk_test) last_rise = $time;
+
   always @(tap_tdo) begin
-    if (clk_test !== 1'b0 && $time > 0) $error("tap_tdo changed with clk_test high");
+    if (rst_test_n === 1'b1 && $time != last_rise) $error("tap_tdo changed away from a rising edge");
   end
 
   // ==========================================================================
@@ -90,7 +94,7 @@ module tf_tap_tb;
 
   logic [31:0] out;
   logic [3:0]  captured;
-  logic        toggle_before;
+  logic        tdo_bit;
 
   initial begin
     repeat (4) @(negedge clk_test);
@@ -119,32 +123,67 @@ module tf_tap_tb;
     scan(1'b0, 32, 32'h0, out);
     if (out !== 32'h1000_0001) $error("IDCODE by instruction: %08h", out);
 
-    // BIST_START with 1 toggles, with 0 leaves the toggle alone
-    load_instruction(4'b0100, captured);
-    toggle_before = bist_start_toggle;
-    scan(1'b0, 1, 32'h1, out);
-    @(negedge clk_test);
-    if (bist_start_toggle !== ~toggle_before) $error("BIST_START 1 did not toggle");
-    scan(1'b0, 1, 32'h0, out);
-    @(negedge clk_test);
-    if (bist_start_toggle !== ~toggle_before) $error("BIST_START 0 toggled");
-    scan(1'b0, 1, 32'h1, out);
-    @(negedge clk_test);
-    if (bist_start_toggle !== toggle_before) $error("second BIST_START did not toggle");
-
-    // Pause-DR and back without an update keep the toggle
+    // A pause in mid-shift keeps the TDO sequence
     step_tms(1'b1);
     step_tms(1'b0);
     step_tms(1'b0);
-    step(1'b1, 1'b1, captured[0]);
+    out = '0;
+    for (int i = 0; i < 32; i++) begin
+      step(i == 9 || i == 31, 1'b0, tdo_bit);
+      out[i] = tdo_bit;
+      if (i == 9) begin
+        step_tms(1'b0);
+        step_tms(1'b0);
+        step_tms(1'b1);
+        step_tms(1'b0);
+      end
+    end
+    step_tms(1'b1);
     step_tms(1'b0);
+    if (out !== 32'h1000_0001) $error("IDCODE across Pause-DR: %08h", out);
+
+    // BIST_START loads its bit into the level
+    load_instruction(4'b0100, captured);
+    if (bist_start_request !== 1'b0) $error("BIST_START level not 0 after reset");
+    scan(1'b0, 1, 32'h1, out);
+    @(negedge clk_test);
+    if (bist_start_request !== 1'b1) $error("BIST_START 1 not loaded");
+    scan(1'b0, 1, 32'h1, out);
+    @(negedge clk_test);
+    if (bist_start_request !== 1'b1) $error("second BIST_START 1 changed the level");
+    scan(1'b0, 1, 32'h0, out);
+    @(negedge clk_test);
+    if (bist_start_request !== 1'b0) $error("BIST_START 0 not loaded");
+    scan(1'b0, 1, 32'h1, out);
+    @(negedge clk_test);
+    if (bist_start_request !== 1'b1) $error("BIST_START 1 after 0 not loaded");
+
+    // Pause-DR and back, then an update with 0, clears the level
+    step_tms(1'b1);
+    step_tms(1'b0);
+    step_tms(1'b0);
+    step(1'b1, 1'b0, captured[0]);
+    step_tms(1'b0);
+    if (bist_start_request !== 1'b1) $error("level changed before Update-DR");
     step_tms(1'b1);
     step(1'b0, 1'b0, captured[0]);
     step(1'b1, 1'b0, captured[0]);
     step_tms(1'b1);
     step_tms(1'b0);
     @(negedge clk_test);
-    if (bist_start_toggle !== toggle_before) $error("update with 0 after pause toggled");
+    if (bist_start_request !== 1'b0) $error("update with 0 after pause did not clear the level");
+
+    // Other instructions leave the level alone
+    scan(1'b0, 1, 32'h1, out);
+    load_instruction(4'b1111, captured);
+    scan(1'b0, 4, 32'h0, out);
+    load_instruction(4'b0001, captured);
+    scan(1'b0, 32, 32'h0, out);
+    if (bist_start_request !== 1'b1) $error("level changed under another instruction");
+
+    // Test-Logic-Reset through TMS clears the level
+    logic_reset();
+    if (bist_start_request !== 1'b0) $error("TMS reset left the BIST_START level set");
 
     // BIST_STATUS captures the synchronized status
     bist_status = 8'hA5;
@@ -162,10 +201,16 @@ module tf_tap_tb;
     scan(1'b0, 32, 32'h0, out);
     if (out !== 32'h1000_0001) $error("IDCODE after TMS reset: %08h", out);
 
-    // The reset pin does the same
+    // The reset pin does the same, and clears the level without a pulse
+    load_instruction(4'b0100, captured);
+    scan(1'b0, 1, 32'h1, out);
+    @(negedge clk_test);
+    if (bist_start_request !== 1'b1) $error("BIST_START 1 not loaded before the pin reset");
     load_instruction(4'b0101, captured);
     @(negedge clk_test);
     rst_test_n = 1'b0;
+    #1;
+    if (bist_start_request !== 1'b0) $error("reset pin left the BIST_START level set");
     repeat (4) @(negedge clk_test);
     rst_test_n = 1'b1;
     step_tms(1'b0);
