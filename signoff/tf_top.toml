@@ -1,0 +1,141 @@
+# ============================================================================
+# tf_top.toml
+# Sign-off configuration of the track fitter top level
+# ============================================================================
+
+include = "signoff/tf_top.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/synth/tf_top/synth.v"
+def   = "build/layout/tf_top/final.def"
+gds   = "build/layout/tf_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/tf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tf_top_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/tf_top_mbist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# views of the placed and routed engine
+[[macro]]
+name = "tf_engine"
+lef  = "build/layout/tf_engine/tf_engine.lef"
+gds  = "build/layout/tf_engine/final.gds"
+lib  = { slow = "build/layout/tf_engine/tf_engine_slow.lib", typical = "build/layout/tf_engine/tf_engine_typ.lib", fast = "build/layout/tf_engine/tf_engine_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets in shift
+# ----------------------------------------------------------------------------
+# In shift clk_test clocks every flop, and the functional ports keep their
+# functional budgets against it.
+
+# hit streams
+[[timing.port]]
+name      = ["hit_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+driver    = "sg13g2_buf_2"
+load_ff   = 20.0
+
+# segment link
+[[timing.port]]
+name      = ["seg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+driver    = "sg13g2_buf_2"
+load_ff   = 20.0
+
+# register port
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 12.5]
+output_ns = [0.0, 12.5]
+driver    = "sg13g2_buf_2"
+load_ff   = 20.0
+
+# scan data outside shift, where scan_en holds the chains still
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20.0
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_main_n", "rst_cfg_n", "rst_test_n"]
+modes  = ["func", "mbist"]
+reason = "outside pins, each released by a two-stage synchronizer in its own domain; the engines synchronize rst_main_n themselves"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_main_n", "rst_cfg_n", "rst_test_n"]
+modes  = ["shift"]
+reason = "test_mode passes each reset pin around its synchronizer, so scan controls every clear from the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_port.request_level"]
+reason = "register port request, a level held through the four-phase handshake from clk_cfg to clk_main"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_port.ack_level"]
+reason = "register port acknowledge, a level held through the handshake from clk_main back to clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.held_we", "u_cfg_port.held_addr", "u_cfg_port.held_wdata"]
+reason = "request words held from acceptance to the next request; clk_main loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.main_rdata"]
+reason = "read data held while the acknowledge level is high; clk_cfg loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_start_request"]
+reason = "the TAP's BIST start toggle from clk_test, synchronized and edge-detected in the register file"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.bist_status"]
+reason = "BIST status levels from clk_main, read by the TAP at Capture-DR long after they settle"
+
+# ----------------------------------------------------------------------------
+# Inserted test logic
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the RTL declares the scan ports with the top's outputs tied low; the top's four chains are stitched after placement"
