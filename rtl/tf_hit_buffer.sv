@@ -1,0 +1,111 @@
+// ============================================================================
+// tf_hit_buffer.sv
+// Ping-pong pair of hit buffer banks
+// ============================================================================
+
+module tf_hit_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        fill_bank,
+
+  // filling bank
+  input  logic        write_req,
+  input  logic [7:0]  write_addr,
+  input  logic [31:0] write_data,
+  input  logic [31:0] write_mask,
+
+  // reading bank
+  input  logic        read_req,
+  input  logic [7:0]  read_addr,
+  output logic [31:0] read_data,
+
+  // memory BIST
+  input  logic        bist_en,
+  input  logic        bist_req,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_data,
+  output logic [63:0] bist_rdata
+);
+
+  // ==========================================================================
+  // Bank requests
+  // ==========================================================================
+
+  logic [1:0]  bank_req;
+  logic [1:0]  bank_we;
+  logic [7:0]  bank_addr [2];
+  logic [31:0] bank_rdata [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (fill_bank == b[0]) begin
+        bank_req[b]  = write_req;
+        bank_we[b]   = 1'b1;
+        bank_addr[b] = write_addr;
+      end else begin
+        bank_req[b]  = read_req;
+        bank_we[b]   = 1'b0;
+        bank_addr[b] = read_addr;
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    tf_sram_sp u_sram (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .req       (bank_req[b]),
+      .we        (bank_we[b]),
+      .addr      (bank_addr[b]),
+      .wdata     (write_data),
+      .wmask     (write_mask),
+      .rdata     (bank_rdata[b]),
+      .bist_en   (bist_en),
+      .bist_req  (bist_req),
+      .bist_we   (bist_we),
+      .bist_addr (bist_addr),
+      .bist_data (bist_data)
+    );
+  end
+
+  assign bist_rdata = {bank_rdata[1], bank_rdata[0]};
+
+  // ==========================================================================
+  // Read data select
+  // ==========================================================================
+
+  // The bank of each read follows it for two cycles, because a tick can swap
+  // the banks while the read is in flight.
+  logic read_pending;
+  logic read_bank_1;
+  logic read_bank_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_req)     read_bank_1 <= ~fill_bank;
+    if (read_pending) read_bank_2 <= read_bank_1;
+  end
+
+  assign read_data = bank_rdata[read_bank_2];
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  /* verilator lint_off SYNCASYNCNET */
+  assert_no_read_during_bist: assert property (
+    @(posedge clk) disable iff (!rst_n)
+      !((read_req || write_req) && bist_en)
+  );
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
