@@ -52,3 +52,58 @@ $(SYNTH_DIR)/$(1)/synth.v: $(SYNTH_DIR)/$(1)/inputs.sha256
 	@grep -E 'FLOW-040|PROOF-001' $$(@D)/synth.log
 	@cat $$(@D)/cell_counts.rpt
 endef
+
+# ----------------------------------------------------------------------------
+# Equivalence of one level
+# ----------------------------------------------------------------------------
+EQUIV_DIR      ?= build/equiv
+EQUIV_WALL_S   ?= 3600
+
+.PHONY: equiv-engine equiv-top
+
+equiv-engine: $(SYNTH_DIR)/$(ENGINE_RUN)/synth.v
+	$(call equiv_level,$(ENGINE_RUN),tf_engine,$(ENGINE_DESIGN))
+
+equiv-top: $(SYNTH_DIR)/tf_top/synth.v
+	$(call equiv_level,tf_top,tf_top,$(TOP_DESIGN))
+
+# $(1) run name, $(2) top, $(3) design JSON
+#
+# The checker refuses inputs in its working folder and paths through the
+# build link, so it runs in the resolved folder with its inputs one below.
+# Several clocks need control_rule off, which leaves glitches and crossings
+# to sign-off. scan_en is held low because the chains are stitched in layout.
+define equiv_level
+@rm -rf $(EQUIV_DIR)/$(1)
+@mkdir -p $(EQUIV_DIR)/$(1)/inputs
+@cp $(SYNTH_DIR)/$(1)/synth.v $(SYNTH_DIR)/$(1)/reference.v $(SYNTH_DIR)/$(1)/reference.v.boxes $(EQUIV_DIR)/$(1)/inputs/
+@cp -r $(SYNTH_DIR)/$(1)/stages $(EQUIV_DIR)/$(1)/inputs/stages
+@clocks=$$(python3 -c 'import json, sys; print(", ".join(repr(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]))' $(3)) \
+  || { echo "equivalence: no clocks in $(3)"; exit 1; }; \
+{ echo "input_paths:"; \
+  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+  echo "  - ['inputs/synth.v', 'inputs/reference.v.boxes']"; \
+  echo "verilog_design1_top: '$(2)'"; \
+  echo "verilog_design2_top: '$(2)'"; \
+  echo "liberty_files: [$(foreach lib,$(SYNTH_LIBS),'$(lib)',)]" | sed 's/,]$$/]/'; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$$clocks]"; \
+  case "$$clocks" in *,*) echo "control_rule: off";; esac; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['inputs/stages']"; \
+  echo "threads: $(SYNTH_THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'equiv.log'"; \
+} > $(EQUIV_DIR)/$(1)/job.yaml
+@echo "equivalence: $(1)"
+@cd $$(realpath $(EQUIV_DIR)/$(1)) || exit 1; \
+  start=$$(date +%s); \
+  taskset -c $(SYNTH_CPUS) $(EQUIV) --config job.yaml > equiv.out 2>&1; \
+  status=$$?; \
+  grep -h 'Verdict' equiv.out | sed 's/^.*\] //'; \
+  echo "equivalence: $(1) exit $$status after $$(( $$(date +%s) - start )) s"; \
+  exit $$status
+endef
