@@ -73,10 +73,8 @@ set_output_delay {*}$cfg_edge -max 12.50 [get_ports {cfg_rdata* cfg_ack}]
 set_input_delay  {*}$test_edge -min  0.00 [get_ports {tap_tms tap_tdi}]
 set_input_delay  {*}$test_edge -max 20.00 [get_ports {tap_tms tap_tdi}]
 
-# tap_tdo leaves on the falling edge and is sampled on the next rising one,
-# so its budget counts from the falling edge.
-set_output_delay {*}$test_edge -clock_fall -min  0.00 [get_ports tap_tdo]
-set_output_delay {*}$test_edge -clock_fall -max 20.00 [get_ports tap_tdo]
+set_output_delay {*}$test_edge -min  0.00 [get_ports tap_tdo]
+set_output_delay {*}$test_edge -max 20.00 [get_ports tap_tdo]
 
 # ----------------------------------------------------------------------------
 # Scan chains on clk_test
@@ -99,7 +97,7 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_main]
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk_main] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_main] -to [get_clocks clk_cfg]
 
-# The TAP's BIST start toggle crosses from clk_test to clk_main.
+# The TAP's BIST start level crosses from clk_test to clk_main.
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk_test] -to [get_clocks clk_main]
 set_false_path -hold -from [get_clocks clk_test] -to [get_clocks clk_main]
 

@@ -46,10 +46,8 @@ set_output_delay {*}$test_edge -max 12.50 [get_ports {cfg_rdata* cfg_ack}]
 set_input_delay  {*}$test_edge -min  0.00 [get_ports {tap_tms tap_tdi}]
 set_input_delay  {*}$test_edge -max 20.00 [get_ports {tap_tms tap_tdi}]
 
-# tap_tdo leaves on the falling edge and is sampled on the next rising one,
-# so its budget counts from the falling edge.
-set_output_delay {*}$test_edge -clock_fall -min  0.00 [get_ports tap_tdo]
-set_output_delay {*}$test_edge -clock_fall -max 20.00 [get_ports tap_tdo]
+set_output_delay {*}$test_edge -min  0.00 [get_ports tap_tdo]
+set_output_delay {*}$test_edge -max 20.00 [get_ports tap_tdo]
 
 # ----------------------------------------------------------------------------
 # Scan chains on clk_test

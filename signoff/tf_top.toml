@@ -124,12 +124,30 @@ reason = "read data held while the acknowledge level is high; clk_cfg loads it o
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_tap.bist_start_request"]
-reason = "the TAP's BIST start toggle from clk_test, synchronized and edge-detected in the register file"
+reason = "the TAP's BIST_START level from clk_test, synchronized and edge-detected in the register file"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.bist_status"]
 reason = "BIST status levels from clk_main, read by the TAP at Capture-DR long after they settle"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["hit_data_*[31]", "hit_data_*[30]", "hit_data_*[29]", "hit_data_*[28]"]
+reason = "reserved bits of the hit word, ignored by the calibration stage"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hit_data_*[27]", "hit_data_*[26]", "hit_data_*[25]", "hit_data_*[24]"]
+reason = "upper TDC time bits, which do not change the 16-bit time relative to the window"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in[19]", "scan_in[18]", "scan_in[17]", "scan_in[16]"]
+reason = "inputs of the top's own scan chains, read only once the chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
 # Inserted test logic
