@@ -1,0 +1,119 @@
+# ============================================================================
+# flow.mk
+# Floorplan, placement and global route of both levels
+# ============================================================================
+
+LAYOUT_DIR     ?= build/layout
+SYNTH_DIR      ?= build/synth
+PNR_THREADS    ?= 4
+PNR_CPUS       ?= 8-11
+OPENROAD       ?= openroad
+
+ENGINE_NETLIST ?= $(SYNTH_DIR)/tf_engine/synth.v
+ENGINE_SDC     ?= constraints/tf_engine_func.sdc
+TOP_NETLIST    ?= $(SYNTH_DIR)/tf_top/synth.v
+TOP_SDC        ?= constraints/tf_top_func.sdc
+SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
+
+ENGINE_DIR     := $(LAYOUT_DIR)/tf_engine
+TOP_DIR        := $(LAYOUT_DIR)/tf_top
+ENGINE_LEF     := $(ENGINE_DIR)/tf_engine.lef
+COMMON_TCL     := flow/common/load.tcl flow/common/scan.tcl flow/common/reports.tcl flow/common/floorplan.tcl
+
+.PHONY: floorplan-engine place-engine groute-engine abstract-engine
+.PHONY: floorplan-top place-top groute-top
+.PHONY: FORCE
+
+floorplan-engine: $(ENGINE_DIR)/floorplan.odb
+place-engine:     $(ENGINE_DIR)/place.odb
+groute-engine:    $(ENGINE_DIR)/groute.odb
+abstract-engine:  $(ENGINE_LEF)
+floorplan-top:    $(TOP_DIR)/floorplan.odb
+place-top:        $(TOP_DIR)/place.odb
+groute-top:       $(TOP_DIR)/groute.odb
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when one
+# of them changes, so a stage reruns on new content and never on a new date.
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+ENGINE_SETTINGS := flow/tf_engine/settings.tcl flow/tf_engine/pins.tcl $(COMMON_TCL)
+TOP_SETTINGS    := flow/tf_top/settings.tcl flow/tf_top/pins.tcl $(COMMON_TCL)
+
+# The functional constraints source their level's shared file and the
+# sign-off helper, so both count as inputs.
+ENGINE_CONSTRAINTS := $(ENGINE_SDC) $(wildcard $(dir $(ENGINE_SDC))tf_engine_common.sdc) $(SIGNOFF_HELPER)
+TOP_CONSTRAINTS    := $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))tf_top_common.sdc) $(SIGNOFF_HELPER)
+
+$(eval $(call content_stamp,$(ENGINE_DIR)/floorplan.sha256,$(ENGINE_NETLIST) $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/tf_engine/floorplan.tcl))
+$(eval $(call content_stamp,$(ENGINE_DIR)/place.sha256,$(ENGINE_DIR)/floorplan.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/tf_engine/place.tcl))
+$(eval $(call content_stamp,$(ENGINE_DIR)/groute.sha256,$(ENGINE_DIR)/place.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/tf_engine/groute.tcl))
+$(eval $(call content_stamp,$(ENGINE_DIR)/abstract.sha256,$(ENGINE_DIR)/groute.odb $(ENGINE_SETTINGS) flow/tf_engine/abstract.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/floorplan.sha256,$(TOP_NETLIST) $(TOP_CONSTRAINTS) $(ENGINE_LEF) $(TOP_SETTINGS) flow/tf_top/floorplan.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/place.sha256,$(TOP_DIR)/floorplan.odb $(TOP_CONSTRAINTS) $(TOP_SETTINGS) flow/tf_top/place.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/groute.sha256,$(TOP_DIR)/place.odb $(TOP_CONSTRAINTS) $(TOP_SETTINGS) flow/tf_top/groute.tcl))
+
+# ----------------------------------------------------------------------------
+# Stage runs
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) stage, $(3) netlist, $(4) constraints, $(5) product
+#
+# The router does not stop on a script error when run without a terminal,
+# so a stage passes only if it wrote its product, which each script saves
+# after everything else.
+define run_stage
+	$(if $(PNR),,$(error PNR is not set; the router comes from the tool settings))
+	@echo "layout: $(1) $(2)"
+	@rm -f $(5)
+	@LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(PNR_THREADS) NETLIST=$(3) SDC_FILE=$(4) ENGINE_LEF=$(ENGINE_LEF) \
+	  taskset -c $(PNR_CPUS) $(PNR) flow/$(1)/$(2).tcl < /dev/null > $(LAYOUT_DIR)/$(1)/$(2).log 2>&1; \
+	  if [ ! -s $(5) ] || grep -q '^Error' $(LAYOUT_DIR)/$(1)/$(2).log; then \
+	    rm -f $(5); tail -n 30 $(LAYOUT_DIR)/$(1)/$(2).log; exit 1; \
+	  fi
+endef
+
+# $(1) level, $(2) stage, $(3) extra LEFs, $(4) product
+#
+# The router cannot draw, so the pictures come from OpenROAD reading the
+# stage's DEF. A stage without its pictures is not done.
+define draw_stage
+	@QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LEVEL=$(1) STAGE=$(2) EXTRA_LEFS="$(3)" \
+	  taskset -c $(PNR_CPUS) $(OPENROAD) -exit -no_init flow/common/image.tcl > $(LAYOUT_DIR)/$(1)/$(2).image.log 2>&1 \
+	  && [ -s $(LAYOUT_DIR)/$(1)/$(2).png ] || { rm -f $(4); tail -n 30 $(LAYOUT_DIR)/$(1)/$(2).image.log; exit 1; }
+endef
+
+$(ENGINE_DIR)/floorplan.odb: $(ENGINE_DIR)/floorplan.sha256
+	$(call run_stage,tf_engine,floorplan,$(ENGINE_NETLIST),$(ENGINE_SDC),$@)
+	$(call draw_stage,tf_engine,floorplan,,$@)
+
+$(ENGINE_DIR)/place.odb: $(ENGINE_DIR)/place.sha256
+	$(call run_stage,tf_engine,place,,$(ENGINE_SDC),$@)
+	$(call draw_stage,tf_engine,place,,$@)
+
+$(ENGINE_DIR)/groute.odb: $(ENGINE_DIR)/groute.sha256
+	$(call run_stage,tf_engine,groute,,$(ENGINE_SDC),$@)
+	$(call draw_stage,tf_engine,groute,,$@)
+
+$(ENGINE_LEF): $(ENGINE_DIR)/abstract.sha256
+	$(call run_stage,tf_engine,abstract,,$(ENGINE_SDC),$@)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sha256
+	$(call run_stage,tf_top,floorplan,$(TOP_NETLIST),$(TOP_SDC),$@)
+	$(call draw_stage,tf_top,floorplan,$(ENGINE_LEF),$@)
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha256
+	$(call run_stage,tf_top,place,,$(TOP_SDC),$@)
+	$(call draw_stage,tf_top,place,$(ENGINE_LEF),$@)
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.sha256
+	$(call run_stage,tf_top,groute,,$(TOP_SDC),$@)
+	$(call draw_stage,tf_top,groute,$(ENGINE_LEF),$@)

@@ -1,0 +1,31 @@
+# ============================================================================
+# pins.tcl
+# Signal pin edges of tf_top
+# ============================================================================
+
+# Clocks and resets at the southwest corner with the test pins beside them,
+# hit streams high on the west edge next to the calibration SRAMs, and the
+# segment link and register port on the north edge east of the SRAMs.
+proc place_top_pins {} {
+  set block  [ord::get_db_block]
+  set die    [$block getDieArea]
+  set width  [microns [$die xMax]]
+  set height [microns [$die yMax]]
+
+  set calib_end 0.0
+  foreach inst [instances_of $::calib_master] {
+    set calib_end [expr {max($calib_end, [microns [[$inst getBBox] xMax]])}]
+  }
+
+  set corner_end [expr {$::core_margin + $::corner_pin_span}]
+  set south_end  [expr {$corner_end + $::south_pin_span}]
+  set west_start [expr {$height - $::core_margin - $::west_pin_span}]
+  set west_end   [expr {$height - $::core_margin}]
+  set north_end  [expr {$width - $::core_margin}]
+
+  set_io_pin_constraint -pin_names [signal_pins $::corner_pins] -region bottom:$::core_margin-$corner_end
+  set_io_pin_constraint -pin_names [signal_pins $::south_pins]  -region bottom:$corner_end-$south_end
+  set_io_pin_constraint -pin_names [signal_pins $::west_pins]   -region left:$west_start-$west_end
+  set_io_pin_constraint -pin_names [signal_pins $::north_pins]  -region top:$calib_end-$north_end
+  place_pins -hor_layers $::pin_hor_layer -ver_layers $::pin_ver_layer
+}

@@ -1,0 +1,101 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of the tf_top level
+# ============================================================================
+
+set level tf_top
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set calib_master     RM_IHPSG13_1P_256x32_c2_bm_bist
+set engine_master    tf_engine
+set sram_masters     [list $calib_master]
+set block_lefs       [list $::env(ENGINE_LEF)]
+set dont_use_cells   {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set target_utilization   0.62
+set site                 CoreSite
+set core_margin          50.4
+set west_strip_width     120.0
+set south_share          0.2
+set min_strip_height     60.0
+set engine_channel       20.16
+set max_engine_channel   30.0
+set calib_gap            20.16
+set macro_halo_x         10.0
+set macro_halo_y         20.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_hor_layer        Metal3
+set pin_ver_layer        Metal4
+set corner_pins          {clk_main clk_cfg rst_main_n rst_cfg_n}
+set corner_pin_span      60.0
+set south_pins           {clk_test rst_test_n tap_* test_mode scan_en scan_in* scan_out*}
+set south_pin_span       400.0
+set west_pins            {hit_*}
+set west_pin_span        700.0
+set north_pins           {seg_* cfg_*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Core ring, 45 um a side with its offset
+set ring_width           18.0
+set ring_spacing         5.0
+set ring_offset          4.0
+set ring_tap_length      30.0
+
+# Each rail joins the straps through a via stack that closes tracks on all
+# thin layers, so the straps are narrow and far apart.
+set rail_width           0.44
+set strap_width          2.2
+set strap_spacing        35.6
+set strap_pitch          75.6
+set strap_offset         18.9
+
+# TopMetal2 lines over 5 um wide that run side by side for more than 50 um
+# must keep 5 um apart; these keep 10.
+set power_strap_width    10.0
+set power_strap_spacing  10.0
+set power_strap_pitch    40.0
+set power_strap_offset   10.0
+
+# SRAM straps
+set sram_strap_width     2.0
+set sram_strap_spacing   4.0
+set sram_strap_pitch     12.0
+set sram_strap_offset    3.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_in_ports          {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
+set scan_out_ports         {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
+set scan_enable_port       scan_en
+set scan_exclude_patterns  {u_tap.* u_tap/*}
+set scan_band_height       37.8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density        0.70
+set tie_separation       5.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set min_routing_layer    Metal2
+set max_routing_layer    TopMetal1
