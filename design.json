@@ -97,7 +97,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/tf_top/config.mk",
+    "config": "flow/tf_top/settings.tcl",
     "sdc": [
       "constraints/tf_top_func.sdc"
     ]

@@ -65,7 +65,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/tf_engine/config.mk",
+    "config": "flow/tf_engine/settings.tcl",
     "sdc": [
       "constraints/tf_engine_func.sdc"
     ]
