@@ -33,3 +33,63 @@ $(eval $(call synth_level,$(ENGINE_RUN),tf_engine,$(ENGINE_DESIGN),constraints/t
 $(eval $(call synth_level,tf_top,tf_top,$(TOP_DESIGN),constraints/tf_top_func.sdc,,tf_engine,$(wildcard $(ENGINE_VIEWS)/tf_engine_slow.lib),$(wildcard $(ENGINE_VIEWS)/tf_engine.lef)))
 
 -include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Every step runs even after a failure, so that one run shows all misses. A
+# failed step whose name is a key in signoff/pending is an open item; any
+# other failed step fails the run.
+CI_DIR   := build/ci
+CI_STEPS := ci-model ci-bench ci-synth-engine ci-synth-top ci-layout-engine ci-layout-top \
+            ci-stage-engine ci-stage-top ci-early-engine ci-early-top \
+            ci-floorplan-engine ci-floorplan-top ci-equiv-engine ci-equiv-top
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/failed $(CI_DIR)/open
+	@for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "step passed: $$step"; \
+	  elif grep -qE "^$$step[[:space:]]" signoff/pending; then echo "step open: $$step (listed)"; echo "$$step" >> $(CI_DIR)/open; \
+	  else echo "step FAILED: $$step"; echo "$$step" >> $(CI_DIR)/failed; fi; \
+	done
+	@if [ -s $(CI_DIR)/open ]; then echo "open steps, listed in signoff/pending:"; cat $(CI_DIR)/open; fi
+	@if [ -s $(CI_DIR)/failed ]; then echo "failed steps:"; cat $(CI_DIR)/failed; exit 1; fi
+	@echo "CI passed"
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-bench:
+	signoff run signoff/tf_top.toml --only lock,design,bench --out $(CI_DIR)/bench
+
+ci-synth-engine: synth-engine
+ci-synth-top: synth-top
+ci-layout-engine: groute-engine
+ci-layout-top: groute-top
+
+ci-stage-engine:
+	python3 scripts/check_stage.py tf_engine place $(LAYOUT_DIR)/tf_engine/place.summary
+	python3 scripts/check_stage.py tf_engine groute $(LAYOUT_DIR)/tf_engine/groute.summary
+
+ci-stage-top:
+	python3 scripts/check_stage.py tf_top place $(LAYOUT_DIR)/tf_top/place.summary
+	python3 scripts/check_stage.py tf_top groute $(LAYOUT_DIR)/tf_top/groute.summary
+
+ci-early-engine:
+	signoff run signoff/tf_engine.toml --early $(LAYOUT_DIR)/tf_engine/place.def --out $(CI_DIR)/early-tf_engine
+
+ci-early-top:
+	signoff run signoff/tf_top.toml --early $(LAYOUT_DIR)/tf_top/place.def --out $(CI_DIR)/early-tf_top
+
+ci-floorplan-engine:
+	python3 scripts/check_floorplan.py tf_engine $(LAYOUT_DIR)/tf_engine/place.def
+
+ci-floorplan-top:
+	python3 scripts/check_floorplan.py tf_top $(LAYOUT_DIR)/tf_top/place.def --lef $(ENGINE_LEF)
+
+ci-equiv-engine: equiv-engine
+ci-equiv-top: equiv-top
