@@ -4,9 +4,12 @@
 // ============================================================================
 
 module tf_mul16 #(
-  parameter bit          A_SIGNED = 1'b1,
-  parameter bit          B_SIGNED = 1'b1,
-  parameter logic [15:0] ADDEND   = 16'd0
+  parameter bit          A_SIGNED    = 1'b1,
+  parameter bit          B_SIGNED    = 1'b1,
+  parameter int          B_WIDTH     = 16,
+  parameter logic [15:0] ADDEND      = 16'd0,
+  parameter int          PRODUCT_MSB = 31,
+  parameter int          PRODUCT_LSB = 0
 ) (
   input  logic        clk,
   input  logic        enable_partial,
@@ -17,33 +20,76 @@ module tf_mul16 #(
 );
 
   // --------------------------------------------------------------------------
+  // Sizes
+  // --------------------------------------------------------------------------
+
+  // b is read as a B_WIDTH-bit number and gets one Booth digit for every two
+  // bits of its signed form. Product bits above PRODUCT_MSB are never built,
+  // so the caller must know that the product fits, and bits below
+  // PRODUCT_LSB are summed for their carry but not kept.
+  localparam int MULTIPLIER_BITS = B_WIDTH + (B_SIGNED ? 0 : 1);
+  localparam int DIGITS          = (MULTIPLIER_BITS + 1) / 2;
+  localparam int ROWS            = DIGITS + 1;
+  localparam int WIDTH           = PRODUCT_MSB + 1;
+  localparam int LEVELS          = 6;
+
+  function automatic int rows_at(input int level);
+    int count;
+    count = ROWS;
+    for (int i = 0; i < level; i++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  // Each row is written as {~sign, partial}, which adds 2^18 to it. The
+  // constant row takes those back and carries ADDEND, which is used for
+  // rounding.
+  function automatic logic [31:0] constant_row();
+    logic [31:0] total;
+    total = 32'(ADDEND);
+    for (int i = 0; i < DIGITS; i++) begin
+      total = total - (32'd1 << (18 + 2 * i));
+    end
+    return total;
+  endfunction
+
+  localparam logic [31:0] CONSTANT_ROW = constant_row();
+
+  // --------------------------------------------------------------------------
   // Radix-4 Booth rows
   // --------------------------------------------------------------------------
 
-  // Both operands are taken as 17-bit signed values, so one row layout serves
-  // every signedness. The +1 of a negated row goes into the empty low bits of
-  // the next row, the last one into the constant row, which also holds the
-  // sign-extension correction and ADDEND. ADDEND is free that way and is used
-  // for rounding.
-  localparam logic [31:0] SIGN_CORRECTION = 32'haaac_0000;
-
-  logic signed [16:0] multiplicand;
-  logic        [17:0] multiplier;
-  logic        [31:0] rows [10];
+  logic signed [16:0]      multiplicand;
+  logic [2*DIGITS:0]       multiplier;
+  logic [WIDTH-1:0]        rows [ROWS];
 
   assign multiplicand = {A_SIGNED ? a[15] : 1'b0, a};
-  assign multiplier   = {B_SIGNED ? b[15] : 1'b0, b, 1'b0};
 
   always_comb begin
-    logic [2:0]  digit;
-    logic        one;
-    logic        two;
-    logic [8:0]  negate;
-    logic [17:0] magnitude;
-    logic [17:0] partial;
+    multiplier = '0;
+    for (int i = 0; i < 2 * DIGITS; i++) begin
+      if (i < B_WIDTH) begin
+        multiplier[i+1] = b[i];
+      end else begin
+        multiplier[i+1] = B_SIGNED ? b[B_WIDTH-1] : 1'b0;
+      end
+    end
+  end
 
-    for (int i = 0; i < 9; i++) begin
-      digit = (i == 8) ? {multiplier[17], multiplier[17:16]} : multiplier[2*i +: 3];
+  // The +1 of a negated row goes into the empty low bits of the next row,
+  // the last one into the constant row.
+  always_comb begin
+    logic [2:0]        digit;
+    logic              one;
+    logic              two;
+    logic [DIGITS-1:0] negate;
+    logic [17:0]       magnitude;
+    logic [17:0]       partial;
+    logic [31:0]       row;
+
+    for (int i = 0; i < DIGITS; i++) begin
+      digit = multiplier[2*i +: 3];
 
       one       = digit[1] ^ digit[0];
       two       = (digit == 3'b011) || (digit == 3'b100);
@@ -58,89 +104,110 @@ module tf_mul16 #(
       end
 
       partial = magnitude ^ {18{negate[i]}};
-      rows[i] = 32'({~partial[17], partial}) << (2 * i);
+      row     = 32'({~partial[17], partial}) << (2 * i);
 
       if (i > 0) begin
-        rows[i][2*i-2] = negate[i-1];
+        row[2*i-2] = negate[i-1];
       end
+      rows[i] = row[WIDTH-1:0];
     end
 
-    rows[9]     = SIGN_CORRECTION | 32'(ADDEND);
-    rows[9][16] = negate[8];
+    row           = CONSTANT_ROW + (32'(negate[DIGITS-1]) << (2 * (DIGITS - 1)));
+    rows[DIGITS]  = row[WIDTH-1:0];
   end
 
   // --------------------------------------------------------------------------
   // Carry-save tree
   // --------------------------------------------------------------------------
 
-  function automatic logic [31:0] csa_sum(input logic [31:0] x, input logic [31:0] y,
-                                          input logic [31:0] z);
-    return x ^ y ^ z;
-  endfunction
+  logic [WIDTH-1:0] tree [LEVELS+1][ROWS];
 
-  function automatic logic [31:0] csa_carry(input logic [31:0] x, input logic [31:0] y,
-                                            input logic [31:0] z);
-    return ((x & y) | (x & z) | (y & z)) << 1;
-  endfunction
+  always_comb begin
+    logic [WIDTH-1:0] x;
+    logic [WIDTH-1:0] y;
+    logic [WIDTH-1:0] z;
+    logic [WIDTH-1:0] majority;
 
-  // 10 rows to 7
-  logic [31:0] level1 [7];
+    for (int level = 0; level <= LEVELS; level++) begin
+      for (int i = 0; i < ROWS; i++) begin
+        tree[level][i] = '0;
+      end
+    end
 
-  assign level1[0] = csa_sum  (rows[0], rows[1], rows[2]);
-  assign level1[1] = csa_carry(rows[0], rows[1], rows[2]);
-  assign level1[2] = csa_sum  (rows[3], rows[4], rows[5]);
-  assign level1[3] = csa_carry(rows[3], rows[4], rows[5]);
-  assign level1[4] = csa_sum  (rows[6], rows[7], rows[8]);
-  assign level1[5] = csa_carry(rows[6], rows[7], rows[8]);
-  assign level1[6] = rows[9];
+    for (int i = 0; i < ROWS; i++) begin
+      tree[0][i] = rows[i];
+    end
 
-  // 7 rows to 5
-  logic [31:0] level2 [5];
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int group = 0; group < ROWS / 3; group++) begin
+        if (3 * group + 2 < rows_at(level)) begin
+          x        = tree[level][3*group];
+          y        = tree[level][3*group+1];
+          z        = tree[level][3*group+2];
+          majority = (x & y) | (x & z) | (y & z);
 
-  assign level2[0] = csa_sum  (level1[0], level1[1], level1[2]);
-  assign level2[1] = csa_carry(level1[0], level1[1], level1[2]);
-  assign level2[2] = csa_sum  (level1[3], level1[4], level1[5]);
-  assign level2[3] = csa_carry(level1[3], level1[4], level1[5]);
-  assign level2[4] = level1[6];
+          tree[level+1][2*group]   = x ^ y ^ z;
+          tree[level+1][2*group+1] = majority << 1;
+        end
+      end
 
-  // 5 rows to 4
-  logic [31:0] level3 [4];
-
-  assign level3[0] = csa_sum  (level2[0], level2[1], level2[2]);
-  assign level3[1] = csa_carry(level2[0], level2[1], level2[2]);
-  assign level3[2] = level2[3];
-  assign level3[3] = level2[4];
-
-  // 4 rows to 3
-  logic [31:0] level4 [3];
-
-  assign level4[0] = csa_sum  (level3[0], level3[1], level3[2]);
-  assign level4[1] = csa_carry(level3[0], level3[1], level3[2]);
-  assign level4[2] = level3[3];
-
-  // 3 rows to 2
-  logic [31:0] sum_row;
-  logic [31:0] carry_row;
-
-  assign sum_row   = csa_sum  (level4[0], level4[1], level4[2]);
-  assign carry_row = csa_carry(level4[0], level4[1], level4[2]);
+      // Rows left over from the groups of three pass to the next level.
+      for (int i = 0; i < ROWS; i++) begin
+        if (i >= 3 * (rows_at(level) / 3) && i < rows_at(level)) begin
+          tree[level+1][2*(rows_at(level)/3) + i - 3*(rows_at(level)/3)] = tree[level][i];
+        end
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Stage registers
   // --------------------------------------------------------------------------
 
-  logic [31:0] sum_q;
-  logic [31:0] carry_q;
+  // Bits below PRODUCT_LSB are added here already, and only their carry is
+  // kept.
+  logic [WIDTH-1:0]               tree_sum;
+  logic [WIDTH-1:0]               tree_carry;
+  logic                           low_carry;
+  logic [PRODUCT_MSB:PRODUCT_LSB] sum_q;
+  logic [PRODUCT_MSB:PRODUCT_LSB] carry_q;
+  logic                           low_carry_q;
+  logic [PRODUCT_MSB:PRODUCT_LSB] product_q;
+
+  assign tree_sum   = tree[LEVELS][0];
+  assign tree_carry = tree[LEVELS][1];
+
+  if (PRODUCT_LSB > 0) begin : g_low
+    logic [PRODUCT_LSB:0] low_total;
+
+    assign low_total = (PRODUCT_LSB+1)'(tree_sum[PRODUCT_LSB-1:0])
+                     + (PRODUCT_LSB+1)'(tree_carry[PRODUCT_LSB-1:0]);
+    assign low_carry = low_total[PRODUCT_LSB];
+  end else begin : g_no_low
+    assign low_carry = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (enable_partial) begin
-      sum_q   <= sum_row;
-      carry_q <= carry_row;
+      sum_q       <= tree_sum[PRODUCT_MSB:PRODUCT_LSB];
+      carry_q     <= tree_carry[PRODUCT_MSB:PRODUCT_LSB];
+      low_carry_q <= low_carry;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (enable_product) product <= sum_q + carry_q;
+    if (enable_product) product_q <= sum_q + carry_q + (PRODUCT_MSB-PRODUCT_LSB+1)'(low_carry_q);
+  end
+
+  always_comb begin
+    product = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (i > PRODUCT_MSB) begin
+        product[i] = (A_SIGNED || B_SIGNED) ? product_q[PRODUCT_MSB] : 1'b0;
+      end else if (i >= PRODUCT_LSB) begin
+        product[i] = product_q[i];
+      end
+    end
   end
 
 endmodule
