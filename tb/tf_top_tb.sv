@@ -217,7 +217,7 @@ module tf_top_tb;
           count_last[count_mem[i][47:44]] = i;
       end
 
-    if (hit_mem[0] === '1 && write_mem[0] === '1 && test_name != "regs" && test_name != "idle")
+    if (hit_mem[0] === '1 && write_mem[0] === '1 && test_name != "idle")
       fail($sformatf("no stimulus found in %s", folder));
   endtask
 
@@ -1048,6 +1048,20 @@ module tf_top_tb;
     phase_wait(1);
     phase_counters(1);
 
+    // every local wire of engine 1 on one layer
+    phase_writes(2);
+    phase_baseline(2);
+    phase_start(2, 1);
+    phase_wait(2);
+    phase_counters(2);
+
+    // bursts into engine 3 with hits queued at the tick
+    phase_writes(3);
+    phase_baseline(3);
+    phase_start(3, 1);
+    phase_wait(3);
+    phase_counters(3);
+
     wait_until_cycle(window_start(current_window() + 1) + 100);
     check_slots_free("after windows at the candidate limit");
     check_hits_in("after overflow");
@@ -1266,6 +1280,18 @@ module tf_top_tb;
     tap_check_bypass(4'b1010);
     tap_reset();
     tap_read_idcode("after Test-Logic-Reset");
+
+    // empty roads on masked wires, then MIN_HITS above the hits left
+    for (int phase = 0; phase < 2; phase++) begin
+      phase_writes(phase);
+      phase_baseline(phase);
+      phase_start(phase, 1);
+      phase_wait(phase);
+      phase_counters(phase);
+    end
+    reg_write(REG_PARAM + 12'd8, {16'h0, PARAM_RESET[8]});
+    check_slots_free("after masked-wire tracks");
+    check_hits_in("after masked-wire tracks");
     check_link_count();
   endtask
 
