@@ -69,7 +69,7 @@ S2     A muon whose hits arrive on both       high      Queued hits reach the ol
        sides of a window tick is split.                 tick (tick in order through the FIFOs).     hits). The straddle is open and listed.
                                                         Copying the last drift time of hits into
                                                         the new bank is not built.
-S3     A road without a hit (masked wire)     high      An empty road passes the parent on with     Bench run ``workload`` with a masked wire
+S3     A road without a hit (masked wire)     high      An empty road passes the parent on with     Bench run ``regs`` with a masked wire
        has no rule and loses the muon.                  chi2 penalty MISS_PEN and an unchanged      on one layer; model known-answer test.
                                                         hit count; segments need MIN_HITS.
 S4     288 overlap wires do not fit a         high      One 16-bit time per wire, two wires a       Model and bench: engine 1 receives hits on
