@@ -95,6 +95,12 @@ module tf_hyp_manager #(
   localparam logic [9:0]  DEADLINE      = 10'd464;
   localparam int          UPDATE_BOUND  = 36;
 
+  // steps from hit A to hit B
+  localparam logic [1:0]  STEP_DOWN_2   = 2'd0;
+  localparam logic [1:0]  STEP_DOWN_1   = 2'd1;
+  localparam logic [1:0]  STEP_UP_1     = 2'd2;
+  localparam logic [1:0]  STEP_UP_2     = 2'd3;
+
   // ==========================================================================
   // Types and helpers
   // ==========================================================================
@@ -122,6 +128,16 @@ module tf_hyp_manager #(
     logic       a_valid;
     logic [5:0] a_wire;
   } road_t;
+
+  // Road as held for a later layer. Hit B always lies one or two wires from
+  // hit A, so it is kept as a step.
+  typedef struct packed {
+    logic       extra;
+    logic       b_valid;
+    logic [1:0] b_step;
+    logic       a_valid;
+    logic [5:0] a_wire;
+  } road_code_t;
 
   // parent on its way from the buffers to a lane
   typedef struct packed {
@@ -163,6 +179,21 @@ module tf_hyp_manager #(
       return {value[16], 4'd0, a[4:0]};
     end
     return {value[16], 4'(top - 4), 5'(a >> (top - 5))};
+  endfunction
+
+  function automatic road_t road_decode(input road_code_t code);
+    logic [5:0] step;
+    case (code.b_step)
+      STEP_DOWN_2: step = 6'h3E;
+      STEP_DOWN_1: step = 6'h3F;
+      STEP_UP_1:   step = 6'h01;
+      default:     step = 6'h02;
+    endcase
+    return '{extra:   code.extra,
+             b_valid: code.b_valid,
+             b_wire:  code.b_valid ? (code.a_wire + step) : 6'd0,
+             a_valid: code.a_valid,
+             a_wire:  code.a_wire};
   endfunction
 
   function automatic logic [8:0] buffer_address(input logic [2:0] layer, input logic [5:0] local_wire);
@@ -245,16 +276,18 @@ module tf_hyp_manager #(
   logic [3:0]       cand_next_layer [CANDS];
   logic [5:0]       cand_group      [CANDS];
   logic [2:0]       cand_count      [CANDS];
-  road_t            cand_road       [CANDS][4];
+  road_code_t       cand_road       [CANDS][4];
   logic [3:0]       cand_total;
 
   logic [CANDS-1:0] cand_ready;
   logic [CANDS-1:0] cand_unfinished;
+  logic [CANDS-1:0] cand_settled;
 
   always_comb begin
     for (int c = 0; c < CANDS; c++) begin
       cand_ready[c]      = cand_active[c] && !cand_busy[c] && !cand_next_layer[c][3];
       cand_unfinished[c] = cand_active[c] && !cand_next_layer[c][3];
+      cand_settled[c]    = cand_active[c] && !cand_busy[c] && (cand_next_layer[c][3] || deadline);
     end
   end
 
@@ -390,31 +423,45 @@ module tf_hyp_manager #(
     packed_c02_right <= pack_offdiag(-17'(signed'(p_xt)));
   end
 
+  // Rank 0 (sigma0 = -1) is written from stage 4 and rank 1 (sigma0 = +1)
+  // from stage 5. Both are built from the product, which holds until the next
+  // seed reaches stage 3.
+  logic               seed_right;
+  logic [6:0]         seed_place;
   logic               seed_layer;
   logic [5:0]         seed_wire;
   logic signed [17:0] seed_xw;
   logic signed [16:0] seed_dm;
-  logic signed [17:0] seed_x_left;
-  logic signed [17:0] seed_x_right;
+  logic signed [17:0] seed_x_wide;
   logic signed [18:0] seed_t_wide;
-  logic [15:0]        seed_x_field [2];
+  logic [15:0]        seed_x_field;
   logic [13:0]        seed_t_field;
+  logic [9:0]         seed_c02;
+  logic [7:0]         seed_lat;
   logic [127:0]       seed_record;
-  logic [127:0]       seed_record_right;
   logic               seed_write_req;
   logic [7:0]         seed_write_slot;
 
-  assign seed_layer   = seed_address[4] >= 7'(WIRES);
-  assign seed_wire    = seed_layer ? 6'(seed_address[4] - 7'(WIRES)) : seed_address[4][5:0];
-  assign seed_xw      = 18'({seed_wire, 9'd256}) + (seed_layer ? 18'sd256 : 18'sd0);
-  assign seed_dm      = seed_product[31:15];
-  assign seed_x_left  = seed_xw - 18'(seed_d);
-  assign seed_x_right = seed_xw + 18'(seed_d);
-  assign seed_t_wide  = 19'(seed_dm) - 19'(seed_d);
+  assign seed_right  = seed_stage[5];
+  assign seed_place  = seed_right ? seed_address[5] : seed_address[4];
+  assign seed_layer  = seed_place >= 7'(WIRES);
+  assign seed_wire   = seed_layer ? 6'(seed_place - 7'(WIRES)) : seed_place[5:0];
+  assign seed_xw     = 18'({seed_wire, 9'd256}) + (seed_layer ? 18'sd256 : 18'sd0);
+  assign seed_dm     = seed_product[31:15];
+  assign seed_x_wide = seed_right ? (seed_xw + 18'(seed_d)) : (seed_xw - 18'(seed_d));
+  assign seed_t_wide = 19'(seed_dm) - 19'(seed_d);
+  assign seed_c02    = seed_right ? packed_c02_right : packed_c02_left;
+  assign seed_lat    = seed_right ? 8'({seed_layer, ~seed_layer}) : 8'd0;
 
   always_comb begin
-    seed_x_field[0] = (seed_x_left < -18'sd32768) ? 16'h8000 : seed_x_left[15:0];
-    seed_x_field[1] = (seed_x_right > 18'sd32767) ? 16'h7FFF : seed_x_right[15:0];
+    if (seed_x_wide > 18'sd32767) begin
+      seed_x_field = 16'h7FFF;
+    end else if (seed_x_wide < -18'sd32768) begin
+      seed_x_field = 16'h8000;
+    end else begin
+      seed_x_field = seed_x_wide[15:0];
+    end
+
     if (seed_t_wide > 19'sd8191) begin
       seed_t_field = 14'h1FFF;
     end else if (seed_t_wide < -19'sd8192) begin
@@ -424,20 +471,13 @@ module tf_hyp_manager #(
     end
   end
 
-  // rank 0 is sigma0 = -1, rank 1 is sigma0 = +1
-  assign seed_record = {seed_x_field[0], 12'd0, seed_t_field,
+  assign seed_record = {seed_x_field, 12'd0, seed_t_field,
                         packed_c00, packed_c11, packed_c22,
-                        10'd0, packed_c02_left, 10'd0,
-                        12'd0, 8'd0, 4'd1, 2'd0};
+                        10'd0, seed_c02, 10'd0,
+                        12'd0, seed_lat, 4'd1, 2'd0};
 
   always_ff @(posedge clk) begin
-    if (seed_stage[4]) begin
-      seed_record_right <= {seed_x_field[1], 12'd0, seed_t_field,
-                            packed_c00, packed_c11, packed_c22,
-                            10'd0, packed_c02_right, 10'd0,
-                            12'd0, 8'({seed_layer, ~seed_layer}), 4'd1, 2'd0};
-      seed_group        <= free_group;
-    end
+    if (seed_stage[4]) seed_group <= free_group;
   end
 
   assign seed_write_req  = seed_stage[4] || seed_stage[5];
@@ -455,14 +495,42 @@ module tf_hyp_manager #(
 
   assign store_write_req  = survivor_req || seed_write_req;
   assign store_write_slot = survivor_req ? survivor_slot : seed_write_slot;
-  assign store_write_data = survivor_req ? survivor_data
-                          : (seed_stage[5] ? seed_record_right : seed_record);
+  assign store_write_data = survivor_req ? survivor_data : seed_record;
 
   assign write_cand = survivor_req ? survivor_cand : (seed_stage[5] ? seed_cand[5] : seed_cand[4]);
   assign write_rank = survivor_req ? survivor_rank : {1'b0, seed_stage[5]};
   assign write_last = survivor_req ? survivor_last : seed_stage[5];
   assign write_x    = store_write_data[127:112];
   assign write_s    = store_write_data[111:100];
+
+  // Written records are registered before the prediction, because the
+  // survivor record comes through the list select of the prune unit.
+  logic               written_stage;
+  logic [2:0]         written_cand;
+  logic [1:0]         written_rank;
+  logic               written_last;
+  logic [2:0]         written_layer;
+  logic signed [15:0] written_x;
+  logic signed [11:0] written_s;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_stage <= 1'b0;
+    end else begin
+      written_stage <= store_write_req && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_write_req) begin
+      written_cand  <= write_cand;
+      written_rank  <= write_rank;
+      written_last  <= write_last;
+      written_layer <= cand_next_layer[write_cand][2:0];
+      written_x     <= write_x;
+      written_s     <= write_s;
+    end
+  end
 
   // prediction stage
   logic               road_stage;
@@ -476,17 +544,17 @@ module tf_hyp_manager #(
     if (!rst_n) begin
       road_stage <= 1'b0;
     end else begin
-      road_stage <= store_write_req && !clear;
+      road_stage <= written_stage && !clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (store_write_req) begin
-      road_cand  <= write_cand;
-      road_rank  <= write_rank;
-      road_last  <= write_last;
-      road_layer <= cand_next_layer[write_cand][2:0];
-      road_xp    <= 18'(write_x) + 18'(write_s) * signed'({15'd0, cand_next_layer[write_cand][2:0]});
+    if (written_stage) begin
+      road_cand  <= written_cand;
+      road_rank  <= written_rank;
+      road_last  <= written_last;
+      road_layer <= written_layer;
+      road_xp    <= 18'(written_x) + 18'(written_s) * signed'({15'd0, written_layer});
     end
   end
 
@@ -496,7 +564,10 @@ module tf_hyp_manager #(
   logic signed [9:0]  road_centre;
   logic [8:0]         road_fraction;
   logic signed [9:0]  road_order [3];
+  logic [1:0]         road_step  [3];
 
+  // Steps from one road wire to another are known from the order alone, in
+  // pairs 0-1, 0-2 and 1-2, so the choice stage needs no subtraction.
   always_comb begin
     road_row      = read_map[WIRES * road_layer +: WIRES];
     road_q        = 19'(road_xp) - (road_layer[0] ? 19'sd256 : 19'sd0);
@@ -508,14 +579,17 @@ module tf_hyp_manager #(
       road_order[0] = road_centre - 10'sd1;
       road_order[1] = road_centre;
       road_order[2] = road_centre + 10'sd1;
+      road_step     = '{STEP_UP_1, STEP_UP_2, STEP_UP_1};
     end else if (road_fraction <= 9'd256) begin
       road_order[0] = road_centre;
       road_order[1] = road_centre - 10'sd1;
       road_order[2] = road_centre + 10'sd1;
+      road_step     = '{STEP_DOWN_1, STEP_UP_1, STEP_UP_2};
     end else begin
       road_order[0] = road_centre;
       road_order[1] = road_centre + 10'sd1;
       road_order[2] = road_centre - 10'sd1;
+      road_step     = '{STEP_UP_1, STEP_DOWN_1, STEP_DOWN_2};
     end
   end
 
@@ -523,8 +597,10 @@ module tf_hyp_manager #(
   logic [2:0]         choice_cand;
   logic [1:0]         choice_rank;
   logic               choice_last;
-  logic [63:0]        choice_row;
+  logic [WIRES-1:0]   choice_row;
+  logic [63:0]        choice_row_padded;
   logic signed [9:0]  choice_order [3];
+  logic [1:0]         choice_step  [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -539,31 +615,38 @@ module tf_hyp_manager #(
       choice_cand  <= road_cand;
       choice_rank  <= road_rank;
       choice_last  <= road_last;
-      choice_row   <= 64'(road_row);
+      choice_row   <= road_row;
       choice_order <= road_order;
+      choice_step  <= road_step;
     end
   end
 
   // road choice stage
   logic [2:0] road_present;
   road_t      road_found;
+  road_code_t road_kept;
+
+  assign choice_row_padded = 64'(choice_row);
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       road_present[k] = (choice_order[k] >= 10'sd0) && (choice_order[k] < 10'(WIRES))
-                        && choice_row[choice_order[k][5:0]];
+                        && choice_row_padded[choice_order[k][5:0]];
     end
 
     road_found = '0;
+    road_kept  = '0;
     if (road_present[0]) begin
       road_found.a_valid = 1'b1;
       road_found.a_wire  = choice_order[0][5:0];
       if (road_present[1]) begin
         road_found.b_valid = 1'b1;
         road_found.b_wire  = choice_order[1][5:0];
+        road_kept.b_step   = choice_step[0];
       end else if (road_present[2]) begin
         road_found.b_valid = 1'b1;
         road_found.b_wire  = choice_order[2][5:0];
+        road_kept.b_step   = choice_step[1];
       end
     end else if (road_present[1]) begin
       road_found.a_valid = 1'b1;
@@ -571,12 +654,18 @@ module tf_hyp_manager #(
       if (road_present[2]) begin
         road_found.b_valid = 1'b1;
         road_found.b_wire  = choice_order[2][5:0];
+        road_kept.b_step   = choice_step[2];
       end
     end else if (road_present[2]) begin
       road_found.a_valid = 1'b1;
       road_found.a_wire  = choice_order[2][5:0];
     end
     road_found.extra = &road_present;
+
+    road_kept.extra   = road_found.extra;
+    road_kept.b_valid = road_found.b_valid;
+    road_kept.a_valid = road_found.a_valid;
+    road_kept.a_wire  = road_found.a_wire;
   end
 
   always_ff @(posedge clk) begin
@@ -584,7 +673,7 @@ module tf_hyp_manager #(
       cand_group[write_cand] <= store_write_slot[7:2];
       if (write_last) cand_count[write_cand] <= 3'(write_rank) + 3'd1;
     end
-    if (choice_stage) cand_road[choice_cand][choice_rank] <= road_found;
+    if (choice_stage) cand_road[choice_cand][choice_rank] <= road_kept;
   end
 
   // ==========================================================================
@@ -601,7 +690,7 @@ module tf_hyp_manager #(
   logic [2:0]           job_layer;
   logic [2:0]           job_count;
   logic [5:0]           job_group;
-  road_t                job_road [4];
+  road_code_t           job_road [4];
 
   logic [2:0]           pick_cand;
   logic                 job_ending;
@@ -640,7 +729,7 @@ module tf_hyp_manager #(
   assign step_a     = job_valid && !job_phase && (|lane_free);
   assign step_b     = job_valid && job_phase;
 
-  assign step_road      = job_road[job_parent];
+  assign step_road      = road_decode(job_road[job_parent]);
   assign step_a_address = buffer_address(job_layer, step_road.a_wire);
   assign step_b_address = buffer_address(job_layer, step_road.b_wire);
 
@@ -821,7 +910,7 @@ module tf_hyp_manager #(
   logic all_settled;
 
   assign stream_idle = !job_valid && (parent_stage == '0) && (seed_stage == '0)
-                       && !road_stage && !choice_stage;
+                       && !written_stage && !road_stage && !choice_stage;
   assign all_settled = ((cand_active & cand_busy) == '0)
                        && (deadline || ((cand_unfinished & ~cand_busy) == '0));
   assign fit_done    = (fit_state == FIT_RUN) && stream_idle && prune_idle && !survivor_req
@@ -833,24 +922,30 @@ module tf_hyp_manager #(
   // Retirement and segment beats
   // ==========================================================================
 
-  logic [2:0]  out_cand;
+  logic [3:0]  out_cand;
   logic [2:0]  beat_count;
   logic        beat_eow;
   logic [63:0] beat_word;
   logic [3:0]  window_segments;
   logic        beat_room;
+  logic        output_active;
   logic        segment_kept;
   logic [63:0] segment_word;
 
-  assign beat_room    = (beat_count <= 3'd1);
-  assign retire_read  = (fit_state == FIT_OUTPUT) && (out_state == OUT_READ)
-                        && (4'(out_cand) != cand_total) && (cand_total != 4'd0);
-  assign retire_cand  = out_cand;
-  assign segment_kept = (store_read_data[5:2] >= min_hits);
-  assign segment_word = {store_read_data[127:112], store_read_data[111:100],
-                         store_read_data[99:86], store_read_data[25:14],
-                         store_read_data[5:2], fit_window};
-  assign output_done  = (out_state == OUT_END) && (beat_count == 3'd0);
+  // Candidates retire in order while the fit goes on, each as soon as its
+  // last layer is written, so that the output does not hold up the next
+  // window's fit. A read starts only when the beats ahead of it end in time,
+  // because a later parent read replaces the captured record.
+  assign output_active = (fit_state == FIT_RUN) || (fit_state == FIT_OUTPUT);
+  assign beat_room     = (beat_count <= 3'd1);
+  assign retire_read   = output_active && (out_state == OUT_READ) && (out_cand != cand_total)
+                         && cand_settled[out_cand[2:0]] && !step_b && (beat_count <= 3'd3);
+  assign retire_cand   = out_cand[2:0];
+  assign segment_kept  = (store_read_data[5:2] >= min_hits);
+  assign segment_word  = {store_read_data[127:112], store_read_data[111:100],
+                          store_read_data[99:86], store_read_data[25:14],
+                          store_read_data[5:2], fit_window};
+  assign output_done   = (out_state == OUT_END) && (beat_count == 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -862,7 +957,7 @@ module tf_hyp_manager #(
     end else begin
       if (beat_count != 3'd0) beat_count <= beat_count - 3'd1;
 
-      if (fit_state != FIT_OUTPUT) begin
+      if (!output_active) begin
         out_state       <= OUT_READ;
         out_cand        <= '0;
         window_segments <= '0;
@@ -871,7 +966,7 @@ module tf_hyp_manager #(
           OUT_READ: begin
             if (retire_read) begin
               out_state <= OUT_WAIT;
-            end else begin
+            end else if ((fit_state == FIT_OUTPUT) && (out_cand == cand_total)) begin
               out_state <= OUT_EOW;
             end
           end
@@ -879,15 +974,13 @@ module tf_hyp_manager #(
             out_state <= OUT_DATA;
           end
           OUT_DATA: begin
-            if (beat_room) begin
-              if (segment_kept) begin
-                beat_count      <= 3'd4;
-                beat_eow        <= 1'b0;
-                window_segments <= window_segments + 4'd1;
-              end
-              out_cand  <= out_cand + 3'd1;
-              out_state <= (4'(out_cand) + 4'd1 == cand_total) ? OUT_EOW : OUT_READ;
+            if (segment_kept) begin
+              beat_count      <= 3'd4;
+              beat_eow        <= 1'b0;
+              window_segments <= window_segments + 4'd1;
             end
+            out_cand  <= out_cand + 4'd1;
+            out_state <= OUT_READ;
           end
           OUT_EOW: begin
             if (beat_room) begin
@@ -908,9 +1001,9 @@ module tf_hyp_manager #(
   end
 
   always_ff @(posedge clk) begin
-    if (fit_state == FIT_OUTPUT && out_state == OUT_DATA && beat_room && segment_kept) begin
+    if (out_state == OUT_DATA && segment_kept) begin
       beat_word <= segment_word;
-    end else if (fit_state == FIT_OUTPUT && out_state == OUT_EOW && beat_room) begin
+    end else if (out_state == OUT_EOW && beat_room) begin
       beat_word <= {12'd0, window_segments, 48'd0};
     end else if (beat_count != 3'd0) begin
       beat_word <= {beat_word[47:0], 16'd0};
@@ -947,6 +1040,22 @@ module tf_hyp_manager #(
   // Status
   // ==========================================================================
 
+  // dropped seeds counted a cycle late, away from the popcount
+  logic       drop_pending;
+  logic [6:0] drop_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_pending <= 1'b0;
+    end else begin
+      drop_pending <= seed_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seed_drop) drop_count <= seed_remaining;
+  end
+
   logic [1:0] lane_idle_count;
   logic [LANES-1:0] lane_pending;
 
@@ -968,12 +1077,10 @@ module tf_hyp_manager #(
   assign inc_update       = issue_fire;
   assign inc_lane_cycles  = (issue_fire ? 3'd4 : 3'd0) + 3'(lane_idle_count);
   assign inc_candidate    = seed_pop;
-  assign inc_cand_dropped = seed_drop ? seed_remaining : 7'd0;
+  assign inc_cand_dropped = drop_pending ? drop_count : 7'd0;
   assign inc_road_extra   = issue_fire && parent[3].road.extra;
-  assign inc_segment      = (fit_state == FIT_OUTPUT) && (out_state == OUT_DATA) && beat_room
-                            && segment_kept;
-  assign inc_seg_rejected = (fit_state == FIT_OUTPUT) && (out_state == OUT_DATA) && beat_room
-                            && !segment_kept;
+  assign inc_segment      = (out_state == OUT_DATA) && segment_kept;
+  assign inc_seg_rejected = (out_state == OUT_DATA) && !segment_kept;
 
   // ==========================================================================
   // Assertions
@@ -1015,6 +1122,16 @@ module tf_hyp_manager #(
   assert_one_store_writer: assert property (
     @(posedge clk) disable iff (!rst_n)
       !(survivor_req && seed_write_req)
+  );
+
+  assert_beat_room_at_data: assert property (
+    @(posedge clk) disable iff (!rst_n)
+      (out_state == OUT_DATA) |-> beat_room
+  );
+
+  assert_road_code_exact: assert property (
+    @(posedge clk) disable iff (!rst_n)
+      choice_stage |-> (road_decode(road_kept) == road_found)
   );
 
   assert_one_hit_reader: assert property (

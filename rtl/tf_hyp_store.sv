@@ -99,14 +99,19 @@ module tf_hyp_store (
   // ==========================================================================
 
   // The search runs on the registered valid bits and leaves out the group
-  // written in this cycle, so that a group taken in one cycle is never
-  // offered in the next. A slot freed in this cycle is offered a cycle late.
+  // taken in this cycle, so that it is never offered in the next. A group is
+  // taken only by a rank-0 write to the offered group, which spares the
+  // search a compare with the write address. A slot freed in this cycle is
+  // offered a cycle late.
   logic [GROUPS-1:0] group_free;
   logic [5:0]        first_free;
+  logic              group_taken;
+
+  assign group_taken = write_req && (write_slot[1:0] == 2'd0);
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_free[g] = ~|slot_valid[4*g +: 4] && !(write_req && (write_slot[7:2] == 6'(g))) && !clear;
+      group_free[g] = ~|slot_valid[4*g +: 4] && !(group_taken && (free_group == 6'(g))) && !clear;
     end
     first_free = '0;
     for (int g = GROUPS - 1; g >= 0; g--) begin
@@ -166,6 +171,11 @@ module tf_hyp_store (
   assert_free_count_matches: assert property (
     @(posedge clk) disable iff (!rst_n)
       32'(slots_free) == 32'(SLOTS) - $countones(slot_valid)
+  );
+
+  assert_group_taken_as_offered: assert property (
+    @(posedge clk) disable iff (!rst_n)
+      group_taken |-> (write_slot[7:2] == free_group) && free_group_valid
   );
 
   assert_write_to_free_slot: assert property (

@@ -38,6 +38,7 @@ module tf_prune #(
 );
 
   localparam int LIST_BITS = (LISTS > 1) ? $clog2(LISTS) : 1;
+  localparam int BODY_BITS = 114;
 
   // ==========================================================================
   // List state
@@ -48,11 +49,13 @@ module tf_prune #(
   logic [2:0]       list_expected [LISTS];
   logic [2:0]       list_received [LISTS];
 
-  // entries in key order, each naming the record slot that holds it
-  logic [3:0]       entry_valid [LISTS];
-  logic [15:0]      entry_key   [LISTS][4];
-  logic [1:0]       entry_slot  [LISTS][4];
-  logic [127:0]     record      [LISTS][4];
+  // Entries in key order, each naming the record slot that holds it. A slot
+  // keeps the record without chi2 and the two zero bits, because chi2 is the
+  // top of the entry's key.
+  logic [3:0]           entry_valid [LISTS];
+  logic [15:0]          entry_key   [LISTS][4];
+  logic [1:0]           entry_slot  [LISTS][4];
+  logic [BODY_BITS-1:0] record      [LISTS][4];
 
   // ==========================================================================
   // List open
@@ -73,8 +76,9 @@ module tf_prune #(
   // Children of this cycle
   // ==========================================================================
 
-  logic [15:0] key  [LANES];
-  logic [2:0]  cand [LANES];
+  logic [15:0]          key  [LANES];
+  logic [2:0]           cand [LANES];
+  logic [BODY_BITS-1:0] body [LANES];
 
   // child j ahead of child k; lane order breaks a tie
   logic        child_ahead [LANES][LANES];
@@ -83,6 +87,7 @@ module tf_prune #(
     for (int j = 0; j < LANES; j++) begin
       key[j]  = child_key[16*j +: 16];
       cand[j] = child_cand[3*j +: 3];
+      body[j] = {child_record[128*j + 26 +: 102], child_record[128*j + 2 +: 12]};
     end
     for (int j = 0; j < LANES; j++) begin
       for (int k = 0; k < LANES; k++) begin
@@ -212,23 +217,26 @@ module tf_prune #(
   assign writer_start = (!writer_busy || writer_last) && (|list_complete) && free_group_valid;
 
   // list select by comparison, since the list number has spare codes
-  logic [3:0]   writer_valid;
-  logic [1:0]   writer_slot;
-  logic [127:0] writer_record;
-  logic [2:0]   writer_cand;
+  logic [3:0]           writer_valid;
+  logic [1:0]           writer_slot;
+  logic [11:0]          writer_chi2;
+  logic [BODY_BITS-1:0] writer_body;
+  logic [2:0]           writer_cand;
 
   always_comb begin
-    writer_valid  = '0;
-    writer_slot   = '0;
-    writer_record = '0;
-    writer_cand   = '0;
+    writer_valid = '0;
+    writer_slot  = '0;
+    writer_chi2  = '0;
+    writer_body  = '0;
+    writer_cand  = '0;
     for (int i = 0; i < LISTS; i++) begin
       if (writer_list == LIST_BITS'(i)) begin
         writer_valid = entry_valid[i];
         writer_slot  = entry_slot[i][writer_rank];
+        writer_chi2  = entry_key[i][writer_rank][15:4];
         writer_cand  = list_cand[i];
         for (int s = 0; s < 4; s++) begin
-          if (writer_slot == 2'(s)) writer_record = record[i][s];
+          if (writer_slot == 2'(s)) writer_body = record[i][s];
         end
       end
     end
@@ -238,7 +246,7 @@ module tf_prune #(
 
   assign write_req  = writer_busy;
   assign write_slot = {(writer_rank == 2'd0) ? free_group : writer_group, writer_rank};
-  assign write_data = writer_record;
+  assign write_data = {writer_body[BODY_BITS-1:12], writer_chi2, writer_body[11:0], 2'd0};
   assign write_cand = writer_cand;
   assign write_rank = writer_rank;
   assign write_last = writer_last;
@@ -311,7 +319,7 @@ module tf_prune #(
       for (int j = 0; j < LANES; j++) begin
         for (int s = 0; s < 4; s++) begin
           if (child_kept[i][j] && (child_slot[i][j] == 2'(s))) begin
-            record[i][s] <= child_record[128*j +: 128];
+            record[i][s] <= body[j];
           end
         end
       end
@@ -336,6 +344,15 @@ module tf_prune #(
     @(posedge clk) disable iff (!rst_n)
       open_req |-> list_free && (open_updates != 3'd0)
   );
+
+  // chi2 of a record is dropped on the way in and taken back from the key
+  for (genvar j = 0; j < LANES; j++) begin : g_child_check
+    assert_key_holds_chi2: assert property (
+      @(posedge clk) disable iff (!rst_n)
+        child_valid[j] |-> (child_record[128*j + 14 +: 12] == child_key[16*j + 4 +: 12])
+                           && (child_record[128*j +: 2] == 2'd0)
+    );
+  end
 
   assert_child_has_list: assert property (
     @(posedge clk) disable iff (!rst_n)

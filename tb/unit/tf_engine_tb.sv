@@ -79,6 +79,47 @@ module tf_engine_tb;
   };
 
   // ==========================================================================
+  // Limit windows
+  // ==========================================================================
+
+  // Window 2 of engine 0 in the second phase of the top-level overflow run:
+  // nine seeds, of which eight are fitted with two hits in every road, so the
+  // window needs the full 208 updates. It is sent in four windows back to
+  // back, and each must be fitted and sent before the next tick. The segments
+  // are the reference model's engine fit, with the window number left out.
+  localparam int LIMIT_WINDOWS = 4;
+
+  localparam int LIMIT_HITS = 72;
+
+  localparam logic [24:0] LIMIT [LIMIT_HITS] = '{
+    {3'd0, 6'd5, 16'd1068}, {3'd0, 6'd6, 16'd1279}, {3'd0, 6'd11, 16'd2535}, {3'd0, 6'd12, 16'd931},
+    {3'd0, 6'd17, 16'd3134}, {3'd0, 6'd18, 16'd742}, {3'd0, 6'd23, 16'd2635}, {3'd0, 6'd24, 16'd1607},
+    {3'd0, 6'd29, 16'd908}, {3'd1, 6'd4, 16'd1195}, {3'd1, 6'd5, 16'd1405}, {3'd1, 6'd10, 16'd2526},
+    {3'd1, 6'd11, 16'd922}, {3'd1, 6'd16, 16'd3295}, {3'd1, 6'd17, 16'd904}, {3'd1, 6'd22, 16'd2496},
+    {3'd1, 6'd23, 16'd1468}, {3'd1, 6'd28, 16'd1004}, {3'd2, 6'd5, 16'd1062}, {3'd2, 6'd6, 16'd1272},
+    {3'd2, 6'd11, 16'd2527}, {3'd2, 6'd12, 16'd923}, {3'd2, 6'd17, 16'd3106}, {3'd2, 6'd18, 16'd714},
+    {3'd2, 6'd23, 16'd2639}, {3'd2, 6'd24, 16'd1611}, {3'd2, 6'd29, 16'd918}, {3'd3, 6'd4, 16'd1202},
+    {3'd3, 6'd5, 16'd1412}, {3'd3, 6'd10, 16'd2534}, {3'd3, 6'd11, 16'd930}, {3'd3, 6'd16, 16'd3323},
+    {3'd3, 6'd17, 16'd932}, {3'd3, 6'd22, 16'd2492}, {3'd3, 6'd23, 16'd1464}, {3'd3, 6'd28, 16'd994},
+    {3'd4, 6'd5, 16'd1055}, {3'd4, 6'd6, 16'd1265}, {3'd4, 6'd11, 16'd2518}, {3'd4, 6'd12, 16'd915},
+    {3'd4, 6'd17, 16'd3078}, {3'd4, 6'd18, 16'd687}, {3'd4, 6'd23, 16'd2643}, {3'd4, 6'd24, 16'd1615},
+    {3'd4, 6'd29, 16'd928}, {3'd5, 6'd4, 16'd1208}, {3'd5, 6'd5, 16'd1419}, {3'd5, 6'd10, 16'd2542},
+    {3'd5, 6'd11, 16'd939}, {3'd5, 6'd16, 16'd3351}, {3'd5, 6'd17, 16'd960}, {3'd5, 6'd22, 16'd2488},
+    {3'd5, 6'd23, 16'd1460}, {3'd5, 6'd28, 16'd984}, {3'd6, 6'd5, 16'd1048}, {3'd6, 6'd6, 16'd1258},
+    {3'd6, 6'd11, 16'd2510}, {3'd6, 6'd12, 16'd906}, {3'd6, 6'd17, 16'd3050}, {3'd6, 6'd18, 16'd659},
+    {3'd6, 6'd23, 16'd2647}, {3'd6, 6'd24, 16'd1619}, {3'd6, 6'd29, 16'd939}, {3'd7, 6'd4, 16'd1215},
+    {3'd7, 6'd5, 16'd1426}, {3'd7, 6'd10, 16'd2551}, {3'd7, 6'd11, 16'd947}, {3'd7, 6'd16, 16'd3379},
+    {3'd7, 6'd17, 16'd988}, {3'd7, 6'd22, 16'd2484}, {3'd7, 6'd23, 16'd1456}, {3'd7, 6'd28, 16'd974}
+  };
+
+  localparam int LIMIT_UPDATES = 208;
+
+  localparam logic [63:0] LIMIT_SEGMENTS [8] = '{
+    64'h0a9f_0020_7380_0202, 64'h0c9f_0020_8f00_0202, 64'h167d_0021_2b00_0202, 64'h187d_0020_5900_0202,
+    64'h22a7_0071_83c0_0202, 64'h24a7_0070_4a80_0202, 64'h2e5d_fff1_3040_0602, 64'h306a_fff0_acc0_0202
+  };
+
+  // ==========================================================================
   // Device under test
   // ==========================================================================
 
@@ -264,6 +305,12 @@ module tf_engine_tb;
     end
   endtask
 
+  task automatic send_limit();
+    for (int i = 0; i < LIMIT_HITS; i++) begin
+      send_hit(LIMIT[i][24:22], LIMIT[i][21:16], LIMIT[i][15:0]);
+    end
+  endtask
+
   task automatic write_parameter(input logic [3:0] number, input logic [15:0] value);
     @(negedge clk);
     par_we   = 1'b1;
@@ -396,6 +443,38 @@ module tf_engine_tb;
       $error("LANE_CYC_LO %0d for %0d updates", lane_cycles, updates);
       errors++;
     end
+
+    // windows 14 to 17: the limit window back to back
+    first = segments.size();
+    read_status(STS_UPDATES_LO, updates);
+    for (int w = 0; w < LIMIT_WINDOWS; w++) begin
+      send_limit();
+      close_window();
+      if (eow_seen != 14 + w) begin
+        $error("limit window %0d: %0d end-of-window beats at the next tick, expected %0d",
+               w, eow_seen, 14 + w);
+        errors++;
+      end
+    end
+    close_window();
+    wait_eow(14 + LIMIT_WINDOWS);
+    if (segments.size() - first != 8 * LIMIT_WINDOWS) begin
+      $error("limit windows: %0d segments, expected %0d", segments.size() - first, 8 * LIMIT_WINDOWS);
+      errors++;
+    end else begin
+      for (int w = 0; w < LIMIT_WINDOWS; w++) begin
+        for (int k = 0; k < 8; k++) begin
+          if (segments[first + 8 * w + k] !== {LIMIT_SEGMENTS[k][63:6], 6'(14 + w)}) begin
+            $error("limit window %0d segment %0d: %h, expected %h", w, k,
+                   segments[first + 8 * w + k], {LIMIT_SEGMENTS[k][63:6], 6'(14 + w)});
+            errors++;
+          end
+        end
+      end
+    end
+    expect_status(STS_UPDATES_LO, (updates + LIMIT_WINDOWS * LIMIT_UPDATES) % 65536, "limit UPDATES_LO");
+    expect_status(STS_WINDOWS_LATE, 1, "limit WINDOWS_LATE");
+
     expect_status(STS_SLOTS_FREE, SLOTS, "final SLOTS_FREE");
     read_status(STS_STATE, value);
     if (value[0]) begin
