@@ -1,0 +1,22 @@
+==========
+Run table
+==========
+
+Every run that decided something is listed in the following table, with its
+record. Slack is at the slow corner with the functional SDC, 5% OCV and
+0.19 ns setup uncertainty, on ideal clocks before the clock tree. Overflow
+is the global router's, in tracks. DRC is the router's count after detailed
+routing, where a run got that far.
+
+==========  ==========  ==========  ========  =========  =========  ========  =====  ==========  ===================================
+Date        Level       Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Cell area   Record
+                                                                                     (mm2)
+==========  ==========  ==========  ========  =========  =========  ========  =====  ==========  ===================================
+2026-12-24  tf_engine   synthesis   -1.52     --         --         --        --     1.536       2026-12-24-first-synthesis.rst
+2026-12-24  tf_top      synthesis   +0.05     --         --         --        --     0.813       2026-12-24-first-synthesis.rst
+2026-12-24  tf_engine   groute      -0.242    -12.5      --         323       --     1.838       2026-12-24-first-placement.rst
+2026-12-24  tf_top      groute      -17.09    --         --         68,400    --     --          2026-12-24-first-placement.rst
+==========  ==========  ==========  ========  =========  =========  ========  =====  ==========  ===================================
+
+Synthesis slack is the synthesis tool's own estimate with wires; placement
+slack is from the placed database. Hold is not judged before the clock tree.
