@@ -35,6 +35,7 @@
       "rtl/tf_clock_gate.sv",
       "rtl/tf_clock_mux.sv",
       "rtl/tf_sync.sv",
+      "rtl/tf_pipeline.sv",
       "rtl/tf_clk_rst.sv",
       "rtl/tf_calib.sv",
       "rtl/tf_dispatch.sv",

@@ -46,8 +46,9 @@ There is no back-pressure. All four streams may deliver in the same cycle.
 
 Window n takes the hits presented at the pins in cycles 512n+3 to 512n+514,
 where cycle 0 is the first rising edge of ``clk_main`` at which
-``rst_main_n`` is high. The offset of 3 is the reset synchronizer and the
-input register. A bench that compares with the reference model keeps hits 8
+``rst_main_n`` is high. The offset of 3 is the reset synchronizer, the pin
+register and the input register of the calibration unit, less the cycle by
+which the window counter starts early. A bench that compares with the reference model keeps hits 8
 cycles away from a window boundary, so that the exact offset never matters.
 
 1.2 Segment link
@@ -119,9 +120,8 @@ power-up and zero after BIST.
 ------------------
 
 The parameters are broadcast to all engines and the merge unit. They are
-static while hits flow: a parameter written while a window is being fitted
-takes effect within four cycles, and updates in progress may use either
-value. They are given in the following table.
+static while hits flow. A parameter write is acknowledged only after it has
+reached every engine, and updates in progress may use either value. They are given in the following table.
 
 ===  ==========  =======  =====================================================
 n    Name        Reset    Meaning

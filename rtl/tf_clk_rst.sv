@@ -13,13 +13,14 @@ module tf_clk_rst (
   input  logic       test_mode,
   input  logic       scan_en,
   input  logic [3:0] engine_open,
-  input  logic       bist_active,
 
   output logic       clk_main_root,
   output logic       clk_cfg_root,
   output logic       clk_test_root,
   output logic [3:0] engine_clk,
-  output logic       rst_main_sync_n,
+  output logic [3:0] engine_gate_open,
+  output logic       rst_north_sync_n,
+  output logic [3:0] link_rst_n,
   output logic       rst_cfg_sync_n,
   output logic       rst_test_sync_n
 );
@@ -48,11 +49,22 @@ module tf_clk_rst (
   // Reset synchronizers
   // ==========================================================================
 
-  tf_reset_sync u_main_reset (
+  // The main reset is released in each strip by its own synchronizer, so
+  // that no release has to cross the die within a cycle.
+  logic rst_south_sync_n;
+
+  tf_reset_sync u_north_reset (
     .clk       (clk_main_root),
     .rst_n_in  (rst_main_n),
     .test_mode (test_mode),
-    .rst_n_out (rst_main_sync_n)
+    .rst_n_out (rst_north_sync_n)
+  );
+
+  tf_reset_sync u_south_reset (
+    .clk       (clk_main_root),
+    .rst_n_in  (rst_main_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_south_sync_n)
   );
 
   tf_reset_sync u_cfg_reset (
@@ -73,38 +85,61 @@ module tf_clk_rst (
   // Engine clock gates
   // ==========================================================================
 
+  // E1 and E2 face the north strip, E0 and E3 the south strip. Each gate's
+  // enable flop and its link stages are released with the strip it sits in.
+  localparam logic [3:0] SOUTH_ENGINES = 4'b1001;
+
   // Keeps every engine clocked through reset and for 16 cycles after release
-  logic [4:0] warmup_count;
-  logic       warmup;
+  logic [4:0] north_warmup_count;
+  logic [4:0] south_warmup_count;
+  logic       north_warmup;
+  logic       south_warmup;
   logic       test_enable;
-  logic [3:0] gate_open;
 
-  assign warmup      = !warmup_count[4];
-  assign test_enable = scan_en | test_mode;
+  assign north_warmup = !north_warmup_count[4];
+  assign south_warmup = !south_warmup_count[4];
+  assign test_enable  = scan_en | test_mode;
 
-  always_ff @(posedge clk_main_root or negedge rst_main_sync_n) begin
-    if (!rst_main_sync_n) begin
-      warmup_count <= 5'd0;
-    end else if (warmup) begin
-      warmup_count <= warmup_count + 5'd1;
+  always_ff @(posedge clk_main_root or negedge rst_north_sync_n) begin
+    if (!rst_north_sync_n) begin
+      north_warmup_count <= 5'd0;
+    end else if (north_warmup) begin
+      north_warmup_count <= north_warmup_count + 5'd1;
     end
   end
 
-  always_ff @(posedge clk_main_root or negedge rst_main_sync_n) begin
-    if (!rst_main_sync_n) begin
-      gate_open <= 4'hF;
-    end else begin
-      gate_open <= engine_open | {4{bist_active | test_enable | warmup}};
+  always_ff @(posedge clk_main_root or negedge rst_south_sync_n) begin
+    if (!rst_south_sync_n) begin
+      south_warmup_count <= 5'd0;
+    end else if (south_warmup) begin
+      south_warmup_count <= south_warmup_count + 5'd1;
     end
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_engine_gate
+
+    logic warmup;
+    logic enable;
+
+    assign link_rst_n[k]       = SOUTH_ENGINES[k] ? rst_south_sync_n : rst_north_sync_n;
+    assign warmup              = SOUTH_ENGINES[k] ? south_warmup : north_warmup;
+    assign engine_gate_open[k] = enable;
+
+    always_ff @(posedge clk_main_root or negedge link_rst_n[k]) begin
+      if (!link_rst_n[k]) begin
+        enable <= 1'b1;
+      end else begin
+        enable <= engine_open[k] | test_enable | warmup;
+      end
+    end
+
     tf_clock_gate u_gate (
       .clk         (clk_main_root),
-      .enable      (gate_open[k]),
+      .enable      (enable),
       .test_enable (test_enable),
       .gclk        (engine_clk[k])
     );
+
   end
 
 endmodule

@@ -3,7 +3,9 @@
 // Hit dispatch, window count and engine ticks
 // ============================================================================
 
-module tf_dispatch (
+module tf_dispatch #(
+  parameter int LINK_STAGES = 0
+) (
   input  logic             clk,
   // The checks read the reset as a plain enable.
   /* verilator lint_off SYNCASYNCNET */
@@ -38,23 +40,24 @@ module tf_dispatch (
   // Window counter
   // ==========================================================================
 
-  // The count starts two cycles after reset release so that, with the
-  // two-stage reset synchronizer and the input register, window n takes
-  // the hits presented at the pins in cycles 512n+3 to 512n+514.
-  logic [1:0]  start_delay;
+  // The count starts three cycles after reset release so that, with the
+  // two-stage reset synchronizer, the port register and the calibration
+  // input register, window n takes the hits presented at the pins in
+  // cycles 512n+3 to 512n+514.
+  logic [2:0]  start_delay;
   logic        counting;
   logic [8:0]  phase;
   logic        tick_window;
 
-  assign counting = start_delay[1];
+  assign counting = start_delay[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_delay <= 2'b00;
+      start_delay <= 3'b000;
       phase       <= '0;
       window      <= '0;
     end else begin
-      start_delay <= {start_delay[0], 1'b1};
+      start_delay <= {start_delay[1:0], 1'b1};
       if (counting) begin
         phase <= phase + 9'd1;
         if (phase == 9'd511) window <= window + 16'd1;
@@ -268,9 +271,14 @@ module tf_dispatch (
   // A hit arriving at a FIFO opens the gate for the next cycle, so that it
   // can leave in the cycle after it is written even from an idle engine.
   // The engine's input and ingress stages still need clock edges after the
-  // last transfer, so the term is held for 15 cycles.
-  logic [3:0][3:0] wake_hold;
-  logic [3:0]      waiting;
+  // last transfer, so the term is held for 15 cycles. With deeper engine
+  // links it is held until a tick's busy flag can be back, or the gate
+  // would shut in between.
+  localparam int WAKE_HOLD  = 2 * LINK_STAGES + 2 > 15 ? 2 * LINK_STAGES + 2 : 15;
+  localparam int HOLD_WIDTH = $clog2(WAKE_HOLD + 1);
+
+  logic [3:0][HOLD_WIDTH-1:0] wake_hold;
+  logic [3:0]                 waiting;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -286,12 +294,12 @@ module tf_dispatch (
       if (!rst_n) begin
         wake_hold[k] <= '0;
       end else if (waiting[k]) begin
-        wake_hold[k] <= 4'd15;
-      end else if (wake_hold[k] != 4'd0) begin
-        wake_hold[k] <= wake_hold[k] - 4'd1;
+        wake_hold[k] <= HOLD_WIDTH'(WAKE_HOLD);
+      end else if (wake_hold[k] != '0) begin
+        wake_hold[k] <= wake_hold[k] - 1'b1;
       end
     end
-    assign engine_wake[k] = tick_window || waiting[k] || wake_hold[k] != 4'd0;
+    assign engine_wake[k] = tick_window || waiting[k] || wake_hold[k] != '0;
   end
 
   // ==========================================================================

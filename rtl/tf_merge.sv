@@ -497,48 +497,43 @@ module tf_merge (
   end
 
   // ==========================================================================
-  // Link output
+  // Link stage
   // ==========================================================================
 
-  // seg_ready drives the load enable of the output register directly. With
-  // a registered ready the valid/ready rule would repeat or lose a word.
-  logic       advance;
-  logic       read_slot;
-  logic [1:0] read_index;
-  logic       can_load;
-  logic       load_last;
-  logic       out_last;
-  logic       out_slot;
+  logic        advance;
+  logic        read_slot;
+  logic [1:0]  read_index;
+  logic        can_load;
+  logic        load_last;
+  logic        port_ready;
 
-  logic       shown_valid;
-  logic       shown_last;
-  logic       shown_slot;
-  logic       ready_seen;
-  logic       transfer;
+  logic        link_valid;
+  logic [63:0] link_data;
+  logic        link_last;
+  logic        link_slot;
 
-  assign advance   = seg_ready || !seg_valid;
+  logic        shown_valid;
+  logic        shown_last;
+  logic        shown_slot;
+  logic        ready_seen;
+  logic        transfer;
+
+  assign advance   = port_ready || !link_valid;
   assign can_load  = slot_valid[read_slot] && !slot_drained[read_slot];
   assign load_last = {1'b0, read_index} + 3'd1 == slot_count[read_slot];
   assign transfer  = shown_valid && ready_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seg_valid    <= 1'b0;
+      link_valid   <= 1'b0;
       read_slot    <= 1'b0;
       read_index   <= '0;
       write_slot   <= 1'b0;
       slot_valid   <= '0;
       slot_drained <= '0;
-      shown_valid  <= 1'b0;
-      ready_seen   <= 1'b0;
-      event_out    <= 1'b0;
     end else begin
-      shown_valid <= seg_valid;
-      ready_seen  <= seg_ready;
-      event_out   <= transfer;
-
       if (advance) begin
-        seg_valid <= can_load;
+        link_valid <= can_load;
         if (can_load) begin
           if (load_last) begin
             slot_drained[read_slot] <= 1'b1;
@@ -564,9 +559,63 @@ module tf_merge (
 
   always_ff @(posedge clk) begin
     if (advance && can_load) begin
-      seg_data <= slot_data[read_slot][read_index];
-      out_last <= load_last;
-      out_slot <= read_slot;
+      link_data <= slot_data[read_slot][read_index];
+      link_last <= load_last;
+      link_slot <= read_slot;
+    end
+  end
+
+  // ==========================================================================
+  // Port stage
+  // ==========================================================================
+
+  // The output and hold registers sit at the pins, and only they see
+  // seg_ready. It drives their load enables directly, because with a
+  // registered ready the valid/ready rule would repeat or lose a word.
+  logic        hold_valid;
+  logic [63:0] hold_data;
+  logic        hold_last;
+  logic        hold_slot;
+  logic        out_last;
+  logic        out_slot;
+  logic        accept;
+  logic        take;
+
+  assign port_ready = !hold_valid;
+  assign accept     = link_valid && port_ready;
+  assign take       = seg_ready || !seg_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_valid   <= 1'b0;
+      hold_valid  <= 1'b0;
+      shown_valid <= 1'b0;
+      ready_seen  <= 1'b0;
+      event_out   <= 1'b0;
+    end else begin
+      shown_valid <= seg_valid;
+      ready_seen  <= seg_ready;
+      event_out   <= transfer;
+
+      if (take) begin
+        seg_valid  <= hold_valid || accept;
+        hold_valid <= 1'b0;
+      end else if (accept) begin
+        hold_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      hold_data <= link_data;
+      hold_last <= link_last;
+      hold_slot <= link_slot;
+    end
+    if (take && (hold_valid || accept)) begin
+      seg_data <= hold_valid ? hold_data : link_data;
+      out_last <= hold_valid ? hold_last : link_last;
+      out_slot <= hold_valid ? hold_slot : link_slot;
     end
     if (seg_valid) begin
       shown_last <= out_last;

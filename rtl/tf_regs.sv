@@ -3,7 +3,9 @@
 // Register file, counters and BIST control
 // ============================================================================
 
-module tf_regs (
+module tf_regs #(
+  parameter int LINK_STAGES = 0
+) (
   input  logic             clk,
   // The checks read the reset as a plain enable.
   /* verilator lint_off SYNCASYNCNET */
@@ -105,6 +107,7 @@ module tf_regs (
   localparam logic [2:0] STATE_PARAM  = 3'd2;
   localparam logic [2:0] STATE_STATUS = 3'd3;
   localparam logic [2:0] STATE_REPLY  = 3'd4;
+  localparam logic [2:0] STATE_SPREAD = 3'd5;
 
   // ==========================================================================
   // Address decode
@@ -304,6 +307,7 @@ module tf_regs (
   logic       status_sent;
   logic [2:0] param_hold;
   logic [3:0] bist_hold;
+  logic [3:0] spread_count;
 
   assign calib_blocked = bist_stop || bist_en || bist_en_seen;
 
@@ -312,6 +316,7 @@ module tf_regs (
       state        <= STATE_IDLE;
       target       <= '0;
       status_sent  <= 1'b0;
+      spread_count <= '0;
       cal_req      <= '0;
       sts_req      <= '0;
       par_we       <= 1'b0;
@@ -352,9 +357,20 @@ module tf_regs (
 
         STATE_PARAM: begin
           if (&gate_open) begin
-            par_we  <= 1'b1;
+            par_we       <= 1'b1;
+            spread_count <= 4'(LINK_STAGES);
+            state        <= STATE_SPREAD;
+          end
+        end
+
+        // A parameter write is acknowledged once it has passed the link
+        // stages, so that it is in every engine before the host sees it done.
+        STATE_SPREAD: begin
+          if (spread_count == 4'd0) begin
             reg_ack <= 1'b1;
             state   <= STATE_IDLE;
+          end else begin
+            spread_count <= spread_count - 4'd1;
           end
         end
 

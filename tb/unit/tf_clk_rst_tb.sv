@@ -16,34 +16,36 @@ module tf_clk_rst_tb;
   logic       test_mode   = 1'b0;
   logic       scan_en     = 1'b0;
   logic [3:0] engine_open = 4'h0;
-  logic       bist_active = 1'b0;
 
   logic       clk_main_root;
   logic       clk_cfg_root;
   logic       clk_test_root;
   logic [3:0] engine_clk;
-  logic       rst_main_sync_n;
+  logic [3:0] engine_gate_open;
+  logic       rst_north_sync_n;
+  logic [3:0] link_rst_n;
   logic       rst_cfg_sync_n;
   logic       rst_test_sync_n;
 
   tf_clk_rst dut (
-    .clk_main        (clk_main),
-    .clk_cfg         (clk_cfg),
-    .clk_test        (clk_test),
-    .rst_main_n      (rst_main_n),
-    .rst_cfg_n       (rst_cfg_n),
-    .rst_test_n      (rst_test_n),
-    .test_mode       (test_mode),
-    .scan_en         (scan_en),
-    .engine_open     (engine_open),
-    .bist_active     (bist_active),
-    .clk_main_root   (clk_main_root),
-    .clk_cfg_root    (clk_cfg_root),
-    .clk_test_root   (clk_test_root),
-    .engine_clk      (engine_clk),
-    .rst_main_sync_n (rst_main_sync_n),
-    .rst_cfg_sync_n  (rst_cfg_sync_n),
-    .rst_test_sync_n (rst_test_sync_n)
+    .clk_main         (clk_main),
+    .clk_cfg          (clk_cfg),
+    .clk_test         (clk_test),
+    .rst_main_n       (rst_main_n),
+    .rst_cfg_n        (rst_cfg_n),
+    .rst_test_n       (rst_test_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .engine_open      (engine_open),
+    .clk_main_root    (clk_main_root),
+    .clk_cfg_root     (clk_cfg_root),
+    .clk_test_root    (clk_test_root),
+    .engine_clk       (engine_clk),
+    .engine_gate_open (engine_gate_open),
+    .rst_north_sync_n (rst_north_sync_n),
+    .link_rst_n       (link_rst_n),
+    .rst_cfg_sync_n   (rst_cfg_sync_n),
+    .rst_test_sync_n  (rst_test_sync_n)
   );
 
   always #3.125 clk_main = ~clk_main;
@@ -101,17 +103,19 @@ module tf_clk_rst_tb;
     // Every gate runs while the main reset is asserted
     repeat (2) @(negedge clk_main_root);
     expect_engine_edges(10, '{10, 10, 10, 10});
-    if (rst_main_sync_n || rst_cfg_sync_n || rst_test_sync_n) $error("reset released early");
+    if (rst_north_sync_n || link_rst_n != 4'h0 || rst_cfg_sync_n || rst_test_sync_n) $error("reset released early");
+    if (engine_gate_open != 4'hF) $error("gate enables %b during reset", engine_gate_open);
 
-    // Synchronized release after two edges, then 16 cycles of warm-up
+    // Both strips release after two edges, then 16 cycles of warm-up
     rst_main_n = 1'b1;
     edges_before = engine_edges[0];
     @(posedge clk_main);
     #0.1;
-    if (rst_main_sync_n) $error("main reset released after one edge");
+    if (rst_north_sync_n || link_rst_n != 4'h0) $error("main reset released after one edge");
     @(posedge clk_main);
     #0.1;
-    if (!rst_main_sync_n) $error("main reset not released after two edges");
+    if (!rst_north_sync_n) $error("north reset not released after two edges");
+    if (link_rst_n != 4'hF) $error("link resets %b after two edges", link_rst_n);
     repeat (40) @(negedge clk_main_root);
     if (engine_edges[0] - edges_before < 18) $error("warm-up of %0d cycles", engine_edges[0] - edges_before - 2);
     if (engine_edges[0] - edges_before > 20) $error("gate still open after warm-up");
@@ -145,10 +149,12 @@ module tf_clk_rst_tb;
     engine_open = 4'b0000;
     expect_engine_edges(10, '{1, 0, 0, 1});
 
-    // BIST opens every gate
-    bist_active = 1'b1;
-    expect_engine_edges(10, '{9, 9, 9, 9});
-    bist_active = 1'b0;
+    // Every request at once, and the enables follow one cycle later
+    engine_open = 4'hF;
+    @(negedge clk_main_root);
+    if (engine_gate_open != 4'hF) $error("gate enables %b one cycle after the requests", engine_gate_open);
+    expect_engine_edges(9, '{9, 9, 9, 9});
+    engine_open = 4'h0;
     expect_engine_edges(10, '{1, 1, 1, 1});
 
     // Only the main reset reopens the gates
@@ -160,7 +166,7 @@ module tf_clk_rst_tb;
     #2;
     rst_main_n = 1'b0;
     #1;
-    if (rst_main_sync_n) $error("main reset assertion not immediate");
+    if (rst_north_sync_n || link_rst_n != 4'h0) $error("main reset assertion not immediate");
     expect_engine_edges(10, '{10, 10, 10, 10});
     rst_main_n = 1'b1;
     repeat (40) @(negedge clk_main_root);
@@ -188,12 +194,12 @@ module tf_clk_rst_tb;
     rst_cfg_n  = 1'b0;
     rst_test_n = 1'b0;
     #1;
-    if (rst_main_sync_n || rst_cfg_sync_n || rst_test_sync_n) $error("bypass did not assert");
+    if (rst_north_sync_n || link_rst_n != 4'h0 || rst_cfg_sync_n || rst_test_sync_n) $error("bypass did not assert");
     rst_main_n = 1'b1;
     rst_cfg_n  = 1'b1;
     rst_test_n = 1'b1;
     #1;
-    if (!rst_main_sync_n || !rst_cfg_sync_n || !rst_test_sync_n) $error("bypass did not release at once");
+    if (!rst_north_sync_n || link_rst_n != 4'hF || !rst_cfg_sync_n || !rst_test_sync_n) $error("bypass did not release at once");
 
     // Back to functional clocks
     test_mode = 1'b0;
