@@ -73,29 +73,33 @@ module tf_hit_buffer (
   assign bist_rdata = {bank_rdata[1], bank_rdata[0]};
 
   // ==========================================================================
-  // Read data select
+  // Read data select and stage
   // ==========================================================================
 
-  // The bank of each read follows it for two cycles, because a tick can swap
-  // the banks while the read is in flight.
+  // The bank of each read follows it until its data is staged, because a
+  // tick can swap the banks while the read is in flight. The stage is the only
+  // functional load of the capture flops, so that they can sit at the macro
+  // pins.
   logic read_pending;
+  logic read_arrived;
   logic read_bank_1;
   logic read_bank_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
+      read_arrived <= 1'b0;
     end else begin
       read_pending <= read_req;
+      read_arrived <= read_pending;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_req)     read_bank_1 <= ~fill_bank;
     if (read_pending) read_bank_2 <= read_bank_1;
+    if (read_arrived) read_data   <= bank_rdata[read_bank_2];
   end
-
-  assign read_data = bank_rdata[read_bank_2];
 
   // ==========================================================================
   // Assertions

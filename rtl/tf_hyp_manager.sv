@@ -115,6 +115,7 @@ module tf_hyp_manager #(
   typedef enum logic [2:0] {
     OUT_READ,
     OUT_WAIT,
+    OUT_STAGE,
     OUT_DATA,
     OUT_EOW,
     OUT_END
@@ -361,10 +362,11 @@ module tf_hyp_manager #(
     end
   end
 
-  // seed pipeline: read, wait, multiply, multiply, write rank 0, write rank 1
-  logic [5:1] seed_stage;
-  logic [6:0] seed_address [1:5];
-  logic [2:0] seed_cand    [1:5];
+  // seed pipeline: read, capture, stage, multiply, multiply, write rank 0,
+  // write rank 1
+  logic [6:1] seed_stage;
+  logic [6:0] seed_address [1:6];
+  logic [2:0] seed_cand    [1:6];
   logic [15:0] seed_time;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] seed_product;
@@ -377,7 +379,7 @@ module tf_hyp_manager #(
     end else if (clear) begin
       seed_stage <= '0;
     end else begin
-      seed_stage <= {seed_stage[4:1], seed_pop};
+      seed_stage <= {seed_stage[5:1], seed_pop};
     end
   end
 
@@ -386,7 +388,7 @@ module tf_hyp_manager #(
       seed_address[1] <= seed_index;
       seed_cand[1]    <= cand_total[2:0];
     end
-    for (int s = 2; s <= 5; s++) begin
+    for (int s = 2; s <= 6; s++) begin
       if (seed_stage[s - 1]) begin
         seed_address[s] <= seed_address[s - 1];
         seed_cand[s]    <= seed_cand[s - 1];
@@ -394,15 +396,15 @@ module tf_hyp_manager #(
     end
   end
 
-  assign seed_time = seed_address[2][0] ? hit_read_data[31:16] : hit_read_data[15:0];
+  assign seed_time = seed_address[3][0] ? hit_read_data[31:16] : hit_read_data[15:0];
 
   tf_mul16 #(
     .A_SIGNED (1'b1),
     .B_SIGNED (1'b0)
   ) u_seed_mul (
     .clk            (clk),
-    .enable_partial (seed_stage[2]),
-    .enable_product (seed_stage[3]),
+    .enable_partial (seed_stage[3]),
+    .enable_product (seed_stage[4]),
     .a              (seed_time),
     .b              (vdrift),
     .product        (seed_product)
@@ -423,9 +425,9 @@ module tf_hyp_manager #(
     packed_c02_right <= pack_offdiag(-17'(signed'(p_xt)));
   end
 
-  // Rank 0 (sigma0 = -1) is written from stage 4 and rank 1 (sigma0 = +1)
-  // from stage 5. Both are built from the product, which holds until the next
-  // seed reaches stage 3.
+  // Rank 0 (sigma0 = -1) is written from stage 5 and rank 1 (sigma0 = +1)
+  // from stage 6. Both are built from the product, which holds until the next
+  // seed reaches stage 4.
   logic               seed_right;
   logic [6:0]         seed_place;
   logic               seed_layer;
@@ -442,8 +444,8 @@ module tf_hyp_manager #(
   logic               seed_write_req;
   logic [7:0]         seed_write_slot;
 
-  assign seed_right  = seed_stage[5];
-  assign seed_place  = seed_right ? seed_address[5] : seed_address[4];
+  assign seed_right  = seed_stage[6];
+  assign seed_place  = seed_right ? seed_address[6] : seed_address[5];
   assign seed_layer  = seed_place >= 7'(WIRES);
   assign seed_wire   = seed_layer ? 6'(seed_place - 7'(WIRES)) : seed_place[5:0];
   assign seed_xw     = 18'({seed_wire, 9'd256}) + (seed_layer ? 18'sd256 : 18'sd0);
@@ -477,11 +479,11 @@ module tf_hyp_manager #(
                         12'd0, seed_lat, 4'd1, 2'd0};
 
   always_ff @(posedge clk) begin
-    if (seed_stage[4]) seed_group <= free_group;
+    if (seed_stage[5]) seed_group <= free_group;
   end
 
-  assign seed_write_req  = seed_stage[4] || seed_stage[5];
-  assign seed_write_slot = seed_stage[5] ? {seed_group, 2'd1} : {free_group, 2'd0};
+  assign seed_write_req  = seed_stage[5] || seed_stage[6];
+  assign seed_write_slot = seed_stage[6] ? {seed_group, 2'd1} : {free_group, 2'd0};
 
   // ==========================================================================
   // Store writes and roads
@@ -497,9 +499,9 @@ module tf_hyp_manager #(
   assign store_write_slot = survivor_req ? survivor_slot : seed_write_slot;
   assign store_write_data = survivor_req ? survivor_data : seed_record;
 
-  assign write_cand = survivor_req ? survivor_cand : (seed_stage[5] ? seed_cand[5] : seed_cand[4]);
-  assign write_rank = survivor_req ? survivor_rank : {1'b0, seed_stage[5]};
-  assign write_last = survivor_req ? survivor_last : seed_stage[5];
+  assign write_cand = survivor_req ? survivor_cand : (seed_stage[6] ? seed_cand[6] : seed_cand[5]);
+  assign write_rank = survivor_req ? survivor_rank : {1'b0, seed_stage[6]};
+  assign write_last = survivor_req ? survivor_last : seed_stage[6];
   assign write_x    = store_write_data[127:112];
   assign write_s    = store_write_data[111:100];
 
@@ -682,7 +684,7 @@ module tf_hyp_manager #(
 
   // A job is one candidate layer. Its parents stream at one every two cycles:
   // hit A is read in the first cycle, hit B and the parent record in the
-  // second, and the update goes to its lane two cycles later.
+  // second, and the update goes to its lane three cycles later.
   logic                 job_valid;
   logic                 job_phase;
   logic [1:0]           job_parent;
@@ -796,8 +798,8 @@ module tf_hyp_manager #(
   end
 
   // parent pipeline
-  logic [3:1]  parent_stage;
-  parent_t     parent [1:3];
+  logic [4:1]  parent_stage;
+  parent_t     parent [1:4];
   logic [15:0] parent_time_a;
   logic [15:0] parent_time_b;
 
@@ -807,7 +809,7 @@ module tf_hyp_manager #(
     end else if (clear) begin
       parent_stage <= '0;
     end else begin
-      parent_stage <= {parent_stage[2:1], step_a};
+      parent_stage <= {parent_stage[3:1], step_a};
     end
   end
 
@@ -823,15 +825,16 @@ module tf_hyp_manager #(
       parent[1].b_word <= step_b_address[8:1];
     end
     if (parent_stage[1]) parent[2] <= parent[1];
-    if (parent_stage[2]) begin
-      parent[3] <= parent[2];
-      if (parent[2].road.a_valid) begin
-        parent_time_a <= parent[2].a_half ? hit_read_data[31:16] : hit_read_data[15:0];
+    if (parent_stage[2]) parent[3] <= parent[2];
+    if (parent_stage[3]) begin
+      parent[4] <= parent[3];
+      if (parent[3].road.a_valid) begin
+        parent_time_a <= parent[3].a_half ? hit_read_data[31:16] : hit_read_data[15:0];
       end
     end
   end
 
-  assign parent_time_b = parent[3].b_half ? hit_read_data[31:16] : hit_read_data[15:0];
+  assign parent_time_b = parent[4].b_half ? hit_read_data[31:16] : hit_read_data[15:0];
 
   // hit reads: seeds in the seed phase, road hits in the run phase
   always_comb begin
@@ -852,20 +855,20 @@ module tf_hyp_manager #(
   // lane issue
   logic issue_fire;
 
-  assign issue_fire = parent_stage[3];
+  assign issue_fire = parent_stage[4];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      issue_valid[k] = issue_fire && (parent[3].lane == LANE_BITS'(k));
+      issue_valid[k] = issue_fire && (parent[4].lane == LANE_BITS'(k));
     end
   end
 
   assign issue_record    = store_read_data;
-  assign issue_layer     = parent[3].layer;
-  assign issue_rank      = parent[3].rank;
-  assign issue_cand      = parent[3].cand;
-  assign issue_hit_valid = {parent[3].road.b_valid, parent[3].road.a_valid};
-  assign issue_hit_wire  = {parent[3].road.b_wire, parent[3].road.a_wire};
+  assign issue_layer     = parent[4].layer;
+  assign issue_rank      = parent[4].rank;
+  assign issue_cand      = parent[4].cand;
+  assign issue_hit_valid = {parent[4].road.b_valid, parent[4].road.a_valid};
+  assign issue_hit_wire  = {parent[4].road.b_wire, parent[4].road.a_wire};
   assign issue_hit_time  = {parent_time_b, parent_time_a};
 
   // ==========================================================================
@@ -884,10 +887,10 @@ module tf_hyp_manager #(
       cand_active <= '0;
       cand_busy   <= '0;
     end else begin
-      if (seed_stage[3]) begin
-        cand_active[seed_cand[3]]     <= 1'b1;
-        cand_busy[seed_cand[3]]       <= 1'b1;
-        cand_next_layer[seed_cand[3]] <= (seed_address[3] >= 7'(WIRES)) ? 4'd2 : 4'd1;
+      if (seed_stage[4]) begin
+        cand_active[seed_cand[4]]     <= 1'b1;
+        cand_busy[seed_cand[4]]       <= 1'b1;
+        cand_next_layer[seed_cand[4]] <= (seed_address[4] >= 7'(WIRES)) ? 4'd2 : 4'd1;
       end
       if (job_start) begin
         cand_busy[pick_cand]       <= 1'b1;
@@ -934,12 +937,12 @@ module tf_hyp_manager #(
 
   // Candidates retire in order while the fit goes on, each as soon as its
   // last layer is written, so that the output does not hold up the next
-  // window's fit. A read starts only when the beats ahead of it end in time,
-  // because a later parent read replaces the captured record.
+  // window's fit. A read never waits for beat room, because the beats of the
+  // segment ahead have ended by the time its record is staged.
   assign output_active = (fit_state == FIT_RUN) || (fit_state == FIT_OUTPUT);
   assign beat_room     = (beat_count <= 3'd1);
   assign retire_read   = output_active && (out_state == OUT_READ) && (out_cand != cand_total)
-                         && cand_settled[out_cand[2:0]] && !step_b && (beat_count <= 3'd3);
+                         && cand_settled[out_cand[2:0]] && !step_b;
   assign retire_cand   = out_cand[2:0];
   assign segment_kept  = (store_read_data[5:2] >= min_hits);
   assign segment_word  = {store_read_data[127:112], store_read_data[111:100],
@@ -971,6 +974,9 @@ module tf_hyp_manager #(
             end
           end
           OUT_WAIT: begin
+            out_state <= OUT_STAGE;
+          end
+          OUT_STAGE: begin
             out_state <= OUT_DATA;
           end
           OUT_DATA: begin
@@ -1063,7 +1069,7 @@ module tf_hyp_manager #(
     lane_idle_count = '0;
     for (int k = 0; k < LANES; k++) begin
       lane_pending[k] = 1'b0;
-      for (int s = 1; s <= 3; s++) begin
+      for (int s = 1; s <= 4; s++) begin
         if (parent_stage[s] && (parent[s].lane == LANE_BITS'(k))) lane_pending[k] = 1'b1;
       end
       if (job_valid && !job_phase && issue_ready[k] && !lane_free[k] && !lane_pending[k]) begin
@@ -1078,7 +1084,7 @@ module tf_hyp_manager #(
   assign inc_lane_cycles  = (issue_fire ? 3'd4 : 3'd0) + 3'(lane_idle_count);
   assign inc_candidate    = seed_pop;
   assign inc_cand_dropped = drop_pending ? drop_count : 7'd0;
-  assign inc_road_extra   = issue_fire && parent[3].road.extra;
+  assign inc_road_extra   = issue_fire && parent[4].road.extra;
   assign inc_segment      = (out_state == OUT_DATA) && segment_kept;
   assign inc_seg_rejected = (out_state == OUT_DATA) && !segment_kept;
 
@@ -1116,7 +1122,7 @@ module tf_hyp_manager #(
 
   assert_lane_ready_at_issue: assert property (
     @(posedge clk) disable iff (!rst_n)
-      issue_fire |-> issue_ready[parent[3].lane]
+      issue_fire |-> issue_ready[parent[4].lane]
   );
 
   assert_one_store_writer: assert property (

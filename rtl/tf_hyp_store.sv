@@ -45,13 +45,15 @@ module tf_hyp_store (
   // Macros
   // ==========================================================================
 
+  logic [127:0] capture_data;
+
   for (genvar b = 0; b < 4; b++) begin : g_sram
     tf_sram_tp u_sram (
       .clk         (clk),
       .rst_n       (rst_n),
       .rd_req      (read_req),
       .rd_addr     (read_slot),
-      .rdata       (read_data[32*b +: 32]),
+      .rdata       (capture_data[32*b +: 32]),
       .wr_req      (write_req),
       .wr_addr     (write_slot),
       .wr_data     (write_data[32*b +: 32]),
@@ -65,7 +67,30 @@ module tf_hyp_store (
     );
   end
 
-  assign bist_rdata = read_data;
+  assign bist_rdata = capture_data;
+
+  // ==========================================================================
+  // Read stage
+  // ==========================================================================
+
+  // The stage is the only functional load of the capture flops, so that they
+  // can sit at the macro pins. It loads in the cycle after the capture.
+  logic read_pending;
+  logic read_arrived;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_arrived <= 1'b0;
+    end else begin
+      read_pending <= read_req;
+      read_arrived <= read_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_arrived) read_data <= capture_data;
+  end
 
   // ==========================================================================
   // Slot valid bits

@@ -103,15 +103,16 @@ module tf_prune #(
   // Every child of a cycle is ranked against the list and against the other
   // children of its list at once, and the result is what the next cycle
   // compares with.
-  logic [LANES-1:0] member      [LISTS];
-  logic [2:0]       entry_pos   [LISTS][4];
-  logic [2:0]       child_pos   [LISTS][LANES];
-  logic [3:0]       valid_next  [LISTS];
-  logic [15:0]      key_next    [LISTS][4];
-  logic [1:0]       slot_next   [LISTS][4];
-  logic [1:0]       child_slot  [LISTS][LANES];
-  logic [LANES-1:0] child_kept  [LISTS];
-  logic [2:0]       last_count  [LISTS];
+  logic [LANES-1:0] member        [LISTS];
+  logic [2:0]       entry_pos     [LISTS][4];
+  logic [2:0]       child_pos     [LISTS][LANES];
+  logic [3:0]       valid_next    [LISTS];
+  logic [15:0]      key_next      [LISTS][4];
+  logic [1:0]       slot_next     [LISTS][4];
+  logic [1:0]       child_slot    [LISTS][LANES];
+  logic [LANES-1:0] child_kept    [LISTS];
+  logic [2:0]       last_count    [LISTS];
+  logic [2:0]       received_next [LISTS];
 
   always_comb begin
     for (int i = 0; i < LISTS; i++) begin
@@ -126,6 +127,7 @@ module tf_prune #(
         member[i][j]  = child_valid[j] && list_busy[i] && (cand[j] == list_cand[i]);
         last_count[i] = last_count[i] + 3'(member[i][j] & child_last[j]);
       end
+      received_next[i] = list_received[i] + last_count[i];
 
       // positions
       for (int e = 0; e < 4; e++) begin
@@ -201,9 +203,12 @@ module tf_prune #(
   logic                 writer_start;
   logic                 writer_last;
 
+  // A list counts as complete in the cycle of its last child, which enters
+  // the list at the same edge as the writer starts. This wins back the cycle
+  // that the staged SRAM reads add to a candidate layer.
   always_comb begin
     for (int i = 0; i < LISTS; i++) begin
-      list_complete[i] = list_busy[i] && (list_received[i] == list_expected[i])
+      list_complete[i] = list_busy[i] && (received_next[i] == list_expected[i])
                          && !(writer_busy && (writer_list == LIST_BITS'(i)));
     end
     complete_list = '0;
@@ -301,7 +306,7 @@ module tf_prune #(
           list_busy[i]   <= 1'b0;
           entry_valid[i] <= '0;
         end else if (|member[i]) begin
-          list_received[i] <= list_received[i] + last_count[i];
+          list_received[i] <= received_next[i];
           entry_valid[i]   <= valid_next[i];
         end
       end
