@@ -26,6 +26,41 @@ SYNTH_LEFS     := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
                   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 # ----------------------------------------------------------------------------
+# Units built apart
+# ----------------------------------------------------------------------------
+# The top's clocks pass the test_mode multiplexers of tf_clk_rst and its
+# clears the test_mode bypass of tf_reset_sync, behind which synthesis gates
+# no flop. Its units are therefore built as tops of their own, with clocks
+# and resets at ports, and joined to the top's own logic. Every box of a
+# unit module in the level must match one run by module and parameters.
+#
+#                      module        clocks                      parameters
+UNIT_merge          := tf_merge      clk:6.25
+UNIT_dispatch       := tf_dispatch   clk:6.25                    LINK_STAGES=4
+UNIT_regs           := tf_regs       clk:6.25                    LINK_STAGES=4
+UNIT_cfg_port       := tf_cfg_port   clk_cfg:25.0,clk_main:6.25
+UNIT_mbist          := tf_mbist      clk:6.25                    N_MACROS=4,TP_MASK=0,N_ENGINES=4
+UNIT_tap            := tf_tap        clk_test:40.0
+UNIT_calib0         := tf_calib      clk:6.25                    STREAM=0
+UNIT_calib1         := tf_calib      clk:6.25                    STREAM=1
+UNIT_calib2         := tf_calib      clk:6.25                    STREAM=2
+UNIT_calib3         := tf_calib      clk:6.25                    STREAM=3
+UNIT_hit_port       := tf_pipeline   clk:6.25                    STAGES=1,FLAGS=1,WIDTH=24
+UNIT_hit_link       := tf_pipeline   clk:6.25                    STAGES=4,FLAGS=4,FLAG_RESET=8,WIDTH=26
+UNIT_param_link     := tf_pipeline   clk:6.25                    STAGES=4,FLAGS=1,WIDTH=20
+UNIT_request_link   := tf_pipeline   clk:6.25                    STAGES=4,FLAGS=1,WIDTH=4
+UNIT_segment_link   := tf_pipeline   clk:6.25                    STAGES=4,FLAGS=1,WIDTH=18
+UNIT_reply_link     := tf_pipeline   clk:6.25                    STAGES=4,FLAGS=4,WIDTH=16
+
+UNITS_tf_top        := merge dispatch regs cfg_port mbist tap calib0 calib1 calib2 calib3 \
+                       hit_port hit_link param_link request_link segment_link reply_link
+
+comma               := ,
+unit_module          = $(word 1,$(UNIT_$(1)))
+unit_clocks          = $(subst :, ,$(subst $(comma), ,$(word 2,$(UNIT_$(1)))))
+unit_parameters      = $(subst $(comma), ,$(word 3,$(UNIT_$(1))))
+
+# ----------------------------------------------------------------------------
 # Synthesis of one level
 # ----------------------------------------------------------------------------
 # $(1) run name, $(2) top, $(3) design JSON, $(4) SDC, $(5) parameters,
@@ -38,19 +73,82 @@ $(SYNTH_DIR)/$(1)/inputs.sha256: FORCE
 	@if cmp -s $$(@D)/files.f.new $$(@D)/files.f; then rm $$(@D)/files.f.new; else mv $$(@D)/files.f.new $$(@D)/files.f; fi
 	@{ sha256sum $$(@D)/files.f $$$$(cat $$(@D)/files.f) $(4) $$(wildcard $$(dir $(4))$(2)_common.sdc) \
 	    $(SIGNOFF_SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBS) $(SYNTH_LEFS) $(7) $(8); \
-	   echo "$(2) $(5) $(6) $(SYNTH_THREADS)"; $(SYNTH) --version; } > $$@.new
+	   echo "$(2) $(5) $(6) $(UNITS_$(2)) $(SYNTH_THREADS)"; $(SYNTH) --version; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
+$(if $(UNITS_$(2)),$(call synth_joined,$(1),$(2),$(4),$(5),$(6),$(7),$(8)),$(call synth_single,$(1),$(2),$(4),$(5),$(6),$(7),$(8)))
+endef
+
+# $(1) run name, $(2) top, $(3) SDC, $(4) parameters, $(5) black boxes,
+# $(6) block Liberty, $(7) block LEF
+define synth_single
 $(SYNTH_DIR)/$(1)/synth.v: $(SYNTH_DIR)/$(1)/inputs.sha256
 	@echo "synthesis: $(1)"
 	@rm -f $$@
-	@SYNTH_TOP=$(2) SYNTH_FILE_LIST=$$(@D)/files.f SYNTH_SDC=$(4) SYNTH_OUT=$$(@D) \
-	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS="$(5)" SYNTH_BLACKBOXES="$(6)" \
-	  SYNTH_BLOCK_LIBS="$(7)" SYNTH_BLOCK_LEFS="$(8)" \
+	@SYNTH_TOP=$(2) SYNTH_FILE_LIST=$$(@D)/files.f SYNTH_SDC=$(3) SYNTH_OUT=$$(@D) \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS="$(4)" SYNTH_BLACKBOXES="$(5)" \
+	  SYNTH_BLOCK_LIBS="$(6)" SYNTH_BLOCK_LEFS="$(7)" \
 	  taskset -c $(SYNTH_CPUS) $(SYNTH) $(SYNTH_SCRIPT) > $$(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $$(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $$(@D)/synth.log
 	@cat $$(@D)/cell_counts.rpt
+endef
+
+# $(1) run name, $(2) top, $(3) SDC, $(4) parameters, $(5) black boxes,
+# $(6) block Liberty, $(7) block LEF
+#
+# The units are built first, then the level's own logic with every unit
+# module as a black box. The join run writes synth.v and times and counts
+# it as written. The reference is the whole RTL with only $(5) boxed.
+define synth_joined
+$(foreach unit,$(UNITS_$(2)),$(eval $(call synth_unit,$(1),$(unit))))
+
+$(SYNTH_DIR)/$(1)/own/synth.v: $(SYNTH_DIR)/$(1)/inputs.sha256
+	@echo "synthesis: $(1) own logic"
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	@SYNTH_TOP=$(2) SYNTH_FILE_LIST=$(SYNTH_DIR)/$(1)/files.f SYNTH_SDC=$(3) SYNTH_OUT=$$(@D) \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS="$(4)" \
+	  SYNTH_BLACKBOXES="$(5) $(sort $(foreach unit,$(UNITS_$(2)),$(call unit_module,$(unit))))" \
+	  SYNTH_BLOCK_LIBS="$(6)" SYNTH_BLOCK_LEFS="$(7)" \
+	  taskset -c $(SYNTH_CPUS) $(SYNTH) $(SYNTH_SCRIPT) > $$(@D)/synth.log 2>&1 \
+	  || { tail -n 30 $$(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|SEQ-011' $$(@D)/synth.log
+
+$(SYNTH_DIR)/$(1)/synth.v: $(SYNTH_DIR)/$(1)/own/synth.v $(foreach unit,$(UNITS_$(2)),$(SYNTH_DIR)/$(1)/units/$(unit)/synth.v)
+	@echo "synthesis: $(1) joined"
+	@rm -f $$@ $$(@D)/reference.v
+	@SYNTH_TOP=$(2) SYNTH_FILE_LIST=$$(@D)/files.f SYNTH_SDC=$(3) SYNTH_OUT=$$(@D) \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOXES="$(5)" \
+	  SYNTH_BLOCK_LIBS="$(6)" SYNTH_BLOCK_LEFS="$(7)" SYNTH_OWN_NETLIST=$$(@D)/own/synth.v \
+	  SYNTH_UNITS="$(foreach unit,$(UNITS_$(2)),{$$(@D)/units/$(unit) {$(call unit_parameters,$(unit))}})" \
+	  taskset -c $(SYNTH_CPUS) $(SYNTH) $(SYNTH_SCRIPT) > $$(@D)/synth.log 2>&1 \
+	  || { rm -f $$@; tail -n 30 $$(@D)/synth.log; exit 1; }
+	@taskset -c $(SYNTH_CPUS) $(SYNTH) ref --top $(2) $(foreach lib,$(SYNTH_LIBS) $(6),--lib $(lib)) \
+	  $(foreach module,$(5),--blackbox $(module)) $(foreach parameter,$(4),-G $(parameter)) \
+	  --threads $(SYNTH_THREADS) -o $$(@D)/reference.v $$$$(cat $$(@D)/files.f) > $$(@D)/reference.log 2>&1 \
+	  || { rm -f $$@; tail -n 30 $$(@D)/reference.log; exit 1; }
+	@cat $$(@D)/cell_counts.rpt
+	@head -n 1 $$(@D)/timing_data.rpt
+endef
+
+# $(1) level run name, $(2) unit run name
+define synth_unit
+$(SYNTH_DIR)/$(1)/units/$(2)/inputs.sha256: $(SYNTH_DIR)/$(1)/inputs.sha256 FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(SYNTH_DIR)/$(1)/files.f $$$$(cat $(SYNTH_DIR)/$(1)/files.f) $(SYNTH_SCRIPT) $(SYNTH_LIBS) $(SYNTH_LEFS); \
+	   echo "$(UNIT_$(2)) $(SYNTH_THREADS)"; $(SYNTH) --version; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(SYNTH_DIR)/$(1)/units/$(2)/synth.v: $(SYNTH_DIR)/$(1)/units/$(2)/inputs.sha256
+	@echo "synthesis: $(1) unit $(2)"
+	@rm -f $$@
+	@SYNTH_TOP=$(call unit_module,$(2)) SYNTH_FILE_LIST=$(SYNTH_DIR)/$(1)/files.f SYNTH_SDC= SYNTH_OUT=$$(@D) \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS="$(call unit_parameters,$(2))" \
+	  SYNTH_UNIT_CLOCKS="$(call unit_clocks,$(2))" \
+	  taskset -c $(SYNTH_CPUS) $(SYNTH) $(SYNTH_SCRIPT) > $$(@D)/synth.log 2>&1 \
+	  || { tail -n 30 $$(@D)/synth.log; exit 1; }
+	@grep -E 'SEQ-011' $$(@D)/synth.log
 endef
 
 # ----------------------------------------------------------------------------
@@ -71,15 +169,26 @@ equiv-top: $(SYNTH_DIR)/tf_top/synth.v
 #
 # The checker refuses inputs in its working folder and paths through the
 # build link, so it runs in the resolved folder with its inputs one below.
-# Several clocks need control_rule off, which leaves glitches and crossings
-# to sign-off. scan_en is held low because the chains are stitched in layout.
+# Every key that the synthesis hints ask for (clock gates compared as
+# enables) goes into each job. scan_en is held low because the chains are
+# stitched in layout.
+#
+# With one clock the control rule stays on, with test_mode held low as in
+# functional mode: the bypass multiplexer of tf_reset_sync drives every
+# clear, and a change of test_mode can pulse it. A second job proves the
+# logic with test_mode free and the rule off. Several clocks need the rule
+# off, which leaves glitches and crossings to sign-off.
 define equiv_level
 @rm -rf $(EQUIV_DIR)/$(1)
 @mkdir -p $(EQUIV_DIR)/$(1)/inputs
 @cp $(SYNTH_DIR)/$(1)/synth.v $(SYNTH_DIR)/$(1)/reference.v $(SYNTH_DIR)/$(1)/reference.v.boxes $(EQUIV_DIR)/$(1)/inputs/
-@cp -r $(SYNTH_DIR)/$(1)/stages $(EQUIV_DIR)/$(1)/inputs/stages
-@clocks=$$(python3 -c 'import json, sys; print(", ".join(repr(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]))' $(3)) \
+@for stages in $$(cd $(SYNTH_DIR)/$(1) && find . -name stages -type d | sort); do \
+  mkdir -p $(EQUIV_DIR)/$(1)/inputs/$$stages && cp -r $(SYNTH_DIR)/$(1)/$$stages/. $(EQUIV_DIR)/$(1)/inputs/$$stages/; \
+done
+@cd $(EQUIV_DIR)/$(1) || exit 1; \
+clocks=$$(python3 -c 'import json, sys; print(", ".join(repr(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]))' $(CURDIR)/$(3)) \
   || { echo "equivalence: no clocks in $(3)"; exit 1; }; \
+hints=$$(find inputs -name stages -type d | sort | sed "s/.*/'&'/" | paste -s -d, - | sed 's/,/, /g'); \
 { echo "input_paths:"; \
   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
   echo "  - ['inputs/synth.v', 'inputs/reference.v.boxes']"; \
@@ -89,21 +198,39 @@ define equiv_level
   echo "mode: replace"; \
   echo "golden_x: free"; \
   echo "coarse_cells: true"; \
+  find inputs -name hints.lec -exec sed -n 's/^# the job needs //p' {} + | sort -u; \
   echo "clock: [$$clocks]"; \
-  case "$$clocks" in *,*) echo "control_rule: off";; esac; \
-  echo "constants: {scan_en: 0}"; \
-  echo "hints: ['inputs/stages']"; \
+  echo "hints: [$$hints]"; \
   echo "threads: $(SYNTH_THREADS)"; \
   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-  echo "report_json: 'report.json'"; \
-  echo "log_file: 'equiv.log'"; \
-} > $(EQUIV_DIR)/$(1)/job.yaml
+} > job_common.yaml; \
+case "$$clocks" in \
+  *,*) { cat job_common.yaml; \
+         echo "control_rule: off"; \
+         echo "constants: {scan_en: 0}"; \
+         echo "report_json: 'report.json'"; \
+         echo "log_file: 'equiv.log'"; } > job.yaml;; \
+  *)   { cat job_common.yaml; \
+         echo "constants: {scan_en: 0, test_mode: 0}"; \
+         echo "report_json: 'report.json'"; \
+         echo "log_file: 'equiv.log'"; } > job.yaml; \
+       { cat job_common.yaml; \
+         echo "control_rule: off"; \
+         echo "constants: {scan_en: 0}"; \
+         echo "report_json: 'report_test.json'"; \
+         echo "log_file: 'equiv_test.log'"; } > job_test.yaml;; \
+esac
 @echo "equivalence: $(1)"
 @cd $$(realpath $(EQUIV_DIR)/$(1)) || exit 1; \
-  start=$$(date +%s); \
-  taskset -c $(SYNTH_CPUS) $(EQUIV) --config job.yaml > equiv.out 2>&1; \
-  status=$$?; \
-  grep -h 'Verdict' equiv.out | sed 's/^.*\] //'; \
-  echo "equivalence: $(1) exit $$status after $$(( $$(date +%s) - start )) s"; \
-  exit $$status
+  failed=0; \
+  for job in job*.yaml; do \
+    [ $$job = job_common.yaml ] && continue; \
+    start=$$(date +%s); \
+    taskset -c $(SYNTH_CPUS) $(EQUIV) --config $$job > $${job%.yaml}.out 2>&1; \
+    status=$$?; \
+    grep -h 'Verdict' $${job%.yaml}.out | sed 's/^.*\] //'; \
+    echo "equivalence: $(1) $$job exit $$status after $$(( $$(date +%s) - start )) s"; \
+    [ $$status -eq 0 ] || failed=$$status; \
+  done; \
+  exit $$failed
 endef
