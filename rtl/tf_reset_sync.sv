@@ -23,7 +23,9 @@ module tf_reset_sync (
     end
   end
 
-  // Test mode bypasses both flops to give the tester direct control of the reset
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Test mode bypasses both flops to give the tester direct control of the
+  // reset. The AND form keeps the released reset free of a glitch when
+  // test_mode changes, which a multiplexer would not.
+  assign rst_n_out = rst_n_in & (test_mode | stage2);
 
 endmodule
