@@ -6,7 +6,7 @@
 LAYOUT_DIR     ?= build/layout
 SYNTH_DIR      ?= build/synth
 PNR_THREADS    ?= 4
-PNR_CPUS       ?= 8-11
+PNR_CPUS       ?= 0-3
 OPENROAD       ?= openroad
 
 ENGINE_NETLIST ?= $(SYNTH_DIR)/tf_engine/synth.v
@@ -20,7 +20,7 @@ TOP_DIR        := $(LAYOUT_DIR)/tf_top
 ENGINE_LEF     := $(ENGINE_DIR)/tf_engine.lef
 COMMON_TCL     := flow/common/load.tcl flow/common/scan.tcl flow/common/reports.tcl flow/common/floorplan.tcl
 
-.PHONY: floorplan-engine place-engine groute-engine abstract-engine
+.PHONY: floorplan-engine place-engine groute-engine abstract-engine ir-engine
 .PHONY: floorplan-top place-top groute-top
 .PHONY: FORCE
 
@@ -28,6 +28,7 @@ floorplan-engine: $(ENGINE_DIR)/floorplan.odb
 place-engine:     $(ENGINE_DIR)/place.odb
 groute-engine:    $(ENGINE_DIR)/groute.odb
 abstract-engine:  $(ENGINE_LEF)
+ir-engine:        $(ENGINE_DIR)/ir.summary
 floorplan-top:    $(TOP_DIR)/floorplan.odb
 place-top:        $(TOP_DIR)/place.odb
 groute-top:       $(TOP_DIR)/groute.odb
@@ -56,9 +57,10 @@ TOP_CONSTRAINTS    := $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))tf_top_common.sdc) 
 $(eval $(call content_stamp,$(ENGINE_DIR)/floorplan.sha256,$(ENGINE_NETLIST) $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/tf_engine/floorplan.tcl))
 $(eval $(call content_stamp,$(ENGINE_DIR)/place.sha256,$(ENGINE_DIR)/floorplan.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/tf_engine/place.tcl))
 $(eval $(call content_stamp,$(ENGINE_DIR)/groute.sha256,$(ENGINE_DIR)/place.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/tf_engine/groute.tcl))
+$(eval $(call content_stamp,$(ENGINE_DIR)/ir.sha256,$(ENGINE_DIR)/place.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/common/power.tcl flow/tf_engine/ir.tcl))
 $(eval $(call content_stamp,$(ENGINE_DIR)/abstract.sha256,$(ENGINE_DIR)/groute.odb $(ENGINE_SETTINGS) flow/tf_engine/abstract.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/floorplan.sha256,$(TOP_NETLIST) $(TOP_CONSTRAINTS) $(ENGINE_LEF) $(TOP_SETTINGS) flow/tf_top/floorplan.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/place.sha256,$(TOP_DIR)/floorplan.odb $(TOP_CONSTRAINTS) $(TOP_SETTINGS) flow/tf_top/place.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/place.sha256,$(TOP_DIR)/floorplan.odb $(TOP_CONSTRAINTS) $(TOP_SETTINGS) flow/tf_top/place.tcl flow/tf_top/links.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/groute.sha256,$(TOP_DIR)/place.odb $(TOP_CONSTRAINTS) $(TOP_SETTINGS) flow/tf_top/groute.tcl))
 
 # ----------------------------------------------------------------------------
@@ -102,6 +104,9 @@ $(ENGINE_DIR)/place.odb: $(ENGINE_DIR)/place.sha256
 $(ENGINE_DIR)/groute.odb: $(ENGINE_DIR)/groute.sha256
 	$(call run_stage,tf_engine,groute,,$(ENGINE_SDC),$@)
 	$(call draw_stage,tf_engine,groute,,$@)
+
+$(ENGINE_DIR)/ir.summary: $(ENGINE_DIR)/ir.sha256
+	$(call run_stage,tf_engine,ir,,$(ENGINE_SDC),$@)
 
 $(ENGINE_LEF): $(ENGINE_DIR)/abstract.sha256
 	$(call run_stage,tf_engine,abstract,,$(ENGINE_SDC),$@)

@@ -205,6 +205,47 @@ def check_utilization(report, layout, sizes, target):
                  f"{utilization:.3f} of the rows, target {target:.2f} (allowed {low:.2f} to {high:.2f})")
 
 
+def strip_of(x, y, engines):
+    """Strip of the top that a point lies in, from the engines' outline."""
+    west = min(box[0] for box in engines)
+    south = min(box[1] for box in engines)
+    north = max(box[3] for box in engines)
+    if y >= north:
+        return "north"
+    if y < south:
+        return "south"
+    if x < west:
+        return "west"
+    return "channel"
+
+
+def check_strip_utilization(report, layout, sizes, target):
+    """The top's strips are sized for their crossing nets as well as their
+    cells, so each strip is held to the upper bound and not the whole core
+    to the target."""
+    engines = [box for _, box, _ in macros(layout, sizes, "tf_engine")]
+    if len(engines) != 4:
+        report.check("strip utilization", False, f"{len(engines)} engines placed, 4 expected")
+        return
+    cell_area = {}
+    row_area = {}
+    for component in layout["components"].values():
+        if component["master"] in BLOCKS or not component["location"]:
+            continue
+        width, height = sizes.get(component["master"], (0.0, 0.0))
+        x, y, _ = component["location"]
+        strip = strip_of(x + width / 2, y + height / 2, engines)
+        cell_area[strip] = cell_area.get(strip, 0.0) + width * height
+    for box in row_boxes(layout, sizes):
+        strip = strip_of((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, engines)
+        row_area[strip] = row_area.get(strip, 0.0) + (box[2] - box[0]) * (box[3] - box[1])
+    high = target + UTILIZATION_ABOVE
+    figures = {strip: cell_area.get(strip, 0.0) / row_area[strip] for strip in row_area if row_area[strip] > 0}
+    report.check("strip utilization", figures and max(figures.values()) <= high,
+                 ", ".join(f"{strip} {value:.3f}" for strip, value in sorted(figures.items()))
+                 + f" of the rows, at most {high:.2f}")
+
+
 def check_keepouts(report, layout, sizes, settings, facing_halo):
     halo_x = float(settings["macro_halo_x"])
     halo_y = float(settings["macro_halo_y"])
@@ -475,7 +516,10 @@ def main():
         sys.exit(f"check_floorplan: no LEF size for {', '.join(missing[:4])}")
 
     report = Report()
-    check_utilization(report, layout, sizes, target["utilization"])
+    if args.level == "tf_engine":
+        check_utilization(report, layout, sizes, target["utilization"])
+    else:
+        check_strip_utilization(report, layout, sizes, target["utilization"])
     check_keepouts(report, layout, sizes, settings, target["facing_halo"])
     if args.level == "tf_engine":
         check_engine(report, layout, sizes, settings, target)

@@ -12,9 +12,12 @@ set_thread_count $::env(THREADS)
 # Libraries
 # ----------------------------------------------------------------------------
 
+# The technology and cell LEFs are the flow platform's copies, which
+# sign-off reads too. The kit's own tech LEF names its via rules differently,
+# so a DEF written with it cannot be read back there.
 proc read_physical_libraries {} {
-  read_lef $::kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $::kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $::platform/lef/sg13g2_tech.lef
+  read_lef $::platform/lef/sg13g2_stdcell.lef
   foreach macro $::sram_masters {
     read_lef $::kit_ref/sg13g2_sram/lef/$macro.lef
   }

@@ -12,6 +12,71 @@ source flow/tf_engine/pins.tcl
 
 load_stage floorplan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Store read capture
+# ----------------------------------------------------------------------------
+
+# The 2P SRAM's clock to output leaves about 0.1 ns for the wire to its
+# capture flops, so each store's flops are fenced into the first rows past
+# the keep-out at its pin edge. Capture flops that feed the lanes directly
+# would drag those paths across the engine instead, so a store is fenced
+# only when the netlist has its read stage, the registers behind the
+# capture flops. Bits that are always zero have no read stage, and the
+# memory BIST compare reads every capture flop.
+proc feeds_read_stage {inst} {
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"
+        && [string match $::store_read_stage [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set row_height [microns [[find_site $site] getHeight]]
+set band_depth [expr {round(($macro_halo_y + $capture_band_rows * $row_height) * $dbu)}]
+set halo_depth [expr {round($macro_halo_y * $dbu)}]
+foreach store [instances_of $store_master] {
+  set prefix  [string range [$store getName] 0 end-[string length u_macro]]rdata
+  set flops   {}
+  set staged  0
+  foreach inst [$block getInsts] {
+    if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
+      lappend flops $inst
+      if {[feeds_read_stage $inst]} {
+        incr staged
+      }
+    }
+  }
+  if {[llength $flops] != 32} {
+    error "capture: expected 32 read capture flops at [$store getName], found [llength $flops]"
+  }
+  if {$staged == 0} {
+    puts "capture: [$store getName] not fenced, no read stage behind its capture flops"
+    continue
+  }
+
+  set box [$store getBBox]
+  if {[$store getOrient] eq "R0"} {
+    set y1 [expr {[$box yMin] - $band_depth}]
+    set y2 [expr {[$box yMin] - $halo_depth}]
+  } else {
+    set y1 [expr {[$box yMax] + $halo_depth}]
+    set y2 [expr {[$box yMax] + $band_depth}]
+  }
+  set region [odb::dbRegion_create $block "[$store getName]_capture"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
+  set group [odb::dbGroup_create $region "[$store getName]_capture"]
+  foreach inst $flops {
+    $group addInst $inst
+  }
+  puts "capture: [$store getName] fenced, 32 flops ($staged with a read stage) in\
+    [format %.1f [microns [expr {$y2 - $y1}]]] um at y [format %.1f [microns $y1]]"
+}
 
 # ----------------------------------------------------------------------------
 # First placement and pins

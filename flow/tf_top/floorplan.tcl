@@ -40,24 +40,102 @@ if {$engine_channel > $max_engine_channel} {
 }
 set block_width  [expr {2 * $engine_width + $engine_channel}]
 set block_height [expr {2 * $engine_height + $engine_channel}]
-set core_width   [expr {$west_strip_width + $block_width}]
 
-# The west strip has a fixed width. What the cells need beyond it is
-# shared between the south and north strips, and the north strip also
-# carries the calibration SRAMs with their keep-out.
-set logic_area     [expr {$cell_area / $target_utilization}]
-set west_area      [expr {$west_strip_width * ($block_height - 2 * $macro_halo_y)}]
-set strip_area     [expr {max(0.0, $logic_area - $west_area)}]
-set calib_blocked  [expr {4 * ($calib_width + 2 * $macro_halo_x) * ($calib_height + $macro_halo_y)}]
-set south_height   [snap_up [expr {max($min_strip_height, $south_share * $strip_area / $core_width + $macro_halo_y)}] $row_height]
-set north_height   [snap_up [expr {max($calib_height + $macro_halo_y + $min_strip_height,
-                                           ((1 - $south_share) * $strip_area + $calib_blocked) / $core_width + $macro_halo_y)}] $row_height]
-set core_height    [snap_up [expr {$south_height + $block_height + $north_height}] $row_height]
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# E0 and E3 face the south strip, while the units that drive and read them
+# sit in the north strip. Every net on their pins runs along the south
+# strip, and down the west strip too unless it only joins them to a south
+# pin. Nets of the south pins and of the north engines' scan pins cross the
+# west strip as well. Global routing closes the channel between the engine
+# columns to them.
+set south_engines {}
+foreach inst $engines {
+  if {[regexp {[03]$} [$inst getName]]} {
+    lappend south_engines $inst
+  }
+}
+set south_ports [concat [signal_pins $corner_pins] [signal_pins $south_pins]]
+
+proc south_only {net south_engines south_ports} {
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $south_engines [$iterm getInst]] < 0} {
+      return 0
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[lsearch -exact $south_ports [$bterm getName]] < 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set along_south {}
+set down_west   {}
+foreach inst $engines {
+  set south_row [expr {[lsearch -exact $south_engines $inst] >= 0}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {$south_row} {
+      dict set along_south [$net getName] 1
+    } elseif {![string match scan_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    if {![south_only $net $south_engines $south_ports]} {
+      dict set down_west [$net getName] 1
+    }
+  }
+}
+foreach name $south_ports {
+  set net [[$block findBTerm $name] getNet]
+  if {$net ne "NULL" && ![south_only $net $south_engines $south_ports]} {
+    dict set down_west [$net getName] 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Strip sizes
+# ----------------------------------------------------------------------------
+
+# Crossing nets may take half of the tracks left by the layer adjustments
+# on the layers that run along a strip, and Metal2 stays with the pins of
+# the strip's own cells. Along the west strip that is Metal4 (0.48 um
+# pitch, 85% left) and TopMetal1 (3.28 um, 85%), 1.0 net per um. Along the
+# south strip it is Metal3 (0.42 um, 50% left) and Metal5 (0.42 um, 85%),
+# 1.6 nets per um.
+#
+# The TAP, the clock and reset roots and the link registers of E0 and E3 go
+# to the south and west strips, by the shares in the settings; every other
+# cell goes north beside the calibration SRAMs. Each strip holds its cells
+# at the target utilization on top of its crossing width and keep-out. With
+# 195 nets down the west strip and 183 along the south strip, the first top
+# netlist with the smaller engine came out at 222, 147 and 495 um.
+set logic_area    [expr {$cell_area / $target_utilization}]
+set west_cross    [expr {[dict size $down_west] / $west_tracks_per_um}]
+set south_cross   [expr {[dict size $along_south] / $south_tracks_per_um}]
+set west_width    [snap_up [expr {$macro_halo_x + $west_cross + $west_share * $logic_area / $block_height}] $site_width]
+set core_width    [expr {$west_width + $block_width}]
+set south_height  [snap_up [expr {$macro_halo_y + $south_cross + $south_share * $logic_area / $core_width}] $row_height]
+set calib_blocked [expr {4 * ($calib_width + 2 * $macro_halo_x) * ($calib_height + $macro_halo_y)}]
+set north_area    [expr {(1.0 - $west_share - $south_share) * $logic_area + $calib_blocked}]
+set north_height  [snap_up [expr {max($calib_height + $macro_halo_y + $min_strip_height,
+                                      $macro_halo_y + $north_area / $core_width)}] $row_height]
+set core_height   [snap_up [expr {$south_height + $block_height + $north_height}] $row_height]
+
+puts [format "strips: %d nets down the west strip (%.1f um), %d along the south strip (%.1f um)" \
+  [dict size $down_west] $west_cross [dict size $along_south] $south_cross]
+puts [format "strips: cells %.0f um2 with scan, %.0f um2 of rows at %.2f" $cell_area $logic_area $target_utilization]
 
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.0f um2 with scan, core %.2f x %.2f um, south strip %.2f, north strip %.2f" \
-  $cell_area $core_width $core_height $south_height $north_height]
+puts [format "outline: core %.2f x %.2f um, west strip %.2f, south strip %.2f, north strip %.2f" \
+  $core_width $core_height $west_width $south_height $north_height]
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -core_area "$core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]" \
@@ -70,7 +148,7 @@ make_kit_tracks
 
 # Engine k takes quarter k: E0 southwest, E1 northwest, E2 northeast and E3
 # southeast. The south row is mirrored so that every pin edge faces a strip.
-set west_x   [expr {$core_margin + $west_strip_width}]
+set west_x   [expr {$core_margin + $west_width}]
 set east_x   [expr {$west_x + $engine_width + $engine_channel}]
 set south_y  [expr {$core_margin + $south_height}]
 set north_y  [expr {$south_y + $engine_height + $engine_channel}]

@@ -9,6 +9,7 @@ source flow/common/reports.tcl
 source flow/common/floorplan.tcl
 source flow/tf_top/settings.tcl
 source flow/tf_top/pins.tcl
+source flow/tf_top/links.tcl
 
 load_stage floorplan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -19,6 +20,34 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 global_placement -skip_io -density $place_density
 place_top_pins
+
+# ----------------------------------------------------------------------------
+# Engine links
+# ----------------------------------------------------------------------------
+
+# The link registers move to their regions before the chains are stitched,
+# so that the scan order follows where they will stay.
+set block  [ord::get_db_block]
+set core   [$block getCoreArea]
+set halo_x [expr {round($macro_halo_x * [$block getDbUnitsPerMicron])}]
+set halo_y [expr {round($macro_halo_y * [$block getDbUnitsPerMicron])}]
+set engine_x1 [$core xMax]
+set engine_y1 [$core yMax]
+set engine_y2 [$core yMin]
+foreach engine [instances_of $engine_master] {
+  set box [$engine getBBox]
+  set engine_x1 [expr {min($engine_x1, [$box xMin])}]
+  set engine_y1 [expr {min($engine_y1, [$box yMin])}]
+  set engine_y2 [expr {max($engine_y2, [$box yMax])}]
+}
+set strips [list \
+  [list [$core xMin] $engine_y1 [expr {$engine_x1 - $halo_x}] $engine_y2] \
+  [list [$core xMin] [$core yMin] [$core xMax] [expr {$engine_y1 - $halo_y}]]]
+set least [expr {$link_box_side * [$block getDbUnitsPerMicron]}]
+
+# E0 takes the lane nearer the engines
+spread_links 0 $strips 0 2 $link_density $least
+spread_links 3 $strips 1 2 $link_density $least
 
 # ----------------------------------------------------------------------------
 # Scan chains

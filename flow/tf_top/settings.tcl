@@ -22,14 +22,23 @@ set dont_use_cells   {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 set target_utilization   0.62
 set site                 CoreSite
 set core_margin          50.4
-set west_strip_width     120.0
-set south_share          0.2
 set min_strip_height     60.0
 set engine_channel       20.16
 set max_engine_channel   30.0
 set calib_gap            20.16
 set macro_halo_x         10.0
 set macro_halo_y         20.0
+
+# Shares of the rows outside the north strip. The link registers of E0 and
+# E3 (some 30,000 um2 an engine with their hold gates) run two thirds of
+# their way down the west strip and one third along the south strip, beside
+# the TAP and the clock and reset roots.
+set west_share           0.04
+set south_share          0.03
+
+# Crossing nets a micron of strip, derived in the floorplan script
+set west_tracks_per_um   1.0
+set south_tracks_per_um  1.6
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -91,6 +100,10 @@ set scan_band_height       37.8
 # ----------------------------------------------------------------------------
 
 set place_density        0.70
+set link_density         0.5
+set link_box_side        40.0
+set engine_name          u_engine%d
+set link_pattern         {^g_link\\\[(\d+)\\\]\.(u_\w+_link)\.}
 set tie_separation       5.0
 
 # ----------------------------------------------------------------------------
@@ -99,3 +112,4 @@ set tie_separation       5.0
 
 set min_routing_layer    Metal2
 set max_routing_layer    TopMetal1
+set channel_adjustment   1.0
