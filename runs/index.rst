@@ -16,6 +16,10 @@ Date        Level       Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DR
 2026-12-24  tf_top      synthesis   +0.05     --         --         --        --     0.813       2026-12-24-first-synthesis.rst
 2026-12-24  tf_engine   groute      -0.242    -12.5      --         323       --     1.838       2026-12-24-first-placement.rst
 2026-12-24  tf_top      groute      -17.09    --         --         68,400    --     --          2026-12-24-first-placement.rst
+2026-12-24  tf_engine   place       -0.065    -0.28      --         --        --     --          2026-12-24-engine-second-placement.rst
+2026-12-24  tf_engine   groute      +0.013    --         --         379       --     --          2026-12-24-engine-second-placement.rst
+2026-12-24  tf_top      place       +0.058    --         --         --        --     --          2026-12-24-top-second-placement.rst
+2026-12-24  tf_top      groute      -0.272    --         --         1,230     --     --          2026-12-24-top-second-placement.rst
 ==========  ==========  ==========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Synthesis slack is the synthesis tool's own estimate with wires; placement
