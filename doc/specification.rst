@@ -511,7 +511,73 @@ mbist      0              0            as func, with BIST running
 The TAP follows IEEE 1149.1 on ``clk_test`` with ``rst_test_n`` as its reset.
 Its instructions are given in the interface specification.
 
-10 Open items
+10 Floorplan and budgets
+========================
+
+10.1 Engine
+-----------
+
+The engine's four store macros (702.83 x 136.97 um) sit in two facing rows,
+the upper row placed R0 and the lower row MX, so that their pins face the
+lanes, manager and prune between the rows. The upper row leaves a passage at
+its middle for the nets to the pin edge. The two hit-buffer macros sit
+between the rows, and the read capture flops of every macro are held in the
+rows beside its pins, because the two-port macro's clock-to-output of
+5.59 ns at the slow corner leaves about 0.1 ns for wire. The engine routes on
+Metal1 to Metal5, with its grid on Metal5 and TopMetal1 and its supply pins
+on TopMetal1.
+
+The outline follows from the measured area at 62% of the rows. The figures
+of the trial netlist are given in the following table (run records of
+2026-12-24 in runs/).
+
+===========================  ==================  ==========================
+Figure                       Plan                Trial netlist
+===========================  ==================  ==========================
+Logic cells                  28,000              76,972 (LANES = 2)
+Cell area                    0.56 mm2            1.28 mm2 after synthesis
+Macro area                   0.484 mm2           0.484 mm2
+Outline                      1.65 x 1.02 mm      1.646 x 1.803 mm
+===========================  ==================  ==========================
+
+A lane holds eleven two-stage multipliers, because one update needs about
+44 16x16 products in its four-cycle frame. That makes a lane about 24,000
+cells and the engine 2.7 times the plan.
+
+10.2 Top
+--------
+
+The top's own logic lies in three strips around the 2x2 block of engines
+(E0 southwest, E1 northwest, E2 northeast, E3 southeast; the north row R0,
+the south row MX, all engine pins facing a strip). The north strip holds the
+calibration SRAMs beside the hit pins, the dispatcher, merge, register port
+and registers. The west and south strips carry the links to E0 and E3. Each
+link to an engine has four register stages each way, at most about 2 mm a
+hop. A strip's width is the larger of its crossing nets at half the tracks
+left on the layers along it (1.0 net per um down the west strip on Metal4
+and TopMetal1, 1.6 per um along the south strip on Metal3 and Metal5) and its
+own cells at 62%. The channels between engines are 20 um and carry power
+only. The top routes to TopMetal1, with its ring and grid on TopMetal1 and
+TopMetal2 and five supply taps per rail (two north, two south, one east).
+
+With the trial netlists the strips are 251 um (west), 166 um (south) and
+552 um (north), and the die is 3.66 x 4.44 mm (16.3 mm2). That is 2.3 times
+the 7 mm2 estimate. The causes are the engine's arithmetic (above), the
+kit's two-port macro of 0.096 mm2 against the 0.07 mm2 estimated, and the
+top's own 32,900 cells against 24,000. The outline is fixed at RTL freeze.
+
+10.3 Clock and power budgets
+----------------------------
+
+The planned main-clock insertion delay is 3.3 to 4.2 ns from the corner
+(limit 5.1 ns), with skew over all clk_main registers, engines included, at
+most 0.7 ns; the top's own branches are delayed to the engines' latency. The
+static drop limit of 2% at 1.25 times full-load power is 1.6% at full load,
+shared as 0.6% in the engine and 1.0% in the top. At 100 mW an engine's grid
+(Metal5 straps at 50.4 um) drops 0.13% on VDD and 0.21% on VSS in the
+router's own analysis, which is not the sign-off's.
+
+11 Open items
 =============
 
 Hits are assigned to windows by arrival. A muon whose hits arrive on both
