@@ -64,7 +64,7 @@ ci-model:
 	python3 -m pytest -q model
 
 ci-bench:
-	signoff run signoff/tf_top.toml --only lock,design,bench --out $(CI_DIR)/bench
+	signoff run signoff/tf_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
 
 ci-synth-engine: synth-engine
 ci-synth-top: synth-top
