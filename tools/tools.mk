@@ -234,3 +234,16 @@ esac
   done; \
   exit $$failed
 endef
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+# $(1) file list, $(2) bench top, $(3) log, $(4) kit models, $(5) plusargs
+#
+# The kit models go in as libraries, so that only the cells and macros that
+# the design instantiates are elaborated. Specify blocks stay off because the
+# bench runs at zero delay.
+define simulate_four_state
+$(SIM) sim -f $(1) $(foreach model,$(4),-v $(model)) -nospecify --top $(2) --seed 1 --threads 1 \
+  --cache $(dir $(3))cache $(5) > $(3) 2>&1
+endef
