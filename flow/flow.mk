@@ -122,3 +122,52 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha256
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.sha256
 	$(call run_stage,tf_top,groute,,$(TOP_SDC),$@)
 	$(call draw_stage,tf_top,groute,$(ENGINE_LEF),$@)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS of the engine
+# ----------------------------------------------------------------------------
+
+KLAYOUT          ?= klayout
+KIT_DIR          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR     := $(FLOW_HOME)/platforms/ihp-sg13g2
+ENGINE_SRAMS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+ENGINE_GDS_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                    $(foreach macro,$(ENGINE_SRAMS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+ENGINE_GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                    $(foreach macro,$(ENGINE_SRAMS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+
+.PHONY: cts-engine route-engine final-engine
+
+cts-engine:       $(ENGINE_DIR)/cts.odb
+route-engine:     $(ENGINE_DIR)/route.odb
+final-engine:     $(ENGINE_DIR)/final.gds
+
+$(eval $(call content_stamp,$(ENGINE_DIR)/cts.sha256,$(ENGINE_DIR)/groute.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/common/closure.tcl flow/tf_engine/cts.tcl))
+$(eval $(call content_stamp,$(ENGINE_DIR)/route.sha256,$(ENGINE_DIR)/cts.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/common/closure.tcl flow/tf_engine/route.tcl))
+$(eval $(call content_stamp,$(ENGINE_DIR)/final.sha256,$(ENGINE_DIR)/route.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/common/closure.tcl flow/tf_engine/finish.tcl))
+$(eval $(call content_stamp,$(ENGINE_DIR)/gds.sha256,$(ENGINE_DIR)/final.def flow/common/gds.py $(ENGINE_GDS_LEFS) $(ENGINE_GDS_CELLS)))
+
+$(ENGINE_DIR)/cts.odb: $(ENGINE_DIR)/cts.sha256
+	$(call run_stage,tf_engine,cts,,$(ENGINE_SDC),$@)
+	$(call draw_stage,tf_engine,cts,,$@)
+
+$(ENGINE_DIR)/route.odb: $(ENGINE_DIR)/route.sha256
+	$(call run_stage,tf_engine,route,,$(ENGINE_SDC),$@)
+	$(call draw_stage,tf_engine,route,,$@)
+
+$(ENGINE_DIR)/final.odb: $(ENGINE_DIR)/final.sha256
+	$(call run_stage,tf_engine,finish,,$(ENGINE_SDC),$@)
+	$(call draw_stage,tf_engine,final,,$@)
+
+$(ENGINE_DIR)/final.def: $(ENGINE_DIR)/final.odb
+
+# The cells' and SRAMs' layouts are read from the kit where they lie, and
+# every LEF is named with its full path, since KLayout would otherwise look
+# for them beside the DEF.
+$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/gds.sha256
+	@echo "layout: tf_engine gds"
+	@rm -f $@
+	@taskset -c $(PNR_CPUS) $(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=$(ENGINE_DIR)/final.def -rd gds_file=$@ \
+	  -rd lef_files="$(ENGINE_GDS_LEFS)" -rd cell_files="$(ENGINE_GDS_CELLS)" -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  > $(ENGINE_DIR)/gds.log 2>&1 && [ -s $@ ] || { rm -f $@; tail -n 30 $(ENGINE_DIR)/gds.log; exit 1; }
+	@tail -n 1 $(ENGINE_DIR)/gds.log

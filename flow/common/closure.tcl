@@ -1,0 +1,79 @@
+# ============================================================================
+# closure.tcl
+# Clock tree, hold and routing figures of late stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Earliest and latest rising arrival at the flops' clock pins, early and
+# late derates included, their spread, and the earliest arrival at a macro.
+# Macros are kept apart because the stores are clocked early on purpose.
+proc clock_insertion {clock} {
+  set flop_early  {}
+  set flop_late   {}
+  set macro_early {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+    set early [get_property $pin arrival_min_rise]
+    if {[get_property $pin name] eq "CLK"} {
+      lappend flop_early $early
+      lappend flop_late  [get_property $pin arrival_max_rise]
+    } else {
+      lappend macro_early $early
+    }
+  }
+  if {[llength $flop_early] == 0} {
+    error "closure: no flop on $clock"
+  }
+  set early [tcl::mathfunc::min {*}$flop_early]
+  set late  [tcl::mathfunc::max {*}$flop_late]
+  set macro [expr {[llength $macro_early] ? [tcl::mathfunc::min {*}$macro_early] : $early}]
+  return [list [format %.3f $early] [format %.3f $late] [format %.3f [expr {$late - $early}]] [format %.3f $macro]]
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The router's checker returns no count, so its markers are counted.
+proc router_violations {report} {
+  drt::check_drc -output_file $report
+  set category [[ord::get_db_block] findMarkerCategory DRC]
+  if {$category eq "NULL"} {
+    error "closure: the router's check left no markers to count"
+  }
+  return [$category getMarkerCount]
+}
+
+# ----------------------------------------------------------------------------
+# Stage figures
+# ----------------------------------------------------------------------------
+
+# Appends hold, clock and routing figures to the summary of report_stage.
+# Routing counts are given only by the stages that route.
+proc report_closure {stage clock started {routing {}}} {
+  set base $::env(LAYOUT_DIR)/$::level/$stage
+
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $base.hold.rpt
+  report_checks -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1 \
+    -format end >> $base.hold.rpt
+  report_clock_latency -digits 3 > $base.clock.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.electrical.rpt
+
+  lassign [clock_insertion $clock] early late spread macro
+  set summary [open $base.summary a]
+  puts $summary [format "%-18s %.3f" hold_wns_ns [sta::worst_slack -min]]
+  puts $summary [format "%-18s %.3f" hold_tns_ns [sta::total_negative_slack -min]]
+  puts $summary [format "%-18s %d" hold_failing [sta::endpoint_violation_count min]]
+  puts $summary [format "%-18s %s" clock_early_ns $early]
+  puts $summary [format "%-18s %s" clock_late_ns $late]
+  puts $summary [format "%-18s %s" clock_skew_ns $spread]
+  puts $summary [format "%-18s %s" macro_clock_ns $macro]
+  dict for {key value} $routing {
+    puts $summary [format "%-18s %s" $key $value]
+  }
+  puts $summary [format "%-18s %d" runtime_s [expr {[clock seconds] - $started}]]
+  close $summary
+}

@@ -1,0 +1,78 @@
+# ============================================================================
+# route.tcl
+# Global and detailed routing of tf_engine
+# ============================================================================
+
+source flow/common/load.tcl
+source flow/common/reports.tcl
+source flow/common/closure.tcl
+source flow/tf_engine/settings.tcl
+
+# The port budgets follow the built tree only if the constraints know of it
+# when they are read.
+set started [clock seconds]
+set ::clock_tree_built 1
+load_stage cts
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_layer_adjustments $max_routing_layer
+tee -file [stage_path route route.rpt] \
+  [list global_route -congestion_report_file [stage_path route congestion.rpt] -allow_congestion -verbose]
+estimate_parasitics -global_routing
+puts [format "route: global route setup %.3f ns (TNS %.3f), hold %.3f ns" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# A margin of 30% under the ratio limits leaves room for the detours that
+# detailed routing adds to a long net.
+set antenna_diode    sg13g2_antennanp
+set antenna_margin   30
+
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The route closes in well under a minute, so one still going after 40
+# minutes has stalled. The limit stops it with its markers left for reading.
+set route_time_limit 2400
+
+detailed_route -droute_time_limit $route_time_limit -verbose 1
+
+# ----------------------------------------------------------------------------
+# Timing repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# Routing takes back part of the hold margin that the tree stage left, so
+# hold is repaired again to the same 0.1 ns. The last detailed route puts
+# back the metal patches that extraction drops.
+set hold_margin 0.10
+set rc_rules    $platform/rcx_patterns.rules
+
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]
+detailed_route -droute_time_limit $route_time_limit -verbose 1
+set drc_count      [router_violations [stage_path route drc.rpt]]
+set antenna_count  [check_antennas -report_file [stage_path route antenna.rpt]]
+set wiring_faults  [check_wiring]
+
+# ----------------------------------------------------------------------------
+# Database and reports
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so the database is written first.
+save_stage route
+extract_parasitics -for_timing -ext_model_file $rc_rules
+report_stage route
+report_closure route clk_main $started \
+  [dict create router_drc $drc_count antennas $antenna_count wiring_faults $wiring_faults]
