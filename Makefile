@@ -42,8 +42,8 @@ $(eval $(call synth_level,tf_top,tf_top,$(TOP_DESIGN),constraints/tf_top_func.sd
 # other failed step fails the run.
 CI_DIR   := build/ci
 CI_STEPS := ci-model ci-bench ci-synth-engine ci-synth-top ci-layout-engine ci-layout-top \
-            ci-stage-engine ci-stage-top ci-early-engine ci-early-top \
-            ci-floorplan-engine ci-floorplan-top ci-equiv-engine ci-equiv-top
+            ci-route-engine ci-stage-engine ci-stage-top ci-early-engine ci-early-top \
+            ci-floorplan-engine ci-floorplan-top ci-equiv-engine ci-equiv-top ci-checks
 
 .PHONY: ci $(CI_STEPS)
 
@@ -70,10 +70,14 @@ ci-synth-engine: synth-engine
 ci-synth-top: synth-top
 ci-layout-engine: groute-engine
 ci-layout-top: groute-top
+ci-route-engine: final-engine
 
 ci-stage-engine:
 	python3 scripts/check_stage.py tf_engine place $(LAYOUT_DIR)/tf_engine/place.summary
 	python3 scripts/check_stage.py tf_engine groute $(LAYOUT_DIR)/tf_engine/groute.summary
+	python3 scripts/check_stage.py tf_engine cts $(LAYOUT_DIR)/tf_engine/cts.summary
+	python3 scripts/check_stage.py tf_engine route $(LAYOUT_DIR)/tf_engine/route.summary
+	python3 scripts/check_stage.py tf_engine final $(LAYOUT_DIR)/tf_engine/final.summary
 
 ci-stage-top:
 	python3 scripts/check_stage.py tf_top place $(LAYOUT_DIR)/tf_top/place.summary
@@ -93,3 +97,6 @@ ci-floorplan-top:
 
 ci-equiv-engine: equiv-engine
 ci-equiv-top: equiv-top
+ci-checks: checks check-refusals
+
+include scripts/checks.mk

@@ -50,12 +50,28 @@ def main():
     pending = read_pending(args.pending)
     failures = 0
 
+    # figures that a stage must report, and those that only later stages have
+    required = {"wns_ns"}
+    if args.stage == "groute":
+        required.add("overflow")
+    if args.stage in ("cts", "route", "final"):
+        required.add("hold_wns_ns")
+    if args.stage in ("route", "final"):
+        required.update({"router_drc", "antennas", "wiring_faults"})
+
     for figure, key, bad in (
-        ("wns_ns",   f"{args.level}_{args.stage}_slack",    lambda value: value < 0.0),
-        ("overflow", f"{args.level}_{args.stage}_overflow", lambda value: value > 0.0),
+        ("wns_ns",        f"{args.level}_{args.stage}_slack",    lambda value: value < 0.0),
+        ("overflow",      f"{args.level}_{args.stage}_overflow", lambda value: value > 0.0),
+        ("hold_wns_ns",   f"{args.level}_{args.stage}_hold",     lambda value: value < 0.0),
+        ("router_drc",    f"{args.level}_{args.stage}_drc",      lambda value: value > 0.0),
+        ("antennas",      f"{args.level}_{args.stage}_antenna",  lambda value: value > 0.0),
+        ("wiring_faults", f"{args.level}_{args.stage}_wiring",   lambda value: value > 0.0),
     ):
+        # detailed routing settles what global routing left over
+        if figure == "overflow" and args.stage != "groute":
+            continue
         if figure not in figures:
-            if figure == "overflow" and args.stage != "groute":
+            if figure not in required:
                 continue
             print(f"FAIL {args.level} {args.stage}: no {figure} in {args.summary}")
             failures += 1
