@@ -20,6 +20,8 @@ Date        Level       Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DR
 2026-12-24  tf_engine   groute      +0.013    --         --         379       --     --          2026-12-24-engine-second-placement.rst
 2026-12-24  tf_top      place       +0.058    --         --         --        --     --          2026-12-24-top-second-placement.rst
 2026-12-24  tf_top      groute      -0.272    --         --         1,230     --     --          2026-12-24-top-second-placement.rst
+2026-12-24  tf_engine   cts         +0.107    0          +0.102     --        --     --          2026-12-24-engine-route.rst
+2026-12-24  tf_engine   route       +0.155    0          +0.217     570       0      1.536       2026-12-24-engine-route.rst
 ==========  ==========  ==========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Synthesis slack is the synthesis tool's own estimate with wires; placement
