@@ -1,6 +1,6 @@
-==================================
+=====================================
 Rakaposhi-TF: interface and registers
-==================================
+=====================================
 
 1 Top-level ports
 =================
@@ -165,7 +165,7 @@ n    Name           Meaning
 13   SEG_REJECTED   candidates with fewer than MIN_HITS hits
 14   SLOTS_FREE     free store slots now
 15   --             0
-===  ==========================================================================
+===  =============  ==========================================================
 
 Lane cycles count, for each lane, four cycles for every update that it starts,
 plus every cycle in which an update was ready for a free lane and was not

@@ -223,7 +223,7 @@ current layer are written.
 For a parent with state (x, s, ...) the prediction at layer l is
 xp = x + l s. With q = xp - 256 (l mod 2) and jc = floor(q / 512), the road
 is the set of wires jc-1, jc and jc+1 that lie in 0 to 35 and are occupied on
-layer l. Road wires are ordered by |xw - xp|, where xw is the local wire
+layer l. Road wires are ordered by the distance ``abs(xw - xp)``, where xw is the local wire
 position 512 j + 256 + 256 (l mod 2), and then by ascending j. The first is
 hit A and the second hit B. A third road hit is not used and is counted in
 ``ROAD_EXTRA``.
@@ -357,7 +357,7 @@ e = floor(log2 v) - 5 and m = (v >>> (e - 1)) - 64.
 
 A packed off-diagonal term is {sign, e (4 bits), m (5 bits)} with magnitude m
 for e = 0 and (32 + m) * 2^(e-1) otherwise. A value v is packed from
-a = min(|v|, 32767): e = 0 and m = a below 32, else
+a = min(abs(v), 32767): e = 0 and m = a below 32, else
 e = floor(log2 a) - 4 and m = (a >>> (e - 1)) - 32, with the sign set when v
 is negative and the magnitude is not zero.
 

@@ -1,6 +1,6 @@
-=====================================================
+===========================================================
 2026-12-24: first placement and global route of both levels
-=====================================================
+===========================================================
 
 Both levels were taken from the synthesized netlists (``build/synth/tf_engine``
 with LANES = 2, ``build/synth/tf_top`` with the engine as a black box) through
@@ -31,32 +31,32 @@ Results
 
 The figures of the final run are given in the following table.
 
-=====================  ============  ============
-Figure                 tf_engine     tf_top
-=====================  ============  ============
-Die (mm)               1.646 x 2.128 3.533 x 4.796
-Cells (logic, buffers) 109,089       58,815
-                       (98,137,      (51,575,
-                       10,278)       6,976)
-Scan flops, chains     14,679, 4     9,572, 4
-Row utilization        0.652         0.684
-WNS at placement (ns)  -0.438        -16.953
-TNS at placement (ns)  -32.2         -1,955
-Failing endpoints      264           673
-WNS at global route    -0.242        -17.094
-Overflow (tracks)      323           68,400
-=====================  ============  ============
+======================  =============  =============
+Figure                  tf_engine      tf_top
+======================  =============  =============
+Die (mm)                1.646 x 2.128  3.533 x 4.796
+Cells (logic, buffers)  109,089        58,815
+                        (98,137,       (51,575,
+                        10,278)        6,976)
+Scan flops, chains      14,679, 4      9,572, 4
+Row utilization         0.652          0.684
+WNS at placement (ns)   -0.438         -16.953
+TNS at placement (ns)   -32.2          -1,955
+Failing endpoints       264            673
+WNS at global route     -0.242         -17.094
+Overflow (tracks)       323            68,400
+======================  =============  =============
 
 The change from the raster chains is given in the following table.
 
-==================  ==========  ==========  ==========  ==========
-Figure              engine      engine      top         top
-                    before      after       before      after
-==================  ==========  ==========  ==========  ==========
-WNS place (ns)      -0.557      -0.438      -16.671     -16.953
-Overflow (tracks)   285,970     323         569,272     68,400
-Mean scan link (um) 499         24          526         35
-==================  ==========  ==========  ==========  ==========
+=====================  ==========  ==========  ==========  ==========
+Figure                 engine      engine      top         top
+                       before      after       before      after
+=====================  ==========  ==========  ==========  ==========
+WNS place (ns)         -0.557      -0.438      -16.671     -16.953
+Overflow (tracks)      285,970     323         569,272     68,400
+Mean scan link (um)    499         24          526         35
+=====================  ==========  ==========  ==========  ==========
 
 Failing paths
 =============

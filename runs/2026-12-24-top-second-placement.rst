@@ -1,6 +1,6 @@
-=================================================
+==================================================
 2026-12-24: tf_top strips, channel and link stages
-=================================================
+==================================================
 
 The top was taken through floorplan, placement and global route on four
 threads, with the engine's abstract from the layout of 2026-12-24 (netlist
