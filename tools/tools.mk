@@ -66,7 +66,7 @@ unit_parameters      = $(subst $(comma), ,$(word 3,$(UNIT_$(1))))
 # $(1) run name, $(2) top, $(3) design JSON, $(4) SDC, $(5) parameters,
 # $(6) black boxes, $(7) block Liberty, $(8) block LEF
 define synth_level
-$(SYNTH_DIR)/$(1)/inputs.sha256: FORCE
+$(SYNTH_DIR)/$(1)/inputs.sha256: $(7) $(8) FORCE
 	@mkdir -p $$(@D)
 	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(3) > $$(@D)/files.f.new \
 	  || { echo "synthesis: no file list in $(3)"; rm -f $$(@D)/files.f.new; exit 1; }
@@ -246,4 +246,149 @@ endef
 define simulate_four_state
 $(SIM) sim -f $(1) $(foreach model,$(4),-v $(model)) -nospecify --top $(2) --seed 1 --threads 1 \
   --cache $(dir $(3))cache $(5) > $(3) 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence of the layout netlists
+# ----------------------------------------------------------------------------
+EQUIV_FINAL_CPUS     ?= $(SYNTH_CPUS)
+EQUIV_FINAL_THREADS  ?= $(SYNTH_THREADS)
+EQUIV_FINAL_WALL_S   ?= 1800
+EQUIV_ENGINE_NETLIST ?= build/layout/tf_engine/final.v
+EQUIV_TOP_NETLIST    ?= $(firstword $(wildcard build/layout/tf_top/final.v) build/layout/tf_top/groute.v)
+EQUIV_SPARE_CELLS    := sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp
+EQUIV_REFUSAL_SWAP   ?= sg13g2_and2_1=sg13g2_or2_1 sg13g2_nand2_1=sg13g2_nor2_1 sg13g2_a21oi_1=sg13g2_o21ai_1
+EQUIV_REFUSAL_PORT   ?= sts_data
+
+.PHONY: equiv-final-engine equiv-final-top equiv-final-refusal
+
+equiv-final-engine:
+	$(call equiv_final,tf_engine-final,tf_engine,$(ENGINE_DESIGN),$(EQUIV_ENGINE_NETLIST),tf_engine,,)
+
+equiv-final-top:
+	$(call equiv_final,tf_top-final,tf_top,$(TOP_DESIGN),$(EQUIV_TOP_NETLIST),tf_top,tf_engine,)
+
+equiv-final-refusal:
+	$(call equiv_final,tf_engine-refusal,tf_engine,$(ENGINE_DESIGN),$(EQUIV_ENGINE_NETLIST),tf_engine,,$(EQUIV_REFUSAL_SWAP))
+
+# $(1) run name, $(2) top, $(3) design JSON, $(4) netlist, $(5) synthesis run
+# for hints, $(6) black boxes, $(7) gate swap of a refusal run
+#
+# The reference is written afresh from the RTL with scan_out taken off, and
+# the netlist copy has scan_out as a plain wire, because the chains are
+# stitched in layout. The checker would drop fill and antenna cells itself.
+# They are stripped in the copy instead, so that any instance the checker
+# still drops or lets off fails the run.
+#
+# A refusal run changes the gate nearest to the flops of one output, of the
+# cells given in pairs, and runs the first job alone. It passes only on exit
+# 1, a difference found. A gate deep in the datapath can end with no answer
+# (exit 2), because only a long trace reaches a port from it.
+define equiv_final
+@[ -s $(4) ] || { echo "equivalence: $(1) not proved, no netlist $(4)"; exit 1; }
+@rm -rf $(EQUIV_DIR)/$(1)
+@mkdir -p $(EQUIV_DIR)/$(1)/inputs
+@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(3) > $(EQUIV_DIR)/$(1)/files.f \
+  || { echo "equivalence: $(1) not proved, no file list in $(3)"; exit 1; }
+@taskset -c $(EQUIV_FINAL_CPUS) $(SYNTH) ref --top $(2) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+  $(foreach module,$(6),--blackbox $(module)) --remove-port scan_out --threads $(EQUIV_FINAL_THREADS) \
+  --findings $(EQUIV_DIR)/$(1)/reference.findings -o $(EQUIV_DIR)/$(1)/inputs/reference.v \
+  $$(cat $(EQUIV_DIR)/$(1)/files.f) > $(EQUIV_DIR)/$(1)/reference.log 2>&1 \
+  || { tail -n 20 $(EQUIV_DIR)/$(1)/reference.log; echo "equivalence: $(1) not proved, no reference"; exit 1; }
+@python3 scripts/netlist_copy.py $(4) $(EQUIV_DIR)/$(1)/inputs/netlist.v \
+  $(foreach lib,$(SYNTH_LIBS),--liberty $(lib)) --drop-cells $(foreach cell,$(EQUIV_SPARE_CELLS),'$(cell)') \
+  --drop-outputs scan_out $(if $(7),--swap $(7) --swap-near $(EQUIV_REFUSAL_PORT)) \
+  > $(EQUIV_DIR)/$(1)/netlist_copy.log 2>&1; \
+  status=$$?; \
+  grep -E 'in all|changed|made' $(EQUIV_DIR)/$(1)/netlist_copy.log; \
+  [ $$status -eq 0 ] || { tail -n 5 $(EQUIV_DIR)/$(1)/netlist_copy.log; echo "equivalence: $(1) not proved, no netlist copy"; exit 1; }
+@for stages in $$(cd $(SYNTH_DIR)/$(5) 2>/dev/null && find . -name stages -type d | sort); do \
+  mkdir -p $(EQUIV_DIR)/$(1)/inputs/$$stages && cp -r $(SYNTH_DIR)/$(5)/$$stages/. $(EQUIV_DIR)/$(1)/inputs/$$stages/; \
+done
+@cd $(EQUIV_DIR)/$(1) || exit 1; \
+clocks=$$(python3 -c 'import json, sys; print(", ".join(repr(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]))' $(CURDIR)/$(3)) \
+  || { echo "equivalence: $(1) not proved, no clocks in $(3)"; exit 1; }; \
+hints=$$(find inputs -name stages -type d | sort | sed "s/.*/'&'/" | paste -s -d, - | sed 's/,/, /g'); \
+{ echo "input_paths:"; \
+  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+  echo "verilog_design1_top: '$(2)'"; \
+  echo "verilog_design2_top: '$(2)'"; \
+  echo "liberty_files: [$(foreach lib,$(SYNTH_LIBS),'$(lib)',)]" | sed 's/,]$$/]/'; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  find inputs -name hints.lec -exec sed -n 's/^# the job needs //p' {} + | sort -u; \
+  echo "clock: [$$clocks]"; \
+  [ -z "$$hints" ] || echo "hints: [$$hints]"; \
+  echo "threads: $(EQUIV_FINAL_THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_FINAL_WALL_S)"; \
+} > job_common.yaml; \
+case "$$clocks" in \
+  *,*) { cat job_common.yaml; \
+         echo "control_rule: off"; \
+         echo "constants: {scan_en: 0}"; \
+         echo "report_json: 'report.json'"; \
+         echo "log_file: 'equiv.log'"; } > job.yaml;; \
+  *)   { cat job_common.yaml; \
+         echo "constants: {scan_en: 0, test_mode: 0}"; \
+         echo "report_json: 'report.json'"; \
+         echo "log_file: 'equiv.log'"; } > job.yaml; \
+       [ -n "$(7)" ] || { cat job_common.yaml; \
+         echo "control_rule: off"; \
+         echo "constants: {scan_en: 0}"; \
+         echo "report_json: 'report_test.json'"; \
+         echo "log_file: 'equiv_test.log'"; } > job_test.yaml;; \
+esac
+@echo "equivalence: $(1) of $(4)"
+@cd $$(realpath $(EQUIV_DIR)/$(1)) || exit 1; \
+  begin=$$(date +%s); \
+  failed=0; \
+  for job in job.yaml $$(ls job_test.yaml 2>/dev/null); do \
+    start=$$(date +%s); \
+    report=$$(sed -n "s/^report_json: '\(.*\)'/\1/p" $$job); \
+    timeout --kill-after=30 $$(( $(EQUIV_FINAL_WALL_S) + 300 )) \
+      taskset -c $(EQUIV_FINAL_CPUS) $(EQUIV) --config $$job > $${job%.yaml}.out 2>&1; \
+    status=$$?; \
+    case $$status in \
+      0) reason="proved";; \
+      1) reason="not equivalent";; \
+      2) reason="no answer";; \
+      3) reason="netlist refused";; \
+      4) reason="job, library or reference refused";; \
+      5) reason="checker could not run";; \
+      124|137) reason="time-out of the wall budget";; \
+      *) reason="crash";; \
+    esac; \
+    python3 -c 'import json, sys; \
+      report = json.load(open(sys.argv[1])) if len(sys.argv) > 1 else sys.exit(4); \
+      counted = report.get("counted", {}); \
+      print("equivalence:", report.get("verdict"), report.get("why") or "", \
+            "peak %s MB" % report.get("resources", {}).get("peak_rss_mb"), \
+            "dropped %s let off %s" % (counted.get("instances_dropped"), counted.get("sinks_let_off"))); \
+      sys.exit(0 if counted.get("instances_dropped") == [0, 0] and not counted.get("sinks_let_off") else 3)' \
+      $$(ls $$report 2>/dev/null); \
+    counted=$$?; \
+    if [ $$status -eq 0 ] && [ $$counted -eq 4 ]; then status=5; reason="no report"; fi; \
+    if [ $$status -eq 0 ] && [ $$counted -ne 0 ]; then status=3; reason="cells dropped by the checker"; fi; \
+    echo "equivalence: $(1) $$job exit $$status ($$reason) after $$(( $$(date +%s) - start )) s"; \
+    [ $$status -eq 0 ] || { failed=$$status; break; }; \
+  done; \
+  elapsed=$$(( $$(date +%s) - begin )); \
+  if [ -n "$(7)" ]; then \
+    if [ $$failed -eq 1 ]; then echo "equivalence: $(1) refused the changed netlist as it must, in $$elapsed s"; exit 0; \
+    else echo "equivalence: $(1) did not refuse the changed netlist (exit $$failed), in $$elapsed s"; exit 1; fi; \
+  elif [ $$failed -eq 0 ]; then echo "equivalence: $(1) proved in $$elapsed s"; \
+  else echo "equivalence: $(1) not proved (exit $$failed) in $$elapsed s"; exit 1; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Activity dump
+# ----------------------------------------------------------------------------
+# $(1) file list, $(2) bench top, $(3) log, $(4) kit models, $(5) plusargs
+#
+# Unpacked arrays go into the dump too, because most pipeline registers are
+# arrays and the layout netlist keeps their names.
+define simulate_activity
+$(call simulate_four_state,$(1),$(2),$(3),$(4),+vcd_arrays $(5))
 endef
