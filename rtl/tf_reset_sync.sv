@@ -24,8 +24,9 @@ module tf_reset_sync (
   end
 
   // Test mode bypasses both flops to give the tester direct control of the
-  // reset. The AND form keeps the released reset free of a glitch when
-  // test_mode changes, which a multiplexer would not.
-  assign rst_n_out = rst_n_in & (test_mode | stage2);
+  // reset. Each term holds at one while test_mode changes with the reset
+  // released, so the output cannot glitch as a multiplexer could, and with
+  // test_mode low the pin reaches no register but the two stages.
+  assign rst_n_out = (stage2 | test_mode) & (rst_n_in | ~test_mode);
 
 endmodule
