@@ -87,8 +87,10 @@ set_output_delay {*}$test_edge -max 20.00 [get_ports scan_out*]
 # With scan_en low the scan inputs reach only deselected SCD pins and each
 # scan output repeats a functional flop, so neither carries data in this
 # mode. They get half a clk_test period for the tester and one clk_main
-# period on chip, in place of the 6.25 ns crossing bound below.
-set_max_delay 26.25 -ignore_clock_latency -from [get_ports scan_in*]
+# period on chip, in place of the 6.25 ns crossing bound below. An input
+# delay counts from the clock's mean arrival, so the bound on the inputs
+# also holds the insertion delay limit of 5 ns.
+set_max_delay 31.25 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 26.25 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]

@@ -18,9 +18,12 @@ SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
 ENGINE_DIR     := $(LAYOUT_DIR)/tf_engine
 TOP_DIR        := $(LAYOUT_DIR)/tf_top
 ENGINE_LEF     := $(ENGINE_DIR)/tf_engine.lef
+ENGINE_CORNERS := slow typ fast
+ENGINE_VIEWS   := $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_DIR)/tf_engine_$(corner).lib)
+TOP_BLOCK      := $(ENGINE_LEF) $(ENGINE_VIEWS)
 COMMON_TCL     := flow/common/load.tcl flow/common/scan.tcl flow/common/reports.tcl flow/common/floorplan.tcl
 
-.PHONY: floorplan-engine place-engine groute-engine abstract-engine ir-engine
+.PHONY: floorplan-engine place-engine groute-engine abstract-engine views-engine ir-engine
 .PHONY: floorplan-top place-top groute-top
 .PHONY: FORCE
 
@@ -28,6 +31,7 @@ floorplan-engine: $(ENGINE_DIR)/floorplan.odb
 place-engine:     $(ENGINE_DIR)/place.odb
 groute-engine:    $(ENGINE_DIR)/groute.odb
 abstract-engine:  $(ENGINE_LEF)
+views-engine:     $(ENGINE_VIEWS)
 ir-engine:        $(ENGINE_DIR)/ir.summary
 floorplan-top:    $(TOP_DIR)/floorplan.odb
 place-top:        $(TOP_DIR)/place.odb
@@ -47,7 +51,7 @@ $(1): $(2) FORCE
 endef
 
 ENGINE_SETTINGS := flow/tf_engine/settings.tcl flow/tf_engine/pins.tcl $(COMMON_TCL)
-TOP_SETTINGS    := flow/tf_top/settings.tcl flow/tf_top/pins.tcl $(COMMON_TCL)
+TOP_SETTINGS    := flow/tf_top/settings.tcl flow/tf_top/pins.tcl flow/tf_top/channel.tcl $(COMMON_TCL)
 
 # The functional constraints source their level's shared file and the
 # sign-off helper, so both count as inputs.
@@ -58,10 +62,11 @@ $(eval $(call content_stamp,$(ENGINE_DIR)/floorplan.sha256,$(ENGINE_NETLIST) $(E
 $(eval $(call content_stamp,$(ENGINE_DIR)/place.sha256,$(ENGINE_DIR)/floorplan.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/tf_engine/place.tcl))
 $(eval $(call content_stamp,$(ENGINE_DIR)/groute.sha256,$(ENGINE_DIR)/place.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/tf_engine/groute.tcl))
 $(eval $(call content_stamp,$(ENGINE_DIR)/ir.sha256,$(ENGINE_DIR)/place.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/common/power.tcl flow/tf_engine/ir.tcl))
-$(eval $(call content_stamp,$(ENGINE_DIR)/abstract.sha256,$(ENGINE_DIR)/groute.odb $(ENGINE_SETTINGS) flow/tf_engine/abstract.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/floorplan.sha256,$(TOP_NETLIST) $(TOP_CONSTRAINTS) $(ENGINE_LEF) $(TOP_SETTINGS) flow/tf_top/floorplan.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/place.sha256,$(TOP_DIR)/floorplan.odb $(TOP_CONSTRAINTS) $(TOP_SETTINGS) flow/tf_top/place.tcl flow/tf_top/links.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/groute.sha256,$(TOP_DIR)/place.odb $(TOP_CONSTRAINTS) $(TOP_SETTINGS) flow/tf_top/groute.tcl))
+$(eval $(call content_stamp,$(ENGINE_DIR)/abstract.sha256,$(ENGINE_DIR)/final.odb $(ENGINE_SETTINGS) flow/tf_engine/abstract.tcl flow/common/abstract_edge.py))
+$(eval $(call content_stamp,$(ENGINE_DIR)/views.sha256,$(ENGINE_DIR)/final.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/tf_engine/views.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/floorplan.sha256,$(TOP_NETLIST) $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/tf_top/floorplan.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/place.sha256,$(TOP_DIR)/floorplan.odb $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/tf_top/place.tcl flow/tf_top/links.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/groute.sha256,$(TOP_DIR)/place.odb $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/tf_top/groute.tcl))
 
 # ----------------------------------------------------------------------------
 # Stage runs
@@ -80,6 +85,18 @@ define run_stage
 	  taskset -c $(PNR_CPUS) $(PNR) flow/$(1)/$(2).tcl < /dev/null > $(LAYOUT_DIR)/$(1)/$(2).log 2>&1; \
 	  if [ ! -s $(5) ] || grep -q '^Error' $(LAYOUT_DIR)/$(1)/$(2).log; then \
 	    rm -f $(5); tail -n 30 $(LAYOUT_DIR)/$(1)/$(2).log; exit 1; \
+	  fi
+endef
+
+# $(1) corner
+define run_view
+	$(if $(PNR),,$(error PNR is not set; the router comes from the tool settings))
+	@echo "layout: tf_engine view $(1)"
+	@rm -f $(ENGINE_DIR)/tf_engine_$(1).lib
+	@LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(PNR_THREADS) SDC_FILE=$(ENGINE_SDC) ENGINE_LEF=$(ENGINE_LEF) CORNER=$(1) \
+	  taskset -c $(PNR_CPUS) $(PNR) flow/tf_engine/views.tcl < /dev/null > $(LAYOUT_DIR)/tf_engine/views_$(1).log 2>&1; \
+	  if [ ! -s $(ENGINE_DIR)/tf_engine_$(1).lib ] || grep -q '^Error' $(LAYOUT_DIR)/tf_engine/views_$(1).log; then \
+	    rm -f $(ENGINE_DIR)/tf_engine_$(1).lib; tail -n 30 $(LAYOUT_DIR)/tf_engine/views_$(1).log; exit 1; \
 	  fi
 endef
 
@@ -108,8 +125,23 @@ $(ENGINE_DIR)/groute.odb: $(ENGINE_DIR)/groute.sha256
 $(ENGINE_DIR)/ir.summary: $(ENGINE_DIR)/ir.sha256
 	$(call run_stage,tf_engine,ir,,$(ENGINE_SDC),$@)
 
+# The written abstract blocks its pins too; holes are cut over them on the
+# pin layer, as wide as the layer's spacing allows.
+ENGINE_PIN_LAYER   := Metal4
+ENGINE_PIN_SPACING := 0.21
+
 $(ENGINE_LEF): $(ENGINE_DIR)/abstract.sha256
-	$(call run_stage,tf_engine,abstract,,$(ENGINE_SDC),$@)
+	$(call run_stage,tf_engine,abstract,,$(ENGINE_SDC),$(ENGINE_DIR)/tf_engine_abstract.lef)
+	@python3 flow/common/abstract_edge.py $(ENGINE_DIR)/tf_engine_abstract.lef $@ \
+	  --pin-layers $(ENGINE_PIN_LAYER) --spacing $(ENGINE_PIN_SPACING) --keep-layers TopMetal1 \
+	  || { rm -f $@; exit 1; }
+
+# One session a corner, because with several corners loaded the fast view
+# takes the slow corner's clock to output.
+$(ENGINE_VIEWS) &: $(ENGINE_DIR)/views.sha256
+	$(call run_view,slow)
+	$(call run_view,typ)
+	$(call run_view,fast)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sha256
 	$(call run_stage,tf_top,floorplan,$(TOP_NETLIST),$(TOP_SDC),$@)
@@ -171,3 +203,46 @@ $(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/gds.sha256
 	  -rd lef_files="$(ENGINE_GDS_LEFS)" -rd cell_files="$(ENGINE_GDS_CELLS)" -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	  > $(ENGINE_DIR)/gds.log 2>&1 && [ -s $@ ] || { rm -f $@; tail -n 30 $(ENGINE_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(ENGINE_DIR)/gds.log
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS of the top
+# ----------------------------------------------------------------------------
+
+TOP_SRAMS     := RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_GDS_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 $(foreach macro,$(TOP_SRAMS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef) $(abspath $(ENGINE_LEF))
+TOP_GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                 $(foreach macro,$(TOP_SRAMS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds) $(ENGINE_DIR)/final.gds
+
+.PHONY: cts-top route-top final-top
+
+cts-top:    $(TOP_DIR)/cts.odb
+route-top:  $(TOP_DIR)/route.odb
+final-top:  $(TOP_DIR)/final.gds
+
+$(eval $(call content_stamp,$(TOP_DIR)/cts.sha256,$(TOP_DIR)/groute.odb $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/common/closure.tcl flow/tf_top/cts.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/route.sha256,$(TOP_DIR)/cts.odb $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/common/closure.tcl flow/tf_top/route.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/final.sha256,$(TOP_DIR)/route.odb $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/common/closure.tcl flow/tf_top/finish.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/gds.sha256,$(TOP_DIR)/final.def flow/common/gds.py $(TOP_GDS_LEFS) $(TOP_GDS_CELLS)))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha256
+	$(call run_stage,tf_top,cts,,$(TOP_SDC),$@)
+	$(call draw_stage,tf_top,cts,$(ENGINE_LEF),$@)
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha256
+	$(call run_stage,tf_top,route,,$(TOP_SDC),$@)
+	$(call draw_stage,tf_top,route,$(ENGINE_LEF),$@)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sha256
+	$(call run_stage,tf_top,finish,,$(TOP_SDC),$@)
+	$(call draw_stage,tf_top,final,$(ENGINE_LEF),$@)
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/final.odb
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sha256
+	@echo "layout: tf_top gds"
+	@rm -f $@
+	@taskset -c $(PNR_CPUS) $(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=$(TOP_DIR)/final.def -rd gds_file=$@ \
+	  -rd lef_files="$(TOP_GDS_LEFS)" -rd cell_files="$(TOP_GDS_CELLS)" -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  > $(TOP_DIR)/gds.log 2>&1 && [ -s $@ ] || { rm -f $@; tail -n 30 $(TOP_DIR)/gds.log; exit 1; }
+	@tail -n 1 $(TOP_DIR)/gds.log

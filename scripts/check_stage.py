@@ -51,7 +51,7 @@ def main():
     failures = 0
 
     # figures that a stage must report, and those that only later stages have
-    required = {"wns_ns"}
+    required = {"wns_ns", "unconstrained", "unconnected_supply"}
     if args.stage == "groute":
         required.add("overflow")
     if args.stage in ("cts", "route", "final"):
@@ -61,6 +61,8 @@ def main():
 
     for figure, key, bad in (
         ("wns_ns",        f"{args.level}_{args.stage}_slack",    lambda value: value < 0.0),
+        ("unconstrained", f"{args.level}_{args.stage}_unconstrained", lambda value: value > 0.0),
+        ("unconnected_supply", f"{args.level}_{args.stage}_supply", lambda value: value > 0.0),
         ("overflow",      f"{args.level}_{args.stage}_overflow", lambda value: value > 0.0),
         ("hold_wns_ns",   f"{args.level}_{args.stage}_hold",     lambda value: value < 0.0),
         ("router_drc",    f"{args.level}_{args.stage}_drc",      lambda value: value > 0.0),

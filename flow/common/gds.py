@@ -8,6 +8,15 @@ import sys
 
 import pya
 
+
+# Under KLayout, sys.exit with a message ends the script with status 0 and
+# prints nothing, so a failure is written out and given status 1.
+def fail(message):
+    sys.stderr.write(f"gds: {message}\n")
+    sys.stderr.flush()
+    sys.exit(1)
+
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -29,9 +38,13 @@ pin_count = int(re.search(r"^\s*PINS\s+(\d+)\s*;", contents, re.MULTILINE).group
 # Cell layouts
 # ----------------------------------------------------------------------------
 
+# A hardened block's layout holds its own copies of the kit's cells, which
+# are the same as those already read, so the first copy of a name stands.
 library = pya.Layout()
+first_copy = pya.LoadLayoutOptions()
+first_copy.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in cell_layouts:
-    library.read(path)
+    library.read(path, first_copy)
 drawn = {cell.name for cell in library.each_cell()}
 
 # ----------------------------------------------------------------------------
@@ -52,7 +65,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"gds: no top cell {design} in {def_file}")
+    fail(f"no top cell {design} in {def_file}")
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -63,7 +76,13 @@ if top is None:
 used = {layout.cell(index).name for index in top.each_child_cell()}
 abstract = sorted(name for name in used if name in macros and name not in drawn)
 if abstract:
-    sys.exit(f"gds: {len(abstract)} cells have no layout, such as {', '.join(abstract[:5])}")
+    fail(f"{len(abstract)} cells have no layout, such as {', '.join(abstract[:5])}")
+
+# A macro that the DEF reader could not find in the LEFs comes out as an
+# empty cell, with only a warning.
+empty = sorted(layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).bbox().empty())
+if empty:
+    fail(f"{len(empty)} cells are empty, such as {', '.join(empty[:5])}")
 
 # On this kit a port's name goes on datatype 25 and its shape on datatype 2
 # of its metal, beside the drawn shape on datatype 0.
@@ -77,9 +96,9 @@ for info in layout.layer_infos():
     elif info.datatype == 2:
         pin_shapes += top.shapes(index).size()
 if len(labels) < pin_count:
-    sys.exit(f"gds: {len(labels)} port labels for {pin_count} ports")
+    fail(f"{len(labels)} port labels for {pin_count} ports")
 if pin_shapes < pin_count:
-    sys.exit(f"gds: {pin_shapes} pin shapes for {pin_count} ports")
+    fail(f"{pin_shapes} pin shapes for {pin_count} ports")
 
 # ----------------------------------------------------------------------------
 # Output

@@ -26,11 +26,30 @@ proc read_physical_libraries {} {
   }
 }
 
-proc read_slow_libraries {} {
-  read_liberty $::kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Each corner's cells and SRAMs, and the timing views of hardened blocks
+set corner_cells {
+  slow  sg13g2_stdcell_slow_1p08V_125C
+  typ   sg13g2_stdcell_typ_1p20V_25C
+  fast  sg13g2_stdcell_fast_1p32V_m40C
+}
+set corner_srams {
+  slow  slow_1p08V_125C
+  typ   typ_1p20V_25C
+  fast  fast_1p32V_m55C
+}
+
+proc read_corner_libraries {corner} {
+  read_liberty $::kit_ref/sg13g2_stdcell/lib/[dict get $::corner_cells $corner].lib
   foreach macro $::sram_masters {
-    read_liberty $::kit_ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty $::kit_ref/sg13g2_sram/lib/${macro}_[dict get $::corner_srams $corner].lib
   }
+  foreach view $::block_views {
+    read_liberty [string map [list CORNER $corner] $view]
+  }
+}
+
+proc read_slow_libraries {} {
+  read_corner_libraries slow
 }
 
 # ----------------------------------------------------------------------------

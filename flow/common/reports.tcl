@@ -57,6 +57,39 @@ proc route_overflow {route_report} {
   return $total
 }
 
+# Endpoints that no constraint reaches. An input port that drives nothing,
+# such as a reserved hit bit, ends no path and is not counted.
+proc unconstrained_endpoints {report} {
+  tee -file $report {check_setup -unconstrained_endpoints -verbose}
+  set block [ord::get_db_block]
+  set count 0
+  foreach line [split [read [set channel [open $report]]] "\n"] {
+    if {![regexp {^  (\S+)$} $line -> name]} {
+      continue
+    }
+    set port [$block findBTerm $name]
+    if {$port ne "NULL" && [llength [[$port getNet] getITerms]] == 0} {
+      continue
+    }
+    incr count
+  }
+  close $channel
+  return $count
+}
+
+# Supply pins of placed cells and macros that no supply net reaches
+proc unconnected_supplies {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 proc report_stage {stage} {
   set base $::env(LAYOUT_DIR)/$::level/$stage
 
@@ -74,6 +107,8 @@ proc report_stage {stage} {
   puts $summary [format "%-18s %.3f" tns_ns [sta::total_negative_slack -max]]
   puts $summary [format "%-18s %d" failing_endpoints [sta::endpoint_violation_count max]]
   puts $summary [format "%-18s %.3f" utilization [row_utilization]]
+  puts $summary [format "%-18s %d" unconstrained [unconstrained_endpoints $base.unconstrained.rpt]]
+  puts $summary [format "%-18s %d" unconnected_supply [unconnected_supplies]]
   if {[file exists $base.route.rpt]} {
     puts $summary [format "%-18s %s" overflow [route_overflow $base.route.rpt]]
   }

@@ -87,6 +87,43 @@ proc swap_scan_flops {} {
   foreach name $kept {
     puts "scan: kept out $name"
   }
+  open_gates_in_shift
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates in shift
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the clock gates it infers low, which
+# would hold every gated flop still in shift. Those pins join scan_en, so
+# that each gate opens while the chains shift. Gates whose test enable
+# comes from logic, such as the engines' branch gates, keep it.
+proc tied_low {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string match *tielo* [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 1
+}
+
+proc open_gates_in_shift {} {
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm $::scan_enable_port] getNet]
+  set opened 0
+  foreach inst [$block getInsts] {
+    set test_enable [$inst findITerm SCE]
+    if {![string match *slgcp* [[$inst getMaster] getName]] || $test_enable eq "NULL"} {
+      continue
+    }
+    set net [$test_enable getNet]
+    if {$net eq "NULL" || [tied_low $net]} {
+      $test_enable disconnect
+      $test_enable connect $scan_enable
+      incr opened
+    }
+  }
+  puts "scan: $opened clock gates opened by $::scan_enable_port in shift"
 }
 
 # ----------------------------------------------------------------------------

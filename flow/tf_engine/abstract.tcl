@@ -6,5 +6,5 @@
 source flow/common/load.tcl
 source flow/tf_engine/settings.tcl
 
-load_stage groute
-write_abstract_lef -bloat_occupied_layers $::env(LAYOUT_DIR)/tf_engine/tf_engine.lef
+read_db [stage_path final odb]
+write_abstract_lef -bloat_occupied_layers $::env(LAYOUT_DIR)/tf_engine/tf_engine_abstract.lef

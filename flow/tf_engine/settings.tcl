@@ -13,6 +13,7 @@ set store_master     RM_IHPSG13_2P_256x32_c2_bm_bist
 set buffer_master    RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_masters     [list $store_master $buffer_master]
 set block_lefs       {}
+set block_views      {}
 set dont_use_cells   {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
 # ----------------------------------------------------------------------------

@@ -22,6 +22,70 @@ global_placement -skip_io -density $place_density
 place_top_pins
 
 # ----------------------------------------------------------------------------
+# Reset synchronizers
+# ----------------------------------------------------------------------------
+
+# The placer leaves each reset synchronizer by the corner pins, because it
+# skips the synchronizer's high-fanout output. The north strip's reset then
+# crosses the west strip and most of the north strip, over 25 buffers, and
+# misses recovery. Each synchronizer and the gates behind it move to the
+# middle of the registers that its released reset clears. The register
+# port's and the TAP's synchronizers stay by their pins, because their slow
+# clocks leave the released reset ample time to cross the die.
+proc single_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc reset_release_net {stage2 moved_name} {
+  upvar $moved_name moved
+  set net [single_output_net $stage2]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? [$iterm getInst] : ""}}] ""]
+    if {[llength $loads] != 1 || [[lindex $loads 0] isBlock]} {
+      return $net
+    }
+    set gate [lindex $loads 0]
+    lappend moved $gate
+    set net [single_output_net $gate]
+  }
+  return $net
+}
+
+foreach synchronizer $centred_resets {
+  set first  [[ord::get_db_block] findInst "$synchronizer.stage1\$_DFF_PN0_"]
+  set second [[ord::get_db_block] findInst "$synchronizer.stage2\$_DFF_PN0_"]
+  if {$first eq "NULL" || $second eq "NULL"} {
+    error "place: no reset synchronizer $synchronizer"
+  }
+  set moved [list $first $second]
+  set net [reset_release_net $second moved]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  foreach inst $moved {
+    $inst setLocation $x $y
+  }
+  puts [format "place: %s and %d cells to (%.1f, %.1f), the middle of %d loads of %s" [$first getName] \
+    [expr {[llength $moved] - 1}] [microns $x] [microns $y] $count [$net getName]]
+}
+
+# ----------------------------------------------------------------------------
 # Engine links
 # ----------------------------------------------------------------------------
 

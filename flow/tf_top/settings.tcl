@@ -13,6 +13,7 @@ set calib_master     RM_IHPSG13_1P_256x32_c2_bm_bist
 set engine_master    tf_engine
 set sram_masters     [list $calib_master]
 set block_lefs       [list $::env(ENGINE_LEF)]
+set block_views      [list [file rootname $::env(ENGINE_LEF)]_CORNER.lib]
 set dont_use_cells   {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
 # ----------------------------------------------------------------------------
@@ -105,6 +106,7 @@ set link_box_side        40.0
 set engine_name          u_engine%d
 set link_pattern         {^g_link\\\[(\d+)\\\]\.(u_\w+_link)\.}
 set tie_separation       5.0
+set centred_resets       {u_clk_rst.u_north_reset u_clk_rst.u_south_reset}
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -1,0 +1,146 @@
+# ============================================================================
+# route.tcl
+# Partition-edge diodes, global and detailed routing of tf_top
+# ============================================================================
+
+source flow/common/load.tcl
+source flow/common/reports.tcl
+source flow/common/closure.tcl
+source flow/common/floorplan.tcl
+source flow/tf_top/settings.tcl
+source flow/tf_top/channel.tcl
+
+set started [clock seconds]
+set ::clock_tree_built 1
+load_stage cts
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# ----------------------------------------------------------------------------
+# Diodes at the engines' edges
+# ----------------------------------------------------------------------------
+
+# The engine's abstract carries no antenna areas, so the router's antenna
+# check cannot see the gates behind an engine input, nor the missing
+# diffusion behind an engine output. A diode goes beside every engine input
+# pin and beside every gate that an engine output drives.
+set antenna_diode sg13g2_antennanp
+set diode_master  [[ord::get_db] findMaster $antenna_diode]
+set block         [ord::get_db_block]
+set diode_count   0
+
+proc add_diode {net x y} {
+  set name [format "edge_diode_%d" $::diode_count]
+  set diode [odb::dbInst_create $::block $::diode_master $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr ::diode_count
+}
+
+set halo_y [expr {round($macro_halo_y * [$block getDbUnitsPerMicron])}]
+foreach engine [instances_of $engine_master] {
+  set box [$engine getBBox]
+  foreach iterm [$engine getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      if {[$pin_box yMin] > ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {[$box yMax] + $halo_y}]
+      } else {
+        set y [expr {[$box yMin] - $halo_y - [$diode_master getHeight]}]
+      }
+      add_diode $net $x $y
+    } else {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst ne $engine && [$load isInputSignal] && ![[$inst getMaster] isBlock]} {
+          lassign [$inst getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "route: $diode_count diodes at the engines' edges"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_layer_adjustments $max_routing_layer
+close_engine_channel
+tee -file [stage_path route route.rpt] \
+  [list global_route -congestion_report_file [stage_path route congestion.rpt] -allow_congestion -verbose]
+estimate_parasitics -global_routing
+puts [format "route: global route setup %.3f ns (TNS %.3f), hold %.3f ns" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+set antenna_margin 30
+
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set route_time_limit 2400
+
+detailed_route -droute_time_limit $route_time_limit -verbose 1
+
+# ----------------------------------------------------------------------------
+# Timing repair on extracted wires
+# ----------------------------------------------------------------------------
+
+set hold_margin 0.10
+set rc_rules    $platform/rcx_patterns.rules
+
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]
+detailed_route -droute_time_limit $route_time_limit -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antennas on the routed wires
+# ----------------------------------------------------------------------------
+
+# The top's nets run for millimetres, and the detours of detailed routing
+# break the ratio on some that passed after global route. Each round puts
+# diodes on the routed wires and routes again.
+set antenna_rounds 3
+
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set antenna_count [check_antennas]
+  puts "route: antenna round $round, $antenna_count nets over the ratio"
+  if {$antenna_count == 0} {
+    break
+  }
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_placement
+  detailed_route -droute_time_limit $route_time_limit -verbose 1
+}
+
+set drc_count      [router_violations [stage_path route drc.rpt]]
+set antenna_count  [check_antennas -report_file [stage_path route antenna.rpt]]
+set wiring_faults  [check_wiring]
+
+# ----------------------------------------------------------------------------
+# Database and reports
+# ----------------------------------------------------------------------------
+
+save_stage route
+extract_parasitics -for_timing -ext_model_file $rc_rules
+report_stage route
+report_closure route clk_main $started \
+  [dict create router_drc $drc_count antennas $antenna_count wiring_faults $wiring_faults]
