@@ -86,7 +86,8 @@
       "+test=reset_test",
       "+test=reset_all +seed=3",
       "+test=bist_reg",
-      "+test=bist_tap"
+      "+test=bist_tap",
+      "+test=params"
     ]
   },
   "spec": "doc/specification.rst",

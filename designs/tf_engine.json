@@ -51,11 +51,22 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 1,
+    "seconds": 6,
     "timescale": "1ns/1ps",
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=overflow",
+      "+test=regs",
+      "+test=reset_main",
+      "+test=reset_cfg",
+      "+test=reset_test",
+      "+test=reset_all +seed=3",
+      "+test=bist_reg",
+      "+test=bist_tap",
+      "+test=params"
     ]
   },
   "spec": "doc/specification.rst",

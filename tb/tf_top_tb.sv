@@ -20,6 +20,9 @@ module tf_top_tb;
   real cfg_phase_ns;
   real test_phase_ns;
 
+  // Holding main_clock_on low stops clk_main low without moving its phase.
+  bit   main_clock_on = 1'b1;
+
   logic clk_main   = 1'b0;
   logic clk_cfg    = 1'b0;
   logic clk_test   = 1'b0;
@@ -962,6 +965,51 @@ module tf_top_tb;
   // Run: idle
   // ==========================================================================
 
+  // March C- makes ten accesses to each of 256 words, one access a cycle at most.
+  // With idle engines the entry and exit take a few cycles, covered by BIST_SLACK.
+  localparam int MARCH_CYCLES = 10 * 256;
+  localparam int ENGINE_WAIT  = 4096;
+  localparam int BIST_SLACK   = 256;
+
+  // Start BIST from CONTROL and bound its length from both sides. The register
+  // port cannot time the start or the end, so the longest possible span is held
+  // against the March and the shortest against the engines' time-out.
+  task automatic timed_bist(output logic [31:0] status);
+    real first_request;
+    real started_by;
+    real busy_seen;
+    real done_by;
+    real longest;
+    real shortest;
+    int  polls;
+
+    first_request = $realtime;
+    reg_write(REG_CONTROL, 32'h3);
+    started_by = $realtime;
+    busy_seen  = started_by;
+    polls      = 0;
+    forever begin
+      done_by = $realtime;
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_BIST_BUSY] === 1'b0 && status[STATUS_BIST_DONE] === 1'b1)
+        break;
+      busy_seen = done_by;
+      polls++;
+      if (polls > BIST_POLLS) begin
+        fail($sformatf("BIST not done after %0d polls, STATUS %h", BIST_POLLS, status));
+        break;
+      end
+    end
+    done_by  = $realtime;
+    longest  = (done_by - first_request) / main_period_ns;
+    shortest = (busy_seen - started_by) / main_period_ns;
+    $display("[%0t] BIST took between %0.0f and %0.0f main cycles", $time, shortest, longest);
+    check(longest >= real'(MARCH_CYCLES),
+          $sformatf("BIST done within %0.0f main cycles, shorter than March C- on 256 words", longest));
+    check(shortest <= real'(MARCH_CYCLES + ENGINE_WAIT + BIST_SLACK),
+          $sformatf("BIST busy for at least %0.0f main cycles", shortest));
+  endtask
+
   task automatic run_idle();
     logic [31:0] status;
 
@@ -977,8 +1025,7 @@ module tf_top_tb;
     check_slots_free("while idle");
 
     // BIST with no hits must still step the engines.
-    reg_write(REG_CONTROL, 32'h3);
-    wait_bist_register(status);
+    timed_bist(status);
     check_bist_result(status, "with no hits");
     expect_reg(REG_CONTROL, 32'h1, 32'h7, "CONTROL after BIST");
 
@@ -1629,6 +1676,126 @@ module tf_top_tb;
   endtask
 
   // ==========================================================================
+  // Run: params
+  // ==========================================================================
+
+  // The last phase of the run serves the reset sweep, and every earlier one
+  // holds a parameter set with traffic.
+  localparam logic [15:0] LINK_VDRIFT = 16'd9000;
+
+  task automatic check_param_writes(input int phase);
+    logic [11:0] address;
+    for (int i = write_first[phase]; i <= write_last[phase]; i++) begin
+      address = write_mem[i][43:32];
+      if (address >= REG_PARAM && address < REG_PARAM + 12'(PARAMS))
+        expect_reg(address, {16'h0, write_mem[i][15:0]}, '1,
+                   $sformatf("PARAM[%0d] written before phase %0d", address - REG_PARAM, phase));
+    end
+  endtask
+
+  // Time from the request to the acknowledge of an undisturbed parameter write
+  task automatic time_param_write(output real elapsed);
+    real started;
+    fork
+      reg_write(REG_PARAM, {16'h0, LINK_VDRIFT});
+      begin
+        @(posedge cfg_req);
+        started = $realtime;
+        @(posedge cfg_ack);
+        elapsed = $realtime - started;
+      end
+    join
+    reg_write(REG_PARAM, {16'h0, PARAM_RESET[0]});
+  endtask
+
+  // Cut a VDRIFT write with rst_main_n and rst_cfg_n at every main-clock cycle
+  // of its flight with clk_main running, and on every other cycle with it
+  // stopped through the reset, which is asynchronous and needs no clock edge.
+  // Each point is followed by its own fit, because the next reset would clear
+  // a value that a stale write left in an engine.
+  task automatic cut_param_write(input int point, input bit stop_clock);
+    real         released;
+    logic [31:0] value;
+    bit          done;
+
+    fork
+      cfg_access(1'b1, REG_PARAM, {16'h0, LINK_VDRIFT}, value, done);
+      begin
+        @(posedge cfg_req);
+        #(main_period_ns * point);
+        player_on  = 1'b0;
+        monitor_on = 1'b0;
+        if (stop_clock)
+          main_clock_on = 1'b0;
+        else
+          noise_on = 1'b1;
+        pulse_resets(1'b1, 1'b1, 1'b0, released);
+        main_clock_on = 1'b1;
+      end
+    join
+    clear_link_state();
+  endtask
+
+  task automatic sweep_param_write_resets(input int phase);
+    real   elapsed;
+    int    points;
+    string style;
+
+    time_param_write(elapsed);
+    points = int'($ceil(elapsed / main_period_ns)) + 1;
+    $display("[%0t] parameter write acknowledged after %0.2f ns, %0d reset points", $time, elapsed, points);
+
+    for (int point = 0; point < points; point++)
+      for (int stopped = 0; stopped < 2; stopped++) begin
+        if (stopped && point % 2)
+          continue;
+        style = stopped ? "with clk_main stopped" : "with clk_main running";
+        cut_param_write(point, stopped);
+        for (int n = 0; n < PARAMS; n++)
+          expect_reg(REG_PARAM + 12'(n), {16'h0, PARAM_RESET[n]}, '1,
+                     $sformatf("PARAM[%0d] after a write cut by reset at point %0d %s", n, point, style));
+
+        phase_writes(phase);
+        phase_start(phase, 1);
+        phase_wait(phase);
+        phase_baseline_zero(phase);
+        phase_counters(phase);
+      end
+  endtask
+
+  task automatic run_params();
+    int phases;
+
+    phases = 0;
+    while (phases < 15 && hit_last[phases] >= hit_first[phases])
+      phases++;
+    check(phases >= 2, $sformatf("params run holds %0d phases", phases));
+
+    // parameter sets with traffic
+    power_on();
+    ready_random  = 1'b1;
+    ready_percent = 80;
+    for (int phase = 0; phase < phases - 1; phase++) begin
+      phase_writes(phase);
+      check_param_writes(phase);
+      phase_baseline(phase);
+      phase_start(phase, 1);
+      phase_wait(phase);
+      phase_counters(phase);
+    end
+    check_slots_free("after the parameter sets");
+    check_hits_in("after the parameter sets");
+    check_link_count();
+
+    // parameter writes cut by reset
+    ready_random = 1'b0;
+    sweep_param_write_resets(phases - 1);
+    check_slots_free("after parameter writes cut by reset");
+    check_hits_in("after parameter writes cut by reset");
+    check_link_count();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1687,7 +1854,11 @@ module tf_top_tb;
     fork
       begin
         #(main_phase_ns);
-        forever #(main_period_ns / 2.0) clk_main = ~clk_main;
+        forever begin
+          #(main_period_ns / 2.0);
+          if (main_clock_on || clk_main)
+            clk_main = ~clk_main;
+        end
       end
       begin
         #(cfg_phase_ns);
@@ -1699,7 +1870,7 @@ module tf_top_tb;
       end
     join_none
 
-    watchdog_us = 1500.0;
+    watchdog_us = test_name == "params" ? 4000.0 : 1500.0;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -1722,6 +1893,7 @@ module tf_top_tb;
       "reset_all":  run_reset_all();
       "bist_reg":   run_bist(1'b0);
       "bist_tap":   run_bist(1'b1);
+      "params":     run_params();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
