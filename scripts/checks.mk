@@ -60,6 +60,53 @@ xcheck:
 	$(call run_xcheck,$(XCHECK_DIR)/run.log,)
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The top's chains 0 to 15 run through the engines, so its trace and shift
+# take the engine's netlist as the module tf_engine.
+SCAN_DIR            ?= build/scan
+SCAN_ENGINE_NETLIST ?= $(CHECKS_LAYOUT_DIR)/tf_engine/final.v
+SCAN_TOP_NETLIST    ?= $(CHECKS_LAYOUT_DIR)/tf_top/groute.v
+SCAN_CASES          := tests/cases/scan
+SCAN_BENCH          := tb/tf_scan_tb.sv
+
+.PHONY: scan-engine scan-top
+
+# $(1) level, $(2) trace arguments, $(3) chains, $(4) file list entries
+#
+# The bench runs whenever every chain was traced whole, also after another
+# fault of the trace, so that the shift shows its effect. Either failing
+# fails the target.
+define scan_level
+@mkdir -p $(SCAN_DIR)/$(1)
+@rm -f $(SCAN_DIR)/$(1)/tf_scan_chains.svh
+@for model in $(KIT_MODELS); do \
+  [ -f $$model ] || { echo "scan: no kit model $$model"; exit 1; }; \
+done
+@python3 scripts/trace_scan.py $(2) --chains $(3) --bench-include $(SCAN_DIR)/$(1)/tf_scan_chains.svh \
+  > $(SCAN_DIR)/$(1)/trace.log 2>&1; \
+  trace=$$?; \
+  cat $(SCAN_DIR)/$(1)/trace.log; \
+  [ -f $(SCAN_DIR)/$(1)/tf_scan_chains.svh ] || { echo "scan: $(1) chains not traced whole, no shift run"; exit 1; }; \
+  printf '%s\n' +incdir+$(SCAN_DIR)/$(1) $(4) $(SCAN_BENCH) > $(SCAN_DIR)/$(1)/files.f; \
+  start=$$(date +%s); \
+  $(call simulate_four_state,$(SCAN_DIR)/$(1)/files.f,tf_scan_tb,$(SCAN_DIR)/$(1)/shift.log,$(KIT_MODELS),); \
+  status=$$?; \
+  grep -hE '^chain [0-9]+ length|ERROR' $(SCAN_DIR)/$(1)/shift.log | head -n 40; \
+  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(SCAN_DIR)/$(1)/shift.log); \
+  [ -n "$$result" ] || { echo "scan: no result line in $(SCAN_DIR)/$(1)/shift.log, exit $$status"; exit 1; }; \
+  echo "scan: $(1) shift $$result, exit $$status after $$(( $$(date +%s) - start )) s, trace exit $$trace"; \
+  set -- $$result; \
+  [ $$1 -eq $(3) ] && [ $$3 -eq 0 ] && [ $$status -eq 0 ] && [ $$trace -eq 0 ]
+endef
+
+scan-engine:
+	$(call scan_level,engine,$(SCAN_ENGINE_NETLIST),4,$(SCAN_ENGINE_NETLIST))
+
+scan-top:
+	$(call scan_level,top,$(SCAN_TOP_NETLIST) --engine-netlist $(SCAN_ENGINE_NETLIST),20,+define+SCAN_LEVEL_TOP $(SCAN_TOP_NETLIST) $(SCAN_ENGINE_NETLIST))
+
+# ----------------------------------------------------------------------------
 # Refusal of bad inputs
 # ----------------------------------------------------------------------------
 # Each check must fail on its bad input with its own message, so that a
@@ -81,6 +128,8 @@ check-refusals:
 	$(call expect_refusal,gating on a missing netlist,python3 scripts/check_clock_gating.py $(CHECKS_DIR)/missing.v --min $(GATING_MIN),No such file)
 	$(call expect_refusal,TopMetal2 straps too close,python3 scripts/check_tm2_spacing.py $(CHECK_CASES)/tm2_close_straps.def,^FAIL TopMetal2 spacing: 2 places)
 	$(call expect_refusal,TopMetal2 on a missing layout,python3 scripts/check_tm2_spacing.py $(CHECKS_DIR)/missing.def,No such file)
+	$(call expect_refusal,broken scan chain,python3 scripts/trace_scan.py $(SCAN_CASES)/broken_chain.v,^FAIL broken chain 1 )
+	$(call expect_refusal,scan chain ending on a synchronizer first stage,python3 scripts/trace_scan.py $(SCAN_CASES)/sync_end.v,^FAIL chain 0 ends on synchronizer first stage u_cfg_port.u_ack_sync.stage1)
 	$(call expect_refusal,four-state bench without reset,$(MAKE) --no-print-directory -f scripts/checks.mk xcheck-unreset,xcheck: [0-9]+ passed$(comma) [1-9][0-9]* failed)
 
 xcheck-unreset:

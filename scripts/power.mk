@@ -1,0 +1,238 @@
+# ============================================================================
+# power.mk
+# Workload power, supply drop and SRAM enable checks
+# ============================================================================
+
+POWER_DIR          ?= build/power
+POWER_CPUS         ?= 6-7
+POWER_THREADS      ?= 2
+POWER_LAYOUT_DIR   ?= $(or $(LAYOUT_DIR),build/layout)
+POWER_MODELS       ?= $(KIT_MODELS)
+POWER_CASES        := tests/cases/power
+
+POWER_BENCH_DIR    := $(POWER_DIR)/bench
+POWER_SIM_DIR      := $(POWER_DIR)/sim
+POWER_RUNS         := workload partial idle
+SRAM_RUNS          := $(POWER_RUNS) bist_reg
+ENGINE_INSTANCES   := u_engine0 u_engine1 u_engine2 u_engine3
+DUT_SCOPE          := tf_power_bench.u_bench.dut
+
+# Four whole windows in the steady part of each run. Full and partial load
+# start two windows after the first window with hits, when hits fill one
+# bank while the previous window is fitted. Idle starts at window 1, after
+# the 16 cycles that every engine is clocked from reset, and ends before the
+# first register access of the run.
+POWER_WINDOW_workload := +power_from=2 +power_windows=4
+POWER_WINDOW_partial  := +power_from=2 +power_windows=4
+POWER_WINDOW_idle     := +power_origin=reset +power_from=1 +power_windows=4
+
+POWER_LIMITS       ?= idle=0.15,partial=0.40
+POWER_FULL_LOAD    := $(POWER_DIR)/full_load.txt
+
+ENGINE_POWER_DB    ?= $(POWER_LAYOUT_DIR)/tf_engine/final.odb
+ENGINE_POWER_V     ?= $(POWER_LAYOUT_DIR)/tf_engine/final.v
+TOP_POWER_STAGE    ?= groute
+TOP_POWER_DB       ?= $(POWER_LAYOUT_DIR)/tf_top/$(TOP_POWER_STAGE).odb
+TOP_POWER_V        ?= $(POWER_LAYOUT_DIR)/tf_top/$(TOP_POWER_STAGE).v
+TOP_PARASITICS     ?= $(if $(filter final,$(TOP_POWER_STAGE)),extract,global_route)
+TOP_CLOCK_TREE     ?= $(if $(filter final,$(TOP_POWER_STAGE)),1,0)
+TOP_ENGINE_LEF     ?= $(POWER_LAYOUT_DIR)/tf_engine/tf_engine.lef
+
+# Shares of the 2 % drop limit at 1.25 times full load
+IR_DIR             := $(POWER_DIR)/ir
+IR_ENGINE_DB       ?= $(POWER_LAYOUT_DIR)/tf_engine/final.odb
+IR_TOP_DB          ?= $(POWER_LAYOUT_DIR)/tf_top/final.odb
+IR_ENGINE_LIMIT    ?= 0.6
+IR_TOP_LIMIT       ?= 1.0
+IR_SCALE           ?= 1.25
+IR_TOTAL_LIMIT     ?= 2.0
+IR_LEVELS          ?= tf_engine tf_top
+
+.PHONY: power power-bench power-simulate power-activity power-engine power-top power-check
+.PHONY: ir-split sram-enable power-refusals sram-enable-tied
+
+power: power-check
+
+# ----------------------------------------------------------------------------
+# Bench runs
+# ----------------------------------------------------------------------------
+
+power-bench:
+	@python3 scripts/power_bench.py --out $(POWER_BENCH_DIR)
+
+# $(1) run, $(2) file list, $(3) run folder, $(4) plusargs
+#
+# The exit status is kept rather than acted on, so that the power and SRAM
+# checks each judge the log for their own part.
+define power_simulate
+	@[ -n "$(strip $(POWER_MODELS))" ] || { echo "power: no kit models; KIT_MODELS comes from checks.mk"; exit 1; }
+	@for model in $(POWER_MODELS); do [ -f $$model ] || { echo "power: no kit model $$model"; exit 1; }; done
+	@rm -rf $(3)/run.log $(3)/activity.vcd $(3)/status
+	@mkdir -p $(3)
+	@start=$$(date +%s); \
+	  taskset -c $(POWER_CPUS) $(call simulate_activity,$(2),tf_power_bench,$(3)/run.log,$(POWER_MODELS),+test=$(1) $(4)); \
+	  status=$$?; echo $$status > $(3)/status; \
+	  echo "power: run $(1) exit $$status after $$(( $$(date +%s) - start )) s, $$(grep -hE '^BENCH (PASS|FAIL)' $(3)/run.log)"
+endef
+
+power-simulate: power-bench
+	$(foreach run,$(POWER_RUNS),$(call power_simulate,$(run),$(POWER_BENCH_DIR)/files.f,$(POWER_SIM_DIR)/$(run),+power_vcd=$(POWER_SIM_DIR)/$(run)/activity.vcd $(POWER_WINDOW_$(run)))$(newline))
+
+# ----------------------------------------------------------------------------
+# Activity
+# ----------------------------------------------------------------------------
+
+# A run without a passing bench or a full window gives no activity.
+power-activity: power-simulate
+	@for run in $(POWER_RUNS); do \
+	  log=$(POWER_SIM_DIR)/$$run/run.log; \
+	  grep -q '^BENCH PASS$$' $$log || { echo "FAIL power: bench run $$run did not pass, see $$log"; exit 1; }; \
+	  grep -h '^POWER_WINDOW' $$log | sed "s/^POWER_WINDOW/power: $$run window:/"; \
+	  grep -q '^POWER_WINDOW' $$log || { echo "FAIL power: run $$run ended before its window"; exit 1; }; \
+	done
+	@mkdir -p $(POWER_DIR)/tf_engine $(POWER_DIR)/tf_top
+	@for run in $(POWER_RUNS); do \
+	  taskset -c $(POWER_CPUS) python3 scripts/power_activity.py --vcd $(POWER_SIM_DIR)/$$run/activity.vcd \
+	    --netlist $(ENGINE_POWER_V) --module tf_engine --clock clk_main \
+	    $(foreach instance,$(ENGINE_INSTANCES),--scope $(DUT_SCOPE).$(instance)=$(POWER_DIR)/tf_engine/$$run.$(instance).tcl) \
+	    || exit 1; \
+	  taskset -c $(POWER_CPUS) python3 scripts/power_activity.py --vcd $(POWER_SIM_DIR)/$$run/activity.vcd \
+	    --netlist $(TOP_POWER_V) --module tf_top --clock clk_main --clock clk_cfg --clock clk_test \
+	    --scope $(DUT_SCOPE)=$(POWER_DIR)/tf_top/$$run.dut.tcl \
+	    || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Power of each level
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) database, $(3) constraints, $(4) parasitics, $(5) instances,
+# $(6) gated clock, $(7) 1 if the clock tree is built
+#
+# The router does not stop on a script error without a terminal, so the
+# level passes only if it wrote its marker and no error.
+define power_level
+	@[ -s $(2) ] || { echo "FAIL power: no layout $(2)"; exit 1; }
+	@rm -f $(POWER_DIR)/$(1)/$(1).done $(POWER_DIR)/$(1)/*.json
+	@echo "power: $(1) from $(2)"
+	@start=$$(date +%s); \
+	  THREADS=$(POWER_THREADS) LAYOUT_DIR=$(POWER_LAYOUT_DIR) SDC_FILE=$(3) ENGINE_LEF=$(TOP_ENGINE_LEF) \
+	  POWER_LEVEL=$(1) POWER_DB=$(2) POWER_DIR=$(POWER_DIR)/$(1) POWER_RUNS="$(POWER_RUNS)" \
+	  POWER_INSTANCES="$(5)" POWER_PARASITICS=$(4) POWER_GATED_CLOCK=$(6) POWER_CLOCK_TREE=$(7) \
+	  taskset -c $(POWER_CPUS) $(PNR) scripts/power_report.tcl < /dev/null > $(POWER_DIR)/$(1)/report.log 2>&1; \
+	  if [ ! -s $(POWER_DIR)/$(1)/$(1).done ] || grep -q '^Error' $(POWER_DIR)/$(1)/report.log; then \
+	    tail -n 20 $(POWER_DIR)/$(1)/report.log; echo "FAIL power: $(1) report did not finish"; exit 1; \
+	  fi; \
+	  echo "power: $(1) reported in $$(( $$(date +%s) - start )) s"
+endef
+
+power-engine: power-activity
+	$(call power_level,tf_engine,$(ENGINE_POWER_DB),constraints/tf_engine_func.sdc,extract,$(ENGINE_INSTANCES),clk_main,1)
+
+power-top: power-activity
+	$(call power_level,tf_top,$(TOP_POWER_DB),constraints/tf_top_func.sdc,$(TOP_PARASITICS),dut,,$(TOP_CLOCK_TREE))
+
+power-check: power-engine power-top
+	python3 scripts/power_check.py power --engine-dir $(POWER_DIR)/tf_engine --top-dir $(POWER_DIR)/tf_top \
+	  --runs $(POWER_RUNS) --instances $(ENGINE_INSTANCES) --limit $(POWER_LIMITS) --full-load-out $(POWER_FULL_LOAD)
+
+# ----------------------------------------------------------------------------
+# Static drop at measured full load
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) database, $(3) constraints, $(4) share of the limit,
+# $(5) full-load activity, $(6) gated clock
+#
+# A level whose routed database is missing leaves no summary, and the check
+# fails on it.
+define ir_level
+	@rm -f $(IR_DIR)/$(1).summary
+	@mkdir -p $(IR_DIR)
+	@if [ ! -s $(2) ]; then \
+	  echo "ir: $(1) not analysed, no routed layout $(2)"; \
+	else \
+	  start=$$(date +%s); \
+	  THREADS=$(POWER_THREADS) LAYOUT_DIR=$(POWER_LAYOUT_DIR) SDC_FILE=$(3) ENGINE_LEF=$(TOP_ENGINE_LEF) \
+	  IR_LEVEL=$(1) IR_DB=$(2) IR_OUT=$(IR_DIR)/$(1) IR_POWER_FILE=$(POWER_FULL_LOAD) IR_LIMIT_PCT=$(4) \
+	  IR_ACTIVITY=$(5) IR_GATED_CLOCK=$(6) \
+	  taskset -c $(POWER_CPUS) $(PNR) scripts/power_ir_split.tcl < /dev/null > $(IR_DIR)/$(1).log 2>&1; \
+	  grep -h 'activity .* gives' $(IR_DIR)/$(1).log; \
+	  echo "ir: $(1) analysed in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+IR_DB_tf_engine    = $(IR_ENGINE_DB)
+IR_DB_tf_top       = $(IR_TOP_DB)
+IR_SDC_tf_engine   = constraints/tf_engine_func.sdc
+IR_SDC_tf_top      = constraints/tf_top_func.sdc
+IR_LIMIT_tf_engine = $(IR_ENGINE_LIMIT)
+IR_LIMIT_tf_top    = $(IR_TOP_LIMIT)
+IR_ACTIVITY_tf_engine = $(POWER_DIR)/tf_engine/workload.$$(sed -n 's/^tf_engine_instance //p' $(POWER_FULL_LOAD)).tcl
+IR_ACTIVITY_tf_top    = $(POWER_DIR)/tf_top/workload.dut.tcl
+IR_CLOCK_tf_engine    = clk_main
+IR_CLOCK_tf_top       =
+
+ir-split:
+	@[ -s $(POWER_FULL_LOAD) ] || { echo "FAIL drop: no measured full load in $(POWER_FULL_LOAD); run make power"; exit 1; }
+	$(foreach level,$(IR_LEVELS),$(call ir_level,$(level),$(IR_DB_$(level)),$(IR_SDC_$(level)),$(IR_LIMIT_$(level)),$(IR_ACTIVITY_$(level)),$(IR_CLOCK_$(level)))$(newline))
+	python3 scripts/power_check.py ir $(foreach level,$(IR_LEVELS),--level $(level):$(IR_DIR)/$(level).summary:$(IR_LIMIT_$(level))) \
+	  --scale $(IR_SCALE) --total-limit $(IR_TOTAL_LIMIT)
+
+# ----------------------------------------------------------------------------
+# SRAM enables
+# ----------------------------------------------------------------------------
+
+SRAM_DIR := $(POWER_DIR)/sram
+
+sram-enable: power-bench
+	$(foreach run,$(SRAM_RUNS),$(call power_simulate,$(run),$(POWER_BENCH_DIR)/files.f,$(SRAM_DIR)/$(run),)$(newline))
+	python3 scripts/power_check.py sram $(foreach run,$(SRAM_RUNS),$(SRAM_DIR)/$(run)/run.log)
+
+# ----------------------------------------------------------------------------
+# Refusal of bad inputs
+# ----------------------------------------------------------------------------
+
+POWER_BAD_DIR := $(POWER_DIR)/bad
+
+power-refusals:
+	@rm -rf $(POWER_BAD_DIR)
+	@mkdir -p $(POWER_BAD_DIR)/unparsed $(POWER_BAD_DIR)/missing
+	@cp -r $(POWER_CASES)/loads_high/. $(POWER_BAD_DIR)/unparsed/
+	@echo '{"Sequential": {"total": ' > $(POWER_BAD_DIR)/unparsed/tf_engine/idle.u_engine0.json
+	@cp -r $(POWER_CASES)/loads_high/. $(POWER_BAD_DIR)/missing/
+	@rm $(POWER_BAD_DIR)/missing/tf_top/partial.dut.json
+	$(call expect_refusal,idle load above its share,$(call power_case,$(POWER_CASES)/loads_high),^FAIL power: idle standard cells at 20.0 %)
+	$(call expect_refusal,partial load above its share,$(call power_case,$(POWER_CASES)/loads_high),^FAIL power: partial standard cells at 45.0 %)
+	$(call expect_refusal,power report unreadable,$(call power_case,$(POWER_BAD_DIR)/unparsed),^FAIL power: cannot read power report)
+	$(call expect_refusal,power report missing,$(call power_case,$(POWER_BAD_DIR)/missing),^FAIL power: no power report)
+	$(call expect_refusal,registers not found in the dump,python3 scripts/power_activity.py --vcd $(POWER_CASES)/unmatched.vcd --netlist $(POWER_CASES)/unmatched.v --module tf_engine --scope tb.dut=$(POWER_BAD_DIR)/unmatched.tcl,^FAIL activity tb.dut: 50.0 % of registers matched)
+	$(call expect_refusal,engine drop above its share,python3 scripts/power_check.py ir --level tf_engine:$(POWER_CASES)/drop_high.summary:$(IR_ENGINE_LIMIT),^FAIL drop: tf_engine worst 0.720 %)
+	$(call expect_refusal,top grid not analysed,python3 scripts/power_check.py ir --level tf_engine:$(POWER_CASES)/drop_low.summary:$(IR_ENGINE_LIMIT) --level tf_top:$(POWER_BAD_DIR)/missing.summary:$(IR_TOP_LIMIT),^FAIL drop: tf_top: no drop summary)
+	$(call expect_refusal,SRAM log with a macro missing,python3 scripts/power_check.py sram $(POWER_CASES)/sram_missing/run.log,^FAIL sram enable: sram_missing: 27 of 28 macros)
+	$(call expect_refusal,SRAM enable tied high,$(MAKE) --no-print-directory -f scripts/checks.mk -f scripts/power.mk sram-enable-tied,^FAIL sram enable: idle: .* port A enabled without an access)
+
+power_case = python3 scripts/power_check.py power --engine-dir $(1)/tf_engine --top-dir $(1)/tf_top \
+  --runs $(POWER_RUNS) --instances u_engine0 --limit $(POWER_LIMITS)
+
+# The single-port wrapper with its memory enable tied high, compiled in place
+# of the real one, must fail the monitor while the bench itself passes.
+sram-enable-tied:
+	@mkdir -p $(POWER_BAD_DIR)/tied
+	@sed 's/^\(    \.A_MEN *\)(req)/\1(1'"'"'b1)/' rtl/tf_sram_sp.sv > $(POWER_BAD_DIR)/tied/tf_sram_sp.sv
+	@grep -q "A_MEN *(1'b1)" $(POWER_BAD_DIR)/tied/tf_sram_sp.sv || { echo "power: the enable of the copy was not tied"; exit 1; }
+	@python3 scripts/power_bench.py --out $(POWER_BAD_DIR)/tied --replace rtl/tf_sram_sp.sv=$(POWER_BAD_DIR)/tied/tf_sram_sp.sv
+	$(call power_simulate,idle,$(POWER_BAD_DIR)/tied/files.f,$(POWER_BAD_DIR)/tied/idle,)
+	@python3 scripts/power_check.py sram $(POWER_BAD_DIR)/tied/idle/run.log
+
+# ----------------------------------------------------------------------------
+# Simulator recipe
+# ----------------------------------------------------------------------------
+
+define newline
+
+
+endef
+
+ifndef SIM
+include tools/tools.mk
+endif
