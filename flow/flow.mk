@@ -51,12 +51,12 @@ $(1): $(2) FORCE
 endef
 
 ENGINE_SETTINGS := flow/tf_engine/settings.tcl flow/tf_engine/pins.tcl $(COMMON_TCL)
-TOP_SETTINGS    := flow/tf_top/settings.tcl flow/tf_top/pins.tcl flow/tf_top/channel.tcl $(COMMON_TCL)
+TOP_SETTINGS    := flow/tf_top/settings.tcl flow/tf_top/pins.tcl flow/tf_top/channel.tcl flow/tf_top/scenes.tcl $(COMMON_TCL)
 
 # The functional constraints source their level's shared file and the
 # sign-off helper, so both count as inputs.
 ENGINE_CONSTRAINTS := $(ENGINE_SDC) $(wildcard $(dir $(ENGINE_SDC))tf_engine_common.sdc) $(SIGNOFF_HELPER)
-TOP_CONSTRAINTS    := $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))tf_top_common.sdc) $(SIGNOFF_HELPER)
+TOP_CONSTRAINTS    := $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))tf_top_common.sdc $(dir $(TOP_SDC))tf_top_shift.sdc) $(SIGNOFF_HELPER)
 
 $(eval $(call content_stamp,$(ENGINE_DIR)/floorplan.sha256,$(ENGINE_NETLIST) $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/tf_engine/floorplan.tcl))
 $(eval $(call content_stamp,$(ENGINE_DIR)/place.sha256,$(ENGINE_DIR)/floorplan.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/tf_engine/place.tcl))
@@ -246,3 +246,73 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sha256
 	  -rd lef_files="$(TOP_GDS_LEFS)" -rd cell_files="$(TOP_GDS_CELLS)" -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	  > $(TOP_DIR)/gds.log 2>&1 && [ -s $@ ] || { rm -f $@; tail -n 30 $(TOP_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(TOP_DIR)/gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints of each
+# mode, for both levels. The SPEF comes from the flow's extraction rules,
+# which are nominal only.
+
+HANDOFF_DIR    ?= build/handoff
+
+.PHONY: handoff handoff-engine handoff-top
+
+handoff: handoff-engine handoff-top
+handoff-engine: $(HANDOFF_DIR)/tf_engine/done
+handoff-top:    $(HANDOFF_DIR)/tf_top/done
+
+$(eval $(call content_stamp,$(HANDOFF_DIR)/tf_engine/inputs.sha256,$(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.gds $(ENGINE_LEF) $(ENGINE_VIEWS) $(ENGINE_SETTINGS) $(wildcard constraints/tf_engine_*.sdc) flow/common/handoff.tcl))
+$(eval $(call content_stamp,$(HANDOFF_DIR)/tf_top/inputs.sha256,$(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_BLOCK) $(TOP_SETTINGS) $(wildcard constraints/tf_top_*.sdc) flow/common/handoff.tcl flow/tf_top/views.tcl flow/common/abstract_edge.py))
+
+# $(1) level, $(2) script, $(3) log, $(4) product, $(5) environment
+define run_handoff
+	@rm -f $(4)
+	@LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) THREADS=$(PNR_THREADS) LEVEL=$(1) ENGINE_LEF=$(ENGINE_LEF) $(5) \
+	  taskset -c $(PNR_CPUS) $(PNR) $(2) < /dev/null > $(HANDOFF_DIR)/$(1)/$(3).log 2>&1; \
+	  if [ ! -s $(4) ] || grep -q '^Error' $(HANDOFF_DIR)/$(1)/$(3).log; then \
+	    rm -f $(4); tail -n 30 $(HANDOFF_DIR)/$(1)/$(3).log; exit 1; \
+	  fi
+endef
+
+$(HANDOFF_DIR)/tf_engine/done: $(HANDOFF_DIR)/tf_engine/inputs.sha256
+	@echo "hand-off: tf_engine"
+	@rm -f $@
+	@mkdir -p $(HANDOFF_DIR)/tf_engine
+	$(call run_handoff,tf_engine,flow/common/handoff.tcl,func,$(HANDOFF_DIR)/tf_engine/tf_engine_func.sdc,MODE=func)
+	$(call run_handoff,tf_engine,flow/common/handoff.tcl,shift,$(HANDOFF_DIR)/tf_engine/tf_engine_shift.sdc,MODE=shift)
+	$(call run_handoff,tf_engine,flow/common/handoff.tcl,mbist,$(HANDOFF_DIR)/tf_engine/tf_engine_mbist.sdc,MODE=mbist)
+	@cp $(ENGINE_DIR)/final.gds $(HANDOFF_DIR)/tf_engine/tf_engine.gds
+	@cp $(ENGINE_DIR)/final.v $(HANDOFF_DIR)/tf_engine/tf_engine.v
+	@cp $(ENGINE_LEF) $(ENGINE_VIEWS) $(HANDOFF_DIR)/tf_engine/
+	@ls $(HANDOFF_DIR)/tf_engine > $@
+
+$(HANDOFF_DIR)/tf_top/done: $(HANDOFF_DIR)/tf_top/inputs.sha256
+	@echo "hand-off: tf_top"
+	@rm -f $@
+	@mkdir -p $(HANDOFF_DIR)/tf_top
+	$(call run_handoff,tf_top,flow/common/handoff.tcl,func,$(HANDOFF_DIR)/tf_top/tf_top_func.sdc,MODE=func)
+	$(call run_handoff,tf_top,flow/common/handoff.tcl,shift,$(HANDOFF_DIR)/tf_top/tf_top_shift.sdc,MODE=shift)
+	$(call run_handoff,tf_top,flow/common/handoff.tcl,mbist,$(HANDOFF_DIR)/tf_top/tf_top_mbist.sdc,MODE=mbist)
+	$(call run_handoff,tf_top,flow/tf_top/views.tcl,views_slow,$(HANDOFF_DIR)/tf_top/tf_top_slow.lib,CORNER=slow SDC_FILE=$(TOP_SDC))
+	$(call run_handoff,tf_top,flow/tf_top/views.tcl,views_typ,$(HANDOFF_DIR)/tf_top/tf_top_typ.lib,CORNER=typ SDC_FILE=$(TOP_SDC))
+	$(call run_handoff,tf_top,flow/tf_top/views.tcl,views_fast,$(HANDOFF_DIR)/tf_top/tf_top_fast.lib,CORNER=fast SDC_FILE=$(TOP_SDC))
+	@python3 flow/common/abstract_edge.py $(HANDOFF_DIR)/tf_top/tf_top_abstract.lef $(HANDOFF_DIR)/tf_top/tf_top.lef \
+	  --pin-layers $(ENGINE_PIN_LAYER) Metal3 --spacing $(ENGINE_PIN_SPACING) --keep-layers TopMetal2
+	@rm $(HANDOFF_DIR)/tf_top/tf_top_abstract.lef
+	@cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/tf_top/tf_top.gds
+	@cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/tf_top/tf_top.v
+	@ls $(HANDOFF_DIR)/tf_top > $@
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+# Signal metals of each level's GDS, for the run records and the README.
+
+.PHONY: pictures
+
+pictures: $(ENGINE_DIR)/final.gds.png $(TOP_DIR)/final.gds.png
+
+$(LAYOUT_DIR)/%/final.gds.png: $(LAYOUT_DIR)/%/final.gds flow/common/picture.py
+	@taskset -c $(PNR_CPUS) $(KLAYOUT) -zz -r flow/common/picture.py -rd gds_file=$< -rd png_file=$@ \
+	  -rd width=700 -rd height=850 > $(@D)/picture.log 2>&1 && [ -s $@ ] || { rm -f $@; tail -n 5 $(@D)/picture.log; exit 1; }

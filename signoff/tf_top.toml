@@ -15,6 +15,14 @@ def   = "build/layout/tf_top/final.def"
 gds   = "build/layout/tf_top/final.gds"
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra DRC rules run for hours at this size and are left out, as a
+# release run of over 10,000 cells leaves them out.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

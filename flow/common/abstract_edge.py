@@ -40,6 +40,20 @@ def subtract(rect, holes):
     return pieces
 
 
+def pin_hole(pin, width, height, spacing):
+    """The pin widened by the spacing across its edge and run out past it."""
+    x1, y1, x2, y2 = pin
+    distances = {"west": x1, "east": width - x2, "south": y1, "north": height - y2}
+    edge = min(distances, key=distances.get)
+    if edge == "north":
+        return (x1 - spacing, y1, x2 + spacing, height + 1.0)
+    if edge == "south":
+        return (x1 - spacing, -1.0, x2 + spacing, y2)
+    if edge == "east":
+        return (x1, y1 - spacing, width + 1.0, y2 + spacing)
+    return (-1.0, y1 - spacing, x2, y2 + spacing)
+
+
 # ----------------------------------------------------------------------------
 # LEF
 # ----------------------------------------------------------------------------
@@ -81,7 +95,7 @@ def main():
         match = RECT.match(line)
         if match and in_pin and layer in holes:
             x1, y1, x2, y2 = map(float, match.groups()[1:])
-            holes[layer].append((x1 - args.spacing, y1, x2 + args.spacing, height + 1.0))
+            holes[layer].append(pin_hole((x1, y1, x2, y2), width, height, args.spacing))
 
     output = []
     obs_rects = 0

@@ -77,3 +77,104 @@ proc report_closure {stage clock started {routing {}}} {
   puts $summary [format "%-18s %d" runtime_s [expr {[clock seconds] - $started}]]
   close $summary
 }
+
+# ----------------------------------------------------------------------------
+# Constant nets
+# ----------------------------------------------------------------------------
+
+# Setup repair at placement strings buffers and inverters on the nets of tie
+# cells, and one such chain of ten cells ended on an x1 inverter whose slew
+# at two SRAM pins broke sign-off's limit. Each chain is taken out, its loads
+# go back to a tie cell of their constant, and the tie cells are spread
+# again to their loads.
+proc tie_cell_value {master_name} {
+  if {[string match *tiehi* $master_name]} {
+    return 1
+  }
+  if {[string match *tielo* $master_name]} {
+    return 0
+  }
+  return ""
+}
+
+proc collapse_constant_chains {tie_high tie_low separation} {
+  set block  [ord::get_db_block]
+  set roots  [dict create]
+  set chain  {}
+  set loads  [dict create 0 {} 1 {}]
+  set queue  {}
+  foreach inst [$block getInsts] {
+    set value [tie_cell_value [[$inst getMaster] getName]]
+    if {$value eq ""} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [list [$iterm getNet] $value]
+        if {![dict exists $roots $value]} {
+          dict set roots $value [$iterm getNet]
+        }
+      }
+    }
+  }
+  set ports [dict create 0 {} 1 {}]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net value
+    set queue [lrange $queue 1 end]
+    if {$net ne [dict get $roots $value]} {
+      foreach bterm [$net getBTerms] {
+        dict lappend ports $value $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {[string match sg13g2_inv_* $master] ? 1 - $value : $value}]]
+        }
+        lappend chain $inst
+      } elseif {$net ne [dict get $roots $value]} {
+        dict lappend loads $value $iterm
+      }
+    }
+  }
+  foreach value {0 1} {
+    if {[llength [dict get $loads $value]] + [llength [dict get $ports $value]] > 0 && ![dict exists $roots $value]} {
+      error "closure: no tie cell of value $value to take back constant loads"
+    }
+  }
+  dict for {value iterms} $loads {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect [dict get $roots $value]
+    }
+  }
+  dict for {value bterms} $ports {
+    foreach bterm $bterms {
+      $bterm disconnect
+      $bterm connect [dict get $roots $value]
+    }
+  }
+  foreach inst $chain {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {$net ni [dict values $roots] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  puts "closure: [llength $chain] cells taken off constant nets, [llength [dict get $loads 0]] loads back to 0 and [llength [dict get $loads 1]] to 1"
+  repair_tie_fanout -separation $separation $tie_low
+  repair_tie_fanout -separation $separation $tie_high
+}

@@ -144,6 +144,7 @@ set hold_margin 0.10
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+collapse_constant_chains sg13g2_tiehi/L_HI sg13g2_tielo/L_LO $tie_separation
 detailed_placement
 check_placement -verbose
 

@@ -61,6 +61,23 @@ set hold_margin 0.10
 set rc_rules    $platform/rcx_patterns.rules
 
 repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance with margin
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance,
+# which took two SRAM mask pins of the engine 4 ps over their slew limit
+# where the flow's nominal extraction saw none. Slew and capacitance are
+# repaired to 10% inside their limits on the extracted wires.
+set limit_margin 10
+
+extract_parasitics -for_timing -ext_model_file $rc_rules
+global_route -start_incremental
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+detailed_placement
+global_route -end_incremental
+
 detailed_route -droute_time_limit $route_time_limit -verbose 1
 set drc_count      [router_violations [stage_path route drc.rpt]]
 set antenna_count  [check_antennas -report_file [stage_path route antenna.rpt]]

@@ -8,6 +8,7 @@ source flow/common/reports.tcl
 source flow/common/closure.tcl
 source flow/common/floorplan.tcl
 source flow/tf_top/settings.tcl
+source flow/tf_top/scenes.tcl
 
 set started [clock seconds]
 load_stage groute
@@ -79,12 +80,9 @@ report_cts -out_file [stage_path cts tree.rpt]
 # Constraints with the tree built
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+add_scenes
 estimate_parasitics -placement
-puts [format "cts: before repair setup %.3f ns (TNS %.3f), hold %.3f ns" \
-  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+report_scenes "cts: before repair"
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -98,6 +96,7 @@ set hold_margin 0.10
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+collapse_constant_chains sg13g2_tiehi/L_HI sg13g2_tielo/L_LO $tie_separation
 detailed_placement
 check_placement -verbose
 
@@ -106,6 +105,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+report_scenes "cts: after repair"
 report_stage cts
 report_closure cts clk_main $started
 save_stage cts

@@ -7,11 +7,12 @@ source flow/common/load.tcl
 source flow/common/reports.tcl
 source flow/common/closure.tcl
 source flow/tf_top/settings.tcl
+source flow/tf_top/scenes.tcl
 
 set started [clock seconds]
 set ::clock_tree_built 1
 load_stage route
-set_propagated_clock [all_clocks]
+add_scenes
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -9,11 +9,12 @@ source flow/common/closure.tcl
 source flow/common/floorplan.tcl
 source flow/tf_top/settings.tcl
 source flow/tf_top/channel.tcl
+source flow/tf_top/scenes.tcl
 
 set started [clock seconds]
 set ::clock_tree_built 1
 load_stage cts
-set_propagated_clock [all_clocks]
+add_scenes
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # ----------------------------------------------------------------------------
@@ -109,6 +110,24 @@ set hold_margin 0.10
 set rc_rules    $platform/rcx_patterns.rules
 
 repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]
+report_scenes "route: after repair"
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance with margin
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance,
+# which took two SRAM mask pins of the engine 4 ps over their slew limit
+# where the flow's nominal extraction saw none. Slew and capacitance are
+# repaired to 10% inside their limits on the extracted wires.
+set limit_margin 10
+
+extract_parasitics -for_timing -ext_model_file $rc_rules
+global_route -start_incremental
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+detailed_placement
+global_route -end_incremental
+
 detailed_route -droute_time_limit $route_time_limit -verbose 1
 
 # ----------------------------------------------------------------------------
