@@ -66,7 +66,7 @@ xcheck:
 # take the engine's netlist as the module tf_engine.
 SCAN_DIR            ?= build/scan
 SCAN_ENGINE_NETLIST ?= $(CHECKS_LAYOUT_DIR)/tf_engine/final.v
-SCAN_TOP_NETLIST    ?= $(CHECKS_LAYOUT_DIR)/tf_top/groute.v
+SCAN_TOP_NETLIST    ?= $(CHECKS_LAYOUT_DIR)/tf_top/final.v
 SCAN_CASES          := tests/cases/scan
 SCAN_BENCH          := tb/tf_scan_tb.sv
 
