@@ -26,9 +26,9 @@ module tf_top_tb;
   logic clk_main   = 1'b0;
   logic clk_cfg    = 1'b0;
   logic clk_test   = 1'b0;
-  logic rst_main_n = 1'b0;
-  logic rst_cfg_n  = 1'b0;
-  logic rst_test_n = 1'b0;
+  logic rst_main_n = 1'b1;
+  logic rst_cfg_n  = 1'b1;
+  logic rst_test_n = 1'b1;
 
   logic        test_mode = 1'b0;
   logic        scan_en   = 1'b0;
@@ -711,6 +711,12 @@ module tf_top_tb;
   endtask
 
   task automatic power_on();
+    // The resets fall once after power-up, ahead of the first clock edge,
+    // because a simulator clears a register on the edge of its reset and
+    // not on its level, and a start state with a synchronizer at one would
+    // otherwise stand released.
+    if ($realtime == 0.0)
+      #0.2;
     rst_main_n = 1'b0;
     rst_cfg_n  = 1'b0;
     rst_test_n = 1'b0;
