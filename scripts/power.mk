@@ -31,7 +31,7 @@ POWER_FULL_LOAD    := $(POWER_DIR)/full_load.txt
 
 ENGINE_POWER_DB    ?= $(POWER_LAYOUT_DIR)/tf_engine/final.odb
 ENGINE_POWER_V     ?= $(POWER_LAYOUT_DIR)/tf_engine/final.v
-TOP_POWER_STAGE    ?= groute
+TOP_POWER_STAGE    ?= final
 TOP_POWER_DB       ?= $(POWER_LAYOUT_DIR)/tf_top/$(TOP_POWER_STAGE).odb
 TOP_POWER_V        ?= $(POWER_LAYOUT_DIR)/tf_top/$(TOP_POWER_STAGE).v
 TOP_PARASITICS     ?= $(if $(filter final,$(TOP_POWER_STAGE)),extract,global_route)
@@ -46,7 +46,12 @@ IR_ENGINE_LIMIT    ?= 0.6
 IR_TOP_LIMIT       ?= 1.0
 IR_SCALE           ?= 1.25
 IR_TOTAL_LIMIT     ?= 2.0
-IR_LEVELS          ?= tf_engine tf_top
+IR_SUPPLY_VOLTAGE  ?= 1.2
+
+# The top goes first, because it writes where its straps feed each engine,
+# and the engine is analysed with those feeds as its sources.
+IR_LEVELS          ?= tf_top tf_engine
+IR_FEED_DIR        := $(IR_DIR)/feeds
 
 .PHONY: power power-bench power-simulate power-activity power-engine power-top power-check
 .PHONY: ir-split sram-enable power-refusals sram-enable-tied
@@ -144,19 +149,21 @@ power-check: power-engine power-top
 # $(5) full-load activity, $(6) gated clock
 #
 # A level whose routed database is missing leaves no summary, and the check
-# fails on it.
+# fails on it. The engine's feeds go with the top's run, so an engine run
+# after a failed top run finds none and leaves no summary either.
 define ir_level
 	@rm -f $(IR_DIR)/$(1).summary
-	@mkdir -p $(IR_DIR)
+	@mkdir -p $(IR_DIR) $(IR_FEED_DIR)
+	@$(if $(filter tf_top,$(1)),rm -f $(IR_FEED_DIR)/*.vsrc,true)
 	@if [ ! -s $(2) ]; then \
 	  echo "ir: $(1) not analysed, no routed layout $(2)"; \
 	else \
 	  start=$$(date +%s); \
 	  THREADS=$(POWER_THREADS) LAYOUT_DIR=$(POWER_LAYOUT_DIR) SDC_FILE=$(3) ENGINE_LEF=$(TOP_ENGINE_LEF) \
 	  IR_LEVEL=$(1) IR_DB=$(2) IR_OUT=$(IR_DIR)/$(1) IR_POWER_FILE=$(POWER_FULL_LOAD) IR_LIMIT_PCT=$(4) \
-	  IR_ACTIVITY=$(5) IR_GATED_CLOCK=$(6) \
+	  IR_ACTIVITY=$(5) IR_GATED_CLOCK=$(6) IR_FEED_DIR=$(IR_FEED_DIR) IR_SUPPLY_VOLTAGE=$(IR_SUPPLY_VOLTAGE) \
 	  taskset -c $(POWER_CPUS) $(PNR) scripts/power_ir_split.tcl < /dev/null > $(IR_DIR)/$(1).log 2>&1; \
-	  grep -h 'activity .* gives' $(IR_DIR)/$(1).log; \
+	  grep -h -E 'activity .* gives|^power: .* (draws|drops)|^Error' $(IR_DIR)/$(1).log; \
 	  echo "ir: $(1) analysed in $$(( $$(date +%s) - start )) s"; \
 	fi
 endef
@@ -207,6 +214,7 @@ power-refusals:
 	$(call expect_refusal,power report missing,$(call power_case,$(POWER_BAD_DIR)/missing),^FAIL power: no power report)
 	$(call expect_refusal,registers not found in the dump,python3 scripts/power_activity.py --vcd $(POWER_CASES)/unmatched.vcd --netlist $(POWER_CASES)/unmatched.v --module tf_engine --scope tb.dut=$(POWER_BAD_DIR)/unmatched.tcl,^FAIL activity tb.dut: 50.0 % of registers matched)
 	$(call expect_refusal,engine drop above its share,python3 scripts/power_check.py ir --level tf_engine:$(POWER_CASES)/drop_high.summary:$(IR_ENGINE_LIMIT),^FAIL drop: tf_engine worst 0.720 %)
+	$(call expect_refusal,top drop above its share,python3 scripts/power_check.py ir --level tf_top:$(POWER_CASES)/top_drop_high.summary:$(IR_TOP_LIMIT) --level tf_engine:$(POWER_CASES)/drop_low.summary:$(IR_ENGINE_LIMIT),^FAIL drop: tf_top worst 1.200 %)
 	$(call expect_refusal,top grid not analysed,python3 scripts/power_check.py ir --level tf_engine:$(POWER_CASES)/drop_low.summary:$(IR_ENGINE_LIMIT) --level tf_top:$(POWER_BAD_DIR)/missing.summary:$(IR_TOP_LIMIT),^FAIL drop: tf_top: no drop summary)
 	$(call expect_refusal,SRAM log with a macro missing,python3 scripts/power_check.py sram $(POWER_CASES)/sram_missing/run.log,^FAIL sram enable: sram_missing: 27 of 28 macros)
 	$(call expect_refusal,SRAM enable tied high,$(MAKE) --no-print-directory -f scripts/checks.mk -f scripts/power.mk sram-enable-tied,^FAIL sram enable: idle: .* port A enabled without an access)

@@ -82,7 +82,8 @@ def check_power(args):
         Path(args.full_load_out).write_text(
             f"tf_engine_mw {worst_engine:.3f}\n"
             f"tf_engine_instance {worst_instance}\n"
-            f"tf_top_mw {full[2] + full[4]:.3f}\n")
+            f"tf_top_mw {full[2] + full[4]:.3f}\n"
+            + "".join(f"{instance}_mw {load:.3f}\n" for instance, load in engines_full))
         print(f"full load: engine {worst_engine:.2f} mW ({worst_instance}, cells and macros), "
               f"top's own {full[2] + full[4]:.2f} mW, written to {args.full_load_out}")
 
