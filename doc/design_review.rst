@@ -25,30 +25,32 @@ R2     A candidate's 8 updates on 2 lanes     high      Parents of a candidate i
 R3     One FIFO per engine behind a 4:1       high      One 4-deep FIFO per stream and engine,      Bench run ``overflow``: four streams into
        arbiter loses three of four                      16 in all, ahead of each engine's           one engine in one cycle, none dropped;
        coincident hits of one muon.                     arbiter. Drops only on overflow, counted.   over-rate drops equal to the model's.
-R4     A 60 um west strip has 268 tracks      high      Calibration, dispatch and merge move to     Trial placement and global route of
-       for 300 to 440 crossing nets.                    the north strip; segments in 16-bit beats;  ``tf_top``: overflow and congestion map in
-                                                        one parameter bus; strip 120 um.            runs/.
-R5     Two store macros take 1406 of 1450     high      Lanes, manager and prune between the two    Trial placement and global route of
-       um of the engine's width, leaving 44             store rows; a 200 um passage in the upper   ``tf_engine``: overflow and congestion map.
-       um for 170 to 370 nets.                          row.
+R4     A 60 um west strip has 268 tracks      high      Calibration, dispatch and merge move to     Routed top: 0 router violations, global-route
+       for 300 to 440 crossing nets.                    the north strip; segments in 16-bit beats;  overflow 2,160 tracks cleared by detailed
+                                                        one parameter bus; strip 120 um.            routing (run record 2026-12-24-top-route).
+R5     Two store macros take 1406 of 1450     high      Lanes, manager and prune between the two    Routed engine: 0 router violations, global-
+       um of the engine's width, leaving 44             store rows; a 200 um passage in the upper   route overflow 219 tracks cleared by detailed
+       um for 170 to 370 nets.                          row.                                        routing (run records 2026-12-24-engine-route,
+                                                                                                    2026-12-24-engine-signoff).
 R6     Two lanes insert children against      medium    ``tf_prune`` takes every child of a cycle   Bench run ``overflow``: 8 windows at the
        the same stale best-four list; lost              in one compare-and-insert and forwards the  candidate limit, every engine's SLOTS_FREE
        slots exhaust the store in about four            result; survivors chosen by a full key.     read back as 256.
        windows.
-R7     Macros and cells need about 7.8 mm2    high      Outline set at RTL freeze from the          Synthesis cell and area counts in runs/;
-       at 62% before strips and ring, over              measured area; the excess over 7 mm2 is     utilization script per level.
-       the 7 mm2 estimate.                              reported with its cause (two-port macro
+R7     Macros and cells need about 7.8 mm2    high      Outline set at RTL freeze from the          Outlines at RTL freeze derived from the
+       at 62% before strips and ring, over              measured area; the excess over 7 mm2 is     measured areas (datasheet sections 10.1 and
+       the 7 mm2 estimate.                              reported with its cause (two-port macro     10.2); floorplan check on both placed levels.
                                                         0.096 mm2, not 0.07).
-R8     A two-port read of 5.3 ns leaves       medium    Every macro output captured in flops at     Sign-off setup and hold at both corners in
-       about 0.25 ns; macro hold 0.85 to                the pins; hold cells budgeted.              every mode.
-       1.03 ns at the slow corner.
+R8     A two-port read of 5.3 ns leaves       medium    Every macro output captured in flops at     Engine sign-off setup and hold at both
+       about 0.25 ns; macro hold 0.85 to                the pins; hold cells budgeted.              corners in every mode, macro paths included
+       1.03 ns at the slow corner.                                                                  (run record 2026-12-24-engine-signoff); flat
+                                                                                                    timing of the top with its engines.
 R9     BIST entered in mid-traffic breaks     high      Entry stops intake, waits for idle          Bench runs ``bist_reg`` and ``bist_tap``;
        the BIST_EN rule; after BIST the                 engines, keeps enables low a cycle each     wrapper assertion on the enable rule.
        valid flags pass hits with a zero                side of BIST_EN; exit clears every valid
        offset.                                          state.
-R10    A closed branch gate stalls status     high      Gate open for reset and 16 cycles, hits     Bench run ``idle`` (status read after idle),
-       reads, BIST and window ticks of an               waiting, busy engine, ticks, pending        ``bist_reg`` with no hits, ``partial``
-       idle engine.                                     accesses, BIST, test mode.                  (window numbers of all engines).
+R10    A closed branch gate stalls status     high      Gate open for reset and 16 cycles, hits     Power of the routed layouts: idle 2.8% and
+       reads, BIST and window ticks of an               waiting, busy engine, ticks, pending        partial load 27.3% of full load (make power);
+       idle engine.                                     accesses, BIST, test mode.                  bench runs idle, bist_reg and partial.
 R11    A 2.8 ns output budget seemed to       none      Port budgets count from the mean clock      Sign-off port budgets and clocks at both
        fail with 3.3 to 4.2 ns insertion.               arrival at the port registers.              corners.
 =====  =====================================  ========  ==========================================  =============================================

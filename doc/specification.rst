@@ -528,17 +528,23 @@ Metal1 to Metal5, with its grid on Metal5 and TopMetal1 and its supply pins
 on TopMetal1.
 
 The outline follows from the measured area at 62% of the rows. The figures
-of the trial netlist are given in the following table (run records of
-2026-12-24 in runs/).
+of the netlist at RTL freeze are given in the following table (run records
+of 2026-12-24 in runs/).
 
 ===========================  ==================  ==========================
-Figure                       Plan                Trial netlist
+Figure                       Plan                At RTL freeze
 ===========================  ==================  ==========================
-Logic cells                  28,000              76,972 (LANES = 2)
-Cell area                    0.56 mm2            1.28 mm2 after synthesis
-Macro area                   0.484 mm2           0.484 mm2
-Outline                      1.65 x 1.02 mm      1.646 x 1.803 mm
+Logic cells                  28,000              76,995 (LANES = 2)
+Cell area with scan          0.56 mm2            1.420 mm2
+Macro area                   0.484 mm2           0.484 mm2 (0.678 mm2 with
+                                                 keep-outs)
+Outline                      1.65 x 1.02 mm      1.646 x 1.807 mm
 ===========================  ==================  ==========================
+
+The cell area at 62% needs 2.291 mm2 of rows, and the macros with their
+keep-outs block 0.678 mm2 more. The width of 1645.92 um is set by the two
+store macros of a row and the 240 um passage between them, so the height
+comes out at 1803.7 um, rounded up to the row grid as 1806.84 um.
 
 A lane holds eleven two-stage multipliers, because one update needs about
 44 16x16 products in its four-cycle frame. That makes a lane about 24,000
@@ -560,11 +566,14 @@ own cells at 62%. The channels between engines are 20 um and carry power
 only. The top routes to TopMetal1, with its ring and grid on TopMetal1 and
 TopMetal2 and five supply taps per rail (two north, two south, one east).
 
-With the trial netlists the strips are 251 um (west), 166 um (south) and
-552 um (north), and the die is 3.66 x 4.44 mm (16.3 mm2). That is 2.3 times
-the 7 mm2 estimate. The causes are the engine's arithmetic (above), the
-kit's two-port macro of 0.096 mm2 against the 0.07 mm2 estimated, and the
-top's own 32,900 cells against 24,000. The outline is fixed at RTL freeze.
+At RTL freeze the west strip carries 221 crossing nets and the south strip
+209, which need 221 um and 131 um. With the top's own cells (0.963 mm2 with
+scan, 1.552 mm2 of rows at 62%) the strips come out at 248 um (west), 166 um
+(south) and 495 um (north). The core is 3560 x 4298 um and the die
+3.661 x 4.399 mm (16.1 mm2), 2.3 times the 7 mm2 estimate. The causes are
+the engine's arithmetic (above), the kit's two-port macro of 0.096 mm2
+against the 0.07 mm2 estimated, and the top's own 31,000 cells against
+24,000. This outline is fixed at RTL freeze.
 
 10.3 Clock and power budgets
 ----------------------------
@@ -573,9 +582,23 @@ The planned main-clock insertion delay is 3.3 to 4.2 ns from the corner
 (limit 5.1 ns), with skew over all clk_main registers, engines included, at
 most 0.7 ns; the top's own branches are delayed to the engines' latency. The
 static drop limit of 2% at 1.25 times full-load power is 1.6% at full load,
-shared as 0.6% in the engine and 1.0% in the top. At 100 mW an engine's grid
-(Metal5 straps at 50.4 um) drops 0.13% on VDD and 0.21% on VSS in the
-router's own analysis, which is not the sign-off's.
+shared as 0.6% in the engine and 1.0% in the top.
+
+Standard-cell power must stay at most 15% of full load when idle and at
+most 40% under partial load. Full load is the sustained workload at peak
+occupancy (bench run ``workload``), idle has no hits (``idle``), and partial
+load feeds one engine at the full per-engine rate (``partial``). The power
+is taken from the routed layouts, annotated with the activity of each run
+over four whole windows of its steady part.
+
+10.4 RTL freeze
+---------------
+
+The RTL is frozen as of commit 55f9420, whose last change is the reset
+synchronizer's test bypass (run record 2026-12-24-engine-signoff.rst). The
+outlines of section 10.1 and 10.2 are fixed with it. A later RTL change
+needs its reason from a report, review or test, and a new run of every
+level.
 
 11 Open items
 =============

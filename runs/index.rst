@@ -22,7 +22,24 @@ Date        Level       Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DR
 2026-12-24  tf_top      groute      -0.272    --         --         1,230     --     --          2026-12-24-top-second-placement.rst
 2026-12-24  tf_engine   cts         +0.107    0          +0.102     --        --     --          2026-12-24-engine-route.rst
 2026-12-24  tf_engine   route       +0.155    0          +0.217     570       0      1.536       2026-12-24-engine-route.rst
+2026-12-24  tf_top      route       -0.074    --         +0.146     108       424    1.155       2026-12-24-top-route.rst
+2026-12-24  tf_top      route       -0.694    -4.91      +0.126     686       0      1.154       2026-12-24-top-route.rst
+2026-12-24  tf_top      route       -0.003    --         +0.229     470       0      --          2026-12-24-top-route.rst
+2026-12-24  tf_top      route       +0.050    0          +0.152     --        0      --          2026-12-24-top-route.rst
+2026-12-24  tf_top      route       +0.041    0          +0.115     498       0      1.092       2026-12-24-top-route.rst
+2026-12-24  tf_engine   place       -0.027    -0.08      --         --        --     1.476       2026-12-24-engine-signoff.rst
+2026-12-24  tf_engine   groute      -0.004    -0.004     --         219       --     1.476       2026-12-24-engine-signoff.rst
+2026-12-24  tf_engine   cts         -0.044    -0.04      +0.101     --        --     1.582       2026-12-24-engine-signoff.rst
+2026-12-24  tf_engine   route       +0.057    0          +0.103     279       0      1.582       2026-12-24-engine-signoff.rst
+2026-12-24  tf_top      place       +0.165    0          --         --        --     1.034       2026-12-24-top-route.rst
+2026-12-24  tf_top      groute      -0.111    -0.45      --         2,160     --     1.034       2026-12-24-top-route.rst
+2026-12-24  tf_top      cts         -0.017    -0.03      +0.101     --        --     1.128       2026-12-24-top-route.rst
+2026-12-24  tf_top      route       +0.012    0          +0.119     480       0      1.139       2026-12-24-top-route.rst
 ==========  ==========  ==========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Synthesis slack is the synthesis tool's own estimate with wires; placement
 slack is from the placed database. Hold is not judged before the clock tree.
+From the clock tree on, slack is on the propagated tree, and the top's is
+the worst of its four repair scenes (functional and shift, slow and fast)
+from its fourth route on. Cell area excludes fill. The last eight rows are
+the layouts of the tree at commit 482f1a5, which the sign-off runs read.
