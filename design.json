@@ -87,7 +87,8 @@
       "+test=reset_all +seed=3",
       "+test=bist_reg",
       "+test=bist_tap",
-      "+test=params"
+      "+test=params",
+      "+test=prune"
     ]
   },
   "spec": "doc/specification.rst",

@@ -139,6 +139,20 @@ scheme = "synchroniser"
 from   = ["u_regs.bist_status"]
 reason = "BIST status levels from clk_main, read by the TAP at Capture-DR long after they settle"
 
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_engine*.scan_in"]
+modes  = ["func", "mbist"]
+reason = "with scan_en low the engines' scan inputs reach only deselected scan-data pins, so they carry no data outside shift"
+
+[[crossing]]
+scheme = "static"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func", "mbist"]
+reason = "outside shift each scan output repeats the last flop of its chain, which the tester does not read; the placement stitches the chains, so any flop may end one"
+
 # ----------------------------------------------------------------------------
 # Unread inputs
 # ----------------------------------------------------------------------------
@@ -151,11 +165,6 @@ reason = "reserved bits of the hit word, ignored by the calibration stage"
 what   = "unread_input"
 names  = ["hit_data_*[27]", "hit_data_*[26]", "hit_data_*[25]", "hit_data_*[24]"]
 reason = "upper TDC time bits, which do not change the 16-bit time relative to the window"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in[19]", "scan_in[18]", "scan_in[17]", "scan_in[16]"]
-reason = "inputs of the top's own scan chains, read only once the chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
 # Inserted test logic

@@ -1769,6 +1769,20 @@ module tf_top_tb;
       end
   endtask
 
+  // One phase of close tracks at default parameters, with the link always ready
+  task automatic run_prune();
+    power_on();
+    ready_random = 1'b0;
+    phase_writes(0);
+    phase_baseline(0);
+    phase_start(0, 1);
+    phase_wait(0);
+    phase_counters(0);
+    check_slots_free("after the close tracks");
+    check_hits_in("after the close tracks");
+    check_link_count();
+  endtask
+
   task automatic run_params();
     int phases;
 
@@ -1900,6 +1914,7 @@ module tf_top_tb;
       "bist_reg":   run_bist(1'b0);
       "bist_tap":   run_bist(1'b1);
       "params":     run_params();
+      "prune":      run_prune();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 

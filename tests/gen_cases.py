@@ -13,7 +13,13 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from tf_kalman import DEFAULT_PARAMS, PARAM_NAMES             # noqa: E402
+from tf_kalman import (                                      # noqa: E402
+    DEFAULT_PARAMS,
+    PARAM_NAMES,
+    seed_records,
+    unpack_record,
+    update,
+)
 from tf_model import (                                       # noqa: E402
     REGISTER_ADDRESS,
     STATUS_WORD,
@@ -21,6 +27,8 @@ from tf_model import (                                       # noqa: E402
     engine_address,
     engines_of_wire,
     pin_window,
+    road,
+    seeds,
 )
 from tf_tracks import (                                      # noqa: E402
     MAX_SLOPE,
@@ -74,8 +82,14 @@ P_XT_TEST_BIT  = 10
 # Parameter write cut short by rst_main_n and rst_cfg_n, then one track per engine
 LINK_WINDOW = 1
 
+# Close tracks with hits beside them, so that later parents often beat the first
+PRUNE_WINDOWS  = 40
+PRUNE_TRACKS   = (3, 4)
+PRUNE_BESIDE   = 0.7
+PRUNE_OVERTAKE = 150
+
 RUNS = ("workload", "idle", "partial", "overflow", "regs", "reset_main",
-        "reset_cfg", "reset_test", "reset_all", "bist_reg", "bist_tap", "params")
+        "reset_cfg", "reset_test", "reset_all", "bist_reg", "bist_tap", "params", "prune")
 
 
 # ============================================================================
@@ -641,6 +655,81 @@ def build_params(run):
         raise SystemExit("params: the reset phase does not show a segment of every engine")
 
 
+def prune_track_hits(run, window, engine, wire):
+    """A track from a layer-0 wire, with a hit beside it on layers 1 to 7 most of the time."""
+    rng = run.rng
+    low, high = time_range(run.chamber)
+    x = PITCH * wire + rng.uniform(64, 448)
+    track = Track(window, x, rng.uniform(-60, 60), rng.uniform(low, high))
+    hits = run.chamber.track_hits(track)
+    taken = {(hit.layer, hit.wire) for hit in hits}
+    for hit in list(hits):
+        if hit.layer == 0 or rng.random() >= PRUNE_BESIDE:
+            continue
+        beside = hit.wire + rng.choice((-1, 1))
+        if 32 * engine <= beside < 32 * (engine + 1) and (hit.layer, beside) not in taken:
+            taken.add((hit.layer, beside))
+            hits.append(Hit(window, hit.layer, beside, rng.randint(0, run.chamber.max_td())))
+    return hits
+
+
+def overtakes(engine_fit, params):
+    """Cycles in which both lanes bring a child ahead of every child already held.
+
+    Parents alternate between the two lanes two cycles apart, and a lane sends
+    the children of one parent in four consecutive cycles, so this follows the
+    arrival order closely enough to steer the stimulus.
+    """
+    count = 0
+    for seed_layer, seed_wire in seeds(engine_fit.hits):
+        parents = seed_records(seed_layer, seed_wire, engine_fit.hits[(seed_layer, seed_wire)], params)
+        for layer in range(seed_layer + 1, 8):
+            arrivals = {}
+            children = []
+            for rank, record in enumerate(parents):
+                fields = unpack_record(record)
+                wires = road(engine_fit.hits, layer, fields["x"] + layer * fields["s"])
+                used = [(j, engine_fit.hits[(layer, j)]) for j in wires[:2]]
+                born = update(record, layer, rank, used, params)
+                first = 2 * rank + 4 - len(born)
+                for index, child in enumerate(born):
+                    arrivals.setdefault(first + index, []).append(child[1])
+                children.extend(born)
+            held = []
+            for cycle in sorted(arrivals):
+                keys = arrivals[cycle]
+                if held and len(keys) == 2 and max(keys) < held[0]:
+                    count += 1
+                held = sorted(held + keys)[:4]
+            children.sort(key=lambda child: child[1])
+            parents = [record for record, _ in children[:4]]
+    return count
+
+
+def build_prune(run):
+    """Close tracks with hits beside them, kept only where the lanes often overtake the best child."""
+    phase = run.phase()
+    hits = []
+    for window in range(1, PRUNE_WINDOWS + 1):
+        for engine in range(4):
+            wires = run.rng.sample(range(32 * engine + 3, 32 * engine + 29, 3), run.rng.randint(*PRUNE_TRACKS))
+            for wire in wires:
+                hits.extend(prune_track_hits(run, window, engine, wire))
+    phase.hits = run.chamber.schedule(hits)
+    run.calibrate(phase, used_words(phase.hits))
+    result = run.fit(phase)
+
+    total = 0
+    for window, fit in result.windows.items():
+        for engine_fit in fit.engines:
+            if engine_fit.slot_use > FIT_SLOT_LIMIT:
+                raise SystemExit(f"prune window {window} engine {engine_fit.engine}: {engine_fit.updates} updates")
+            total += overtakes(engine_fit, run.params)
+    if total < PRUNE_OVERTAKE:
+        raise SystemExit(f"prune: only {total} overtaking cycles")
+    print(f"prune: {total} overtaking cycles")
+
+
 BUILDERS = {
     "workload":   build_workload,
     "idle":       lambda run: None,
@@ -654,6 +743,7 @@ BUILDERS = {
     "bist_reg":   lambda run: build_cut_then_clean(run, False, True),
     "bist_tap":   lambda run: build_cut_then_clean(run, False, True),
     "params":     build_params,
+    "prune":      build_prune,
 }
 
 
