@@ -163,9 +163,12 @@ equiv-engine: $(SYNTH_DIR)/$(ENGINE_RUN)/synth.v
 	$(call equiv_level,$(ENGINE_RUN),tf_engine,$(ENGINE_DESIGN))
 
 equiv-top: $(SYNTH_DIR)/tf_top/synth.v
-	$(call equiv_level,tf_top,tf_top,$(TOP_DESIGN))
+	$(call equiv_level,tf_top,tf_top,$(TOP_DESIGN),$(ENGINE_DIR)/tf_engine_slow.lib)
 
-# $(1) run name, $(2) top, $(3) design JSON
+# $(1) run name, $(2) top, $(3) design JSON, $(4) Liberty of hardened blocks
+#
+# The top's reference and netlist read the engine as a cell of its slow
+# view, which the job must be given too.
 #
 # The checker refuses inputs in its working folder and paths through the
 # build link, so it runs in the resolved folder with its inputs one below.
@@ -194,7 +197,7 @@ hints=$$(find inputs -name stages -type d | sort | sed "s/.*/'&'/" | paste -s -d
   echo "  - ['inputs/synth.v', 'inputs/reference.v.boxes']"; \
   echo "verilog_design1_top: '$(2)'"; \
   echo "verilog_design2_top: '$(2)'"; \
-  echo "liberty_files: [$(foreach lib,$(SYNTH_LIBS),'$(lib)',)]" | sed 's/,]$$/]/'; \
+  echo "liberty_files: [$(foreach lib,$(SYNTH_LIBS) $(abspath $(4)),'$(lib)',)]" | sed 's/,]$$/]/'; \
   echo "mode: replace"; \
   echo "golden_x: free"; \
   echo "coarse_cells: true"; \
