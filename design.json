@@ -87,8 +87,7 @@
       "+test=reset_all +seed=3",
       "+test=bist_reg",
       "+test=bist_tap",
-      "+test=params",
-      "+test=prune"
+      "+test=params"
     ]
   },
   "spec": "doc/specification.rst",

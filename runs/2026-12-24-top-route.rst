@@ -3,7 +3,7 @@
 =========================================
 
 The top was taken through its clock tree, detailed routing, fill and GDS
-for the first time, against timing views of the routed engine. Six runs
+for the first time, against timing views of the routed engine. Eight runs
 were needed. The figures are the flow's own, at the slow corner with the
 nominal extraction rules, from ``build/layout/tf_top/*.summary``.
 
@@ -131,7 +131,47 @@ ci-flat``) passes every mode at both corners: setup +0.012 ns and hold
 delay 3.43 to 3.72 ns (slow) and skew 0.291 ns (slow) and 0.113 ns (fast)
 over all 58,337 clk_main flops, engines included.
 
-5 Not checked
+5 First sign-off run of the top, and the last two runs
+======================================================
+
+The first whole sign-off run of the top read the sixth run's layout. Besides
+the verdicts that the levels below give, it failed five checks::
+
+    FAIL  slack        setup/func/slow: -0.061562 ns, u_merge.pair_b[0] to
+          u_merge.chi2_b[7]; 10 of 25285 endpoints miss
+    FAIL  electrical   slew/func/slow: 40 pins over; worst
+          g_calib[0].u_calib.written[232]/SCE 3.621 ns (at most 2.507)
+    FAIL  drc          rule/M2.b 1, rule/M5.b 3, rule/M5.e 3,
+          rule/topmetal2_pin_Offgrid 32
+    FAIL  crossings    36 crossings with no [[crossing]] entry (scan ports)
+    FAIL  ir           drop/VDD 1.3397 % (at most 1), VSS 1.199 %
+
+Causes and fixes:
+
+- Sign-off's slow corner has 1.12 times the nominal capacitance, which the
+  +0.012 ns of the flow did not cover. The clock-tree and routing stages now
+  keep 0.1 ns of setup in hand.
+- ``scan_en`` stands under case analysis, so the flow's timer gave its
+  net no slew and repair left it unbuffered. The constant is lifted while
+  the placement stage repairs design rules.
+- The metal spacing markers sat just outside the engines' pin edges. The
+  abstract had been clipped to the outline, but the engine's own metal
+  reaches past it, so the blockage past the outline stays and only the pin
+  holes are cut.
+- The supply taps were centred at shares of the core and came off the
+  kit's 5 nm grid; they are now snapped to it.
+- Outside shift the scan ports carry no data; two static crossings say so.
+- The drop stays open: the sign-off check feeds the top at the four tap
+  shapes on TopMetal2 and finds 1.34%, and the own check, at the measured
+  full load, 5.0% (signoff/pending).
+
+With these the eighth run of the top met every stage: setup +0.161 ns at
+placement, +0.289 ns after global route, +0.223 ns after the clock tree and
++0.191 ns after routing, hold +0.114 ns, 0 router violations and 0 antenna
+nets, with global-route overflow of 857 tracks. The second whole sign-off
+run read this layout.
+
+6 Not checked
 =============
 
 The clock figures in the top's stage summaries mix the two corners once

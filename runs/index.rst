@@ -35,11 +35,17 @@ Date        Level       Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DR
 2026-12-24  tf_top      groute      -0.111    -0.45      --         2,160     --     1.034       2026-12-24-top-route.rst
 2026-12-24  tf_top      cts         -0.017    -0.03      +0.101     --        --     1.128       2026-12-24-top-route.rst
 2026-12-24  tf_top      route       +0.012    0          +0.119     480       0      1.139       2026-12-24-top-route.rst
+2026-12-24  tf_top      route       +0.109    0          +0.116     574       0      1.136       2026-12-24-top-route.rst
+2026-12-24  tf_top      place       +0.161    0          --         --        --     1.034       2026-12-24-top-route.rst
+2026-12-24  tf_top      groute      +0.289    0          --         857       --     1.034       2026-12-24-top-route.rst
+2026-12-24  tf_top      cts         +0.223    0          +0.100     --        --     1.128       2026-12-24-top-route.rst
+2026-12-24  tf_top      route       +0.191    0          +0.114     10        0      1.143       2026-12-24-top-route.rst
 ==========  ==========  ==========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Synthesis slack is the synthesis tool's own estimate with wires; placement
 slack is from the placed database. Hold is not judged before the clock tree.
 From the clock tree on, slack is on the propagated tree, and the top's is
 the worst of its four repair scenes (functional and shift, slow and fast)
-from its fourth route on. Cell area excludes fill. The last eight rows are
-the layouts of the tree at commit 482f1a5, which the sign-off runs read.
+from its fifth route on. Cell area excludes fill. Rows 16 to 19 are the
+engine that the engine's sign-off runs read; the last four rows are the top
+that the top's second sign-off run read.

@@ -6,9 +6,11 @@
 
 """The abstract writer blocks every used layer over the whole partition and
 slightly beyond it, pins included, so a wire that lands on a pin from
-outside overlaps the blockage. Each blockage is clipped to the outline, and
-on the pin layers a hole is cut over each pin, wider than it by the layer's
-spacing, so that a wire can land on the pin only where the pin is."""
+outside overlaps the blockage. On the pin layers a hole is cut over each
+pin, wider than it by the layer's spacing, so that a wire can land on the
+pin only where the pin is. The blockage past the outline stays, because the
+partition's own metal reaches past it (a first top whose abstract was
+clipped to the outline broke Metal2 and Metal5 spacing there)."""
 
 import argparse
 import re
@@ -114,11 +116,8 @@ def main():
             continue
         indent = match.group(1)
         x1, y1, x2, y2 = map(float, match.groups()[1:])
-        clipped = (max(x1, 0.0), max(y1, 0.0), min(x2, width), min(y2, height))
-        if clipped[0] >= clipped[2] or clipped[1] >= clipped[3]:
-            continue
         obs_rects += 1
-        for piece in subtract(clipped, holes.get(layer, [])):
+        for piece in subtract((x1, y1, x2, y2), holes.get(layer, [])):
             cut_rects += 1
             output.append(f"{indent}RECT  {piece[0]:.3f} {piece[1]:.3f} {piece[2]:.3f} {piece[3]:.3f} ;")
 

@@ -91,10 +91,11 @@ report_scenes "cts: before repair"
 # The engines' input hold times count from their own clock pins, and flat
 # timing inside a partition reads a few ps worse than its view, so hold is
 # repaired with the same margin as in the engine.
-set hold_margin 0.10
+set hold_margin  0.10
+set setup_margin 0.10
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 collapse_constant_chains sg13g2_tiehi/L_HI sg13g2_tielo/L_LO $tie_separation
 detailed_placement

@@ -261,6 +261,13 @@ proc ring_rail {net layer side} {
   error "floorplan: no $side ring rail of [$net getName] on $layer"
 }
 
+# The kit draws on a 5 nm grid, and a tap centred at a share of the core
+# came off it (32 markers of topmetal2_pin_Offgrid in the first DRC run).
+proc on_grid {value} {
+  set grid 10
+  return [expr {($value / $grid) * $grid}]
+}
+
 proc add_tap {bterm layer x1 y1 x2 y2} {
   set pin [odb::dbBPin_create $bterm]
   odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
@@ -280,12 +287,12 @@ foreach net_name {VDD VSS} {
   foreach side {north south} {
     lassign [ring_rail $net TopMetal2 $side] x1 y1 x2 y2
     foreach share {0.33 0.67} {
-      set centre [expr {[$core xMin] + round($share * [$core dx])}]
+      set centre [on_grid [expr {[$core xMin] + round($share * [$core dx])}]]
       add_tap $bterm $top_layer [expr {$centre - $tap_half}] $y1 [expr {$centre + $tap_half}] $y2
     }
   }
   lassign [ring_rail $net TopMetal1 east] x1 y1 x2 y2
-  set centre [expr {[$core yMin] + [$core dy] / 2}]
+  set centre [on_grid [expr {[$core yMin] + [$core dy] / 2}]]
   add_tap $bterm $side_layer $x1 [expr {$centre - $tap_half}] $x2 [expr {$centre + $tap_half}]
 }
 

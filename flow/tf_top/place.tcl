@@ -133,7 +133,14 @@ estimate_parasitics -placement
 repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
 repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
 buffer_ports -inputs -outputs
-repair_design
+
+# scan_en stands under case analysis in every mode's constraints, and the
+# timer gives a constant net no slew, so repair left its tree to the scan
+# flops unbuffered: the first signed-off top had 40 scan-enable pins at up to
+# 3.6 ns. The constant is lifted while the design rules are repaired.
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 detailed_placement
 check_placement -verbose

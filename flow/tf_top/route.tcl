@@ -106,10 +106,15 @@ detailed_route -droute_time_limit $route_time_limit -verbose 1
 # Timing repair on extracted wires
 # ----------------------------------------------------------------------------
 
-set hold_margin 0.10
-set rc_rules    $platform/rcx_patterns.rules
+# Sign-off extracts with 1.12 times the nominal capacitance at the slow
+# corner, which took the first signed-off top from +0.012 ns to -0.062 ns on
+# the merge unit's chi2 compare, so setup keeps 0.1 ns in hand.
+set hold_margin  0.10
+set setup_margin 0.10
+set rc_rules     $platform/rcx_patterns.rules
 
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $rc_rules]
 report_scenes "route: after repair"
 
 # ----------------------------------------------------------------------------
