@@ -168,8 +168,13 @@ Causes and fixes:
 With these the eighth run of the top met every stage: setup +0.161 ns at
 placement, +0.289 ns after global route, +0.223 ns after the clock tree and
 +0.191 ns after routing, hold +0.114 ns, 0 router violations and 0 antenna
-nets, with global-route overflow of 857 tracks. The second whole sign-off
-run read this layout.
+nets, with global-route overflow of 857 tracks. Flat timing of it with the
+flow's extraction passes every mode at both corners: setup +0.057 ns and
+hold +0.121 ns at the slow corner, hold +0.033 ns at the fast one,
+insertion delay 3.58 to 3.89 ns (slow) and skew 0.310 ns (slow) and
+0.131 ns (fast) over all clk_main flops; all 20 scan chains shift, and the
+routed netlist is proved equal to the RTL. The second whole sign-off run
+read this layout.
 
 6 Not checked
 =============

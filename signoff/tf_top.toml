@@ -98,6 +98,13 @@ load_ff   = 20.0
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+from   = ["rst_main_n"]
+to     = ["u_engine*.rst_main_n"]
+modes  = ["func", "mbist"]
+reason = "each engine releases the main reset through its own two-stage synchronizer, which the engine's sign-off run checks"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_main_n", "rst_cfg_n", "rst_test_n"]
 modes  = ["func", "mbist"]
