@@ -68,7 +68,28 @@ tie-low in a trial on the routed engine), and routing repairs slew and
 capacitance to 10% inside their limits on the extracted wires. The run was
 stopped there.
 
-3 Third run
-===========
+3 Third and fourth runs
+=======================
 
-The result of the third run is in the run table.
+The third run passed every check but three::
+
+    FAIL  gatesim      0 of 24 items passed
+          fail synth/test=workload: fails from seed3, ones: %Error: tf_top.sv:741:
+          transfer to engine 0 while its clock gate is shut
+    FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+    FAIL  record       runs/signoff.csv has no row for tf_engine
+
+The bench held every reset low from time zero. A simulator clears a
+register on the edge of its reset, so from a start state with a
+synchronizer at one the released reset stood high in the first cycles, and
+the top's assertions fired. The bench now lets the resets fall once at
+0.2 ns, ahead of the first clock edge (see the bench commit). The fourth run,
+with ``--record``, ended::
+
+    SIGNOFF OPEN tf_engine (not signed off): 27 passed; open: mutants
+
+with setup +0.081 ns and hold +0.002 ns over every mode and corner. The
+hold figure is the shift mode at the fast corner, on the hit inputs against
+a minimum input delay of 0; in the functional mode it is +0.341 ns. The
+survivors of the mutation check and why four of them are not reached by
+legal stimulus are listed in signoff/pending.

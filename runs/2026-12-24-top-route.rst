@@ -176,7 +176,25 @@ insertion delay 3.58 to 3.89 ns (slow) and skew 0.310 ns (slow) and
 routed netlist is proved equal to the RTL. The second whole sign-off run
 read this layout.
 
-6 Not checked
+6 Second sign-off run of the top
+================================
+
+The second whole run read the eighth layout::
+
+    PASS  slack        (setup +0.19373 ns, hold +0.1146 ns over all modes and corners)
+    PASS  electrical, clocks, drc, lvs, mutants, gatesim, equiv, rtl, coverage
+    FAIL  crossings    fail reset/rst_main_n: rst_main_n reaches u_engine0.rst_main_n,
+                       which is no flip-flop ... and 1 more
+    FAIL  ir           (1.34% on VDD against 1.0%, as in the first run)
+    OPEN  levels       fail tf_engine: build/signoff/tf_engine/report.json says OPEN
+    SIGNOFF FAIL tf_top (not signed off): 27 passed; failed: crossings, ir; open: levels
+
+The engines synchronize the main reset themselves, so a crossing entry of
+scheme other now names their ``rst_main_n`` pins ahead of the reset entry;
+a crossings run afterwards passed 15 of 15. The drop is listed in
+signoff/pending (its row was added after the run began).
+
+7 Not checked
 =============
 
 The clock figures in the top's stage summaries mix the two corners once

@@ -20,16 +20,16 @@ tf_top,bench_cycles,6908
 tf_top,bench_hits_dropped,0
 tf_top,bench_lane_update_interval,4
 tf_top,bench_windows_late,0
-tf_top,cell_area_um2,1.13819e+06
+tf_top,cell_area_um2,1.14274e+06
 tf_top,core_area_um2,1.52876e+07
 tf_top,die_area_um2,1.61033e+07
-tf_top,excepted_endpoints,5774
+tf_top,excepted_endpoints,5770
 tf_top,exceptions,21
-tf_top,hold_slack_ns,0.118359
+tf_top,hold_slack_ns,0.114596
 tf_top,max_delays_ns,83.75
 tf_top,period_ns,6.25
-tf_top,power_mw,107.62
-tf_top,setup_slack_ns,-0.061562
+tf_top,power_mw,107.082
+tf_top,setup_slack_ns,0.193725
 tf_top,synth_cells,32912
-tf_top,timed_endpoints,83207
-tf_top,wire_length_um,5.18933e+06
+tf_top,timed_endpoints,83205
+tf_top,wire_length_um,5.22862e+06
