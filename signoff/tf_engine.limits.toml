@@ -3,12 +3,13 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# planned size: twice the engine's estimate of 28,000 cells
-cells = 56000
+# planned size: twice the engine's 78,000 cells of the trial netlist, which
+# replaces the first estimate of 28,000
+cells = 156000
 
 [limits]
-# 2% at 1.25 times full load is 1.6% at full load; the engine's share is 0.6%
-ir_drop_pct = 0.6
+# 2% at 1.25 times full load is 1.6% at full load; the engine's share is 0.5%
+ir_drop_pct = 0.5
 
 [routing]
 top_layer        = "Metal5"
@@ -27,3 +28,8 @@ name           = "clk_test"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.19]
+
+# outline at RTL freeze: 1645.92 x 1806.84 um from 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 2975000

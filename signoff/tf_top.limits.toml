@@ -7,8 +7,8 @@ kit  = "ihp-sg13g2"
 cells = 48000
 
 [limits]
-# 2% at 1.25 times full load is 1.6% at full load; the top's share is 1.0%
-ir_drop_pct = 1.0
+# 2% at 1.25 times full load is 1.6% at full load; the top's share is 1.1%
+ir_drop_pct = 1.1
 
 [routing]
 top_layer        = "TopMetal1"
@@ -95,3 +95,8 @@ max    = 0
 [[goal]]
 figure = "bench_windows_late"
 max    = 0
+
+# outline at RTL freeze: 3.661 x 4.399 mm from 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 16110000
