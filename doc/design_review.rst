@@ -68,9 +68,9 @@ S1     The segment and hit interfaces of the  high      The front end and the se
        silicon unless their clocks carry the            the port registers' latency; the            run here.
        block's insertion delay.                         integration notes state it.
 S2     A muon whose hits arrive on both       high      Queued hits reach the old bank before the   Bench run ``overflow`` (tick with queued
-       sides of a window tick is split.                 tick (tick in order through the FIFOs).     hits). The straddle is open and listed.
-                                                        Copying the last drift time of hits into
-                                                        the new bank is not built.
+       sides of a window tick is split.                 tick. The window overlaps the next by 768   hits; straddle phase with muons from 900
+                                                        counts and each window keeps the muons of   counts before a tick to 200 after it).
+                                                        its own event times (section 3).            Review of section 3.
 S3     A road without a hit (masked wire)     high      An empty road passes the parent on with     Bench run ``regs`` with a masked wire
        has no rule and loses the muon.                  chi2 penalty MISS_PEN and an unchanged      on one layer; model known-answer test.
                                                         hit count; segments need MIN_HITS.
@@ -80,4 +80,45 @@ S4     288 overlap wires do not fit a         high      One 16-bit time per wire
 S5     Register access and hits compete for   medium    The register access takes the SRAM; the     Bench run ``regs``: calibration write under
        a calibration SRAM with no stated                hit of that cycle is dropped and counted    full hit rate on the same stream.
        outcome.                                         in HITS_CONFLICT.
+=====  =====================================  ========  ==========================================  =============================================
+
+3 Window overlap review
+=======================
+
+The rule for muons that straddle a window tick (datasheet sections 5.1 and
+5.5) was reviewed before the RTL was changed, by working cases through the
+specification, the frozen RTL, the reference model and the case generator.
+The findings and what was done with each are given in the following table.
+
+=====  =====================================  ========  ==========================================  =============================================
+No.    Failing case                           Severity  Fix or status                               Test or run
+=====  =====================================  ========  ==========================================  =============================================
+W1     A copy gate at a fixed fill cycle      high      The gate opens after the previous fit's     Engine assertions (no copy with a hit-bank
+       counts on the engine's gated clock,              last hit-bank read, and the engine counts   read, flag set before each swap); bench run
+       so a quiet engine makes no copies                as busy until that read and the copy        ``overflow`` straddle phase; model tests.
+       and never clears the other map.                  clear are done (section 8.1).
+W2     Moving the deadline from 464 to 400    high      The deadline stays at cycle 464. Copies     Bench run ``overflow`` at the candidate
+       puts the overflow run's 208-update               wait for the end of the fit's reads, and    limit; the generator refuses a case whose
+       windows past it.                                 the generator refuses cases whose copies    result depends on where the reads end.
+                                                        depend on when those reads end.
+W3     The latency bound for copies ignored   medium    Stated as drift time plus 8 times the       Model test of a hit gated off behind a held
+       the 3 cycles between window start and            latency at most 784 counts; the model       tick; every copy in the cases is written at
+       TDC start and a held tick.                       keeps copies 4 cycles clear of the gate.    fill cycle 431 or later.
+W4     Muons of the workload with event       medium    Ordinary runs keep event times below 3200   Bench run ``workload``: 6 candidates and 156
+       times above 3328 counts are sent by              counts; the workload's copies are all       updates per engine and window, no copy
+       neither window.                                  replaced by the next window's hits.         left, 0 hits dropped.
+W5     T_LO and T_HI did not equal the drift  low       Both defined as dm of -768 and 3328         Model test of the limits; the generator
+       distances of their event times, and              counts; the 1 pu band at a boundary is      keeps every fit 4 pu clear of them.
+       the frame shift is not whole.                    listed in section 11 of the datasheet.
+W6     Copies take candidate slots and        medium    Stated: copies are ordinary hits for        Straddle phase; overflow phase at the
+       suppress layer-1 seeds.                          seeding and roads.                          candidate limit.
+W7     Duplicates or losses near a            medium    Listed as open in section 11 of the         Not covered by a test.
+       boundary from partial fits, other                datasheet.
+       neighbours, or two engines that hold
+       an overlap copy differently.
+W8     Rejections by event time and by hit    low       A counter of their own, SEG_OUTSIDE         Straddle phase reads SEG_OUTSIDE above 0.
+       count were mixed in SEG_REJECTED.                (engine status word 15).
+W9     No drift-velocity range for the        medium    The condition is stated with the            Not covered by a test.
+       overlap.                                         latency; a latency of 19 cycles needs
+                                                        VDRIFT of at least 13,300.
 =====  =====================================  ========  ==========================================  =============================================

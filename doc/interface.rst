@@ -164,7 +164,7 @@ n    Name           Meaning
 12   SEGMENTS       segments sent
 13   SEG_REJECTED   candidates with fewer than MIN_HITS hits
 14   SLOTS_FREE     free store slots now
-15   --             0
+15   SEG_OUTSIDE    survivors outside the window's event times
 ===  =============  ==========================================================
 
 Lane cycles count, for each lane, four cycles for every update that it starts,
@@ -217,6 +217,10 @@ Store port A read and port B   Never on one address: a slot is freed only
 write                          after its last read has issued.
 Hit write and fit read of the  Never on one bank: the banks swap at the tick.
 hit buffer
+Copy into the next window's    Only after the fit's last read of that bank;
+bank and fit read              an earlier hit is not copied (datasheet 5.1).
+Copy and new-window hit on     The new hit replaces the copy and is not
+one wire                       counted in HITS_REPEATED.
 Tick and queued hits           Queued hits of the old window reach the old
                                bank before the tick.
 =============================  =================================================

@@ -173,9 +173,51 @@ occupied wire in the same window is dropped and counted in
 ``HITS_REPEATED``.
 
 An occupancy map with one reset flop per wire and bank shows which words hold
-a hit of the current window. The map of the bank that starts filling is
-cleared at the tick. SRAM data is read only for wires whose occupancy bit is
-set.
+a hit of the current window. SRAM data is read only for wires whose occupancy
+bit is set.
+
+The hits of one muon arrive over its drift time, up to 489 TDC counts (61
+cycles) for the 256 pu of half a cell at the default ``VDRIFT``, so a muon
+near the end of a window has hits on both sides of the tick. The window
+therefore overlaps the next one by 768 TDC counts (96 cycles). A hit of
+window n whose td, read as a signed number, is at least 3328 (4096 - 768) is
+written into the bank of window n and, as a copy, into the other bank at the
+same address with the value td - 4096 (mod 2^16), which is its time relative
+to window n+1. The other bank then holds every hit that a muon of window n+1
+can have put into window n. Window n ends 3 cycles after cycle 512(n+1),
+so the overlap covers a muon of window n when its drift time plus 8 times
+its front-end latency in cycles is at most 784 counts. At the default
+``VDRIFT`` that allows a latency of up to 36 cycles, and a latency of 19
+cycles (as in the testbench) needs ``VDRIFT`` of at least 13,300.
+
+The other bank is read by the fit of the previous window (section 5.5). A
+copy is written only after that fit has made its last read of the hit bank,
+which comes at the latest in fit cycle 471 with two lanes (the deadline at
+464 plus the reads of the last layer issued). In the cycle after that read
+the occupancy map and the copy flags of the other bank are cleared, and from
+the next cycle each copy sets its occupancy bit there together with a copy
+flag for its wire. A hit with td of at least 3328 that is written before
+then is not copied. With the TDC counter started with ``rst_main_n`` and a
+front-end latency of at least 19 cycles, such a hit reaches the engine
+after about cycle 413 from the engine's bank swap, even when the tick was
+held 16 cycles behind queued hits. Copies are therefore lost only behind a
+fit that still reads at that cycle, which needs more than about 180
+updates. After a reset, and after a window with nothing to fit, the fit's
+reads are over at once. Because the deadline
+comes 41 cycles before the earliest tick, the reads are always over by the
+tick, and at the tick the other bank becomes the filling bank with its
+copies in place.
+
+Copies are ordinary hits for the fit. They seed candidates, suppress layer-1
+seeds and fill roads like any other hit. A hit of the new window on a wire
+whose bit was set by a copy replaces the copy (the word is written, the bit
+stays set and the copy flag is cleared). Such a hit is counted in
+``HITS_ACCEPTED`` and not in ``HITS_REPEATED``. A copy never meets another
+copy, because a repeated hit of window n is dropped before it is copied, and
+a copy is not counted in ``HITS_ACCEPTED``. Hits of a window in which intake
+was stopped for memory BIST are dropped (section 4), so they give no copies.
+The exit from memory BIST and ``rst_main_n`` clear both maps and both sets
+of copy flags.
 
 5.2 Candidates and seeds
 ------------------------
@@ -315,11 +357,23 @@ After layer 7 the rank-0 survivor is retired as the candidate's segment if
 its hit count is at least ``MIN_HITS``. Otherwise the candidate ends without
 a segment and is counted in ``SEG_REJECTED``.
 
+Each window keeps only the muons whose event time lies in it, so that a
+muon fitted in two successive windows is sent once. With
+T_LO = (-3 VDRIFT) >>> 7 and T_HI = (13 VDRIFT) >>> 7, the drift distances
+dm of the event times -768 and 3328 TDC counts (section 5.4), a retired
+survivor is sent as a segment only if T_LO <= t < T_HI (t signed, from the
+record). Otherwise the candidate ends without a segment and is counted in
+``SEG_OUTSIDE``. The hit-count rule is applied first, so a survivor with too
+few hits is counted in ``SEG_REJECTED`` whatever its event time. A muon with
+its event time in the last 768 counts of window n is thus sent by window
+n+1, which holds all its hits through the copies, and a partial fit of it in
+window n is not sent.
+
 The manager stops issuing layers when fewer than 48 cycles remain before the
 next tick (cycle 464 of the fit). Every candidate not finished by then is
 retired as it stands, from the rank-0 survivor of its last completed layer
-with the same hit-count rule, and the window is counted in ``WINDOWS_LATE``.
-The bank swap never waits.
+with the same hit-count and event-time rules, and the window is counted in
+``WINDOWS_LATE``. The bank swap never waits.
 
 An engine's segments of one window leave in ascending candidate order,
 followed by one end-of-window beat. The engine's segment word is given in
@@ -452,7 +506,8 @@ beside the gate. The gate is open while any of these holds:
 
 - ``rst_main_n`` asserted, and for 16 cycles after its release
 - a hit waiting for the engine in the dispatcher
-- the engine busy (candidates in progress or segments to send)
+- the engine busy (a fit whose hit-bank reads are not yet over and whose
+  copy clear is not yet done, candidates in progress, or segments to send)
 - cycles 508 to 3 around each window tick
 - a parameter write or status read pending for the engine
 - memory BIST active
@@ -582,7 +637,10 @@ The planned main-clock insertion delay is 3.3 to 4.2 ns from the corner
 (limit 5.1 ns), with skew over all clk_main registers, engines included, at
 most 0.7 ns; the top's own branches are delayed to the engines' latency. The
 static drop limit of 2% at 1.25 times full-load power is 1.6% at full load,
-shared as 0.6% in the engine and 1.0% in the top.
+shared as 0.5% in the engine and 1.1% in the top. The split was first 0.6%
+and 1.0%, and moved once the routed engine reached 0.43% with a denser
+TopMetal1 grid while the top's ring carried most of the drop at the measured
+761 mW.
 
 Standard-cell power must stay at most 15% of full load when idle and at
 most 40% under partial load. Full load is the sustained workload at peak
@@ -603,8 +661,12 @@ level.
 11 Open items
 =============
 
-Hits are assigned to windows by arrival. A muon whose hits arrive on both
-sides of a window tick is split between two windows and is lost or fitted
-twice with fewer hits. The reference model follows the same rule, so the
-tests do not show the loss. Copying the hits of the last maximum drift time
-into the new bank, with duplicate removal between windows, is not built.
+A straddling muon loses a layer's hit when another hit of the new window
+falls on its copy's wire, and a repeated hit late in window n is never
+copied. Because a muon's event time shifts by VDRIFT/8 between the frames of
+two windows, which is not a whole number of pu unless ``VDRIFT`` is a
+multiple of 8, a band of about 1 pu at each boundary is sent by both windows
+or by neither. Fits near a boundary that differ between the two windows (a
+partial fit, other neighbours in a road, or two engines that hold an
+overlap wire's copy differently) can also be sent twice or not at all, and
+the merge removes duplicates only within one window.
