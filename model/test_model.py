@@ -366,3 +366,139 @@ def test_parameter_range():
         fitter.write_param(m.PARAM_NAMES.index("CAND_MAX"), 9)
     fitter.write_param(m.PARAM_NAMES.index("P_XT"), 0xFFFF)
     assert k.param(fitter.params, "P_XT") == -1
+
+
+# ----------------------------------------------------------------------------
+# Window overlap
+# ----------------------------------------------------------------------------
+
+def hit_at(window, phase, layer, wire, td, offset=0):
+    """Hit word presented in a given cycle of a window."""
+    cycle = m.window_start(window) + phase
+    time = (4096 * window + td + offset) & 0xFFFFF
+    return (cycle, layer // 2, tt.hit_word(layer, wire, time))
+
+
+def test_event_time_range():
+    assert m.event_time_range() == (-403, 1743)
+    assert m.event_time_range({"VDRIFT": 16384}) == (-384, 1664)
+
+
+def test_copy_made():
+    fitter = calibrated_fitter(offset=300)
+    result = fitter.run([hit_at(3, 450, 2, 40, 3500, offset=300)], strict_copies=True)
+
+    assert result.windows[3].engines[1].hits == {(2, 10): 3500}
+    assert result.windows[4].engines[1].hits == {(2, 10): 3500 - 4096}
+    assert result.windows[4].engines[1].copies == {(2, 10)}
+    assert result.copies[1].made == 1
+    assert result.engine_counters[1]["HITS_ACCEPTED"] == 1
+    assert sum(stats.made for stats in result.copies) == 1
+
+
+def test_copy_gated_before_fill_cycle_416():
+    fitter = calibrated_fitter()
+    early = [hit_at(3, 300, 2, 40, 3500), hit_at(3, 450, 3, 40, 3327)]
+    result = fitter.run(early)
+
+    assert 4 not in result.windows
+    assert result.copies[1].gated == 1 and result.copies[1].made == 0
+    with pytest.raises(ValueError):
+        fitter.run(early, strict_copies=True)
+
+
+def test_copy_gate_margin():
+    fitter = calibrated_fitter()
+    # a lone hit is written in the fill cycle of its window phase
+    for phase in (413, 416, 419):
+        with pytest.raises(ValueError):
+            fitter.run([hit_at(3, phase, 2, 40, 3500)])
+    assert fitter.run([hit_at(3, 420, 2, 40, 3500)]).copies[1].made == 1
+    assert fitter.run([hit_at(3, 412, 2, 40, 3500)]).copies[1].gated == 1
+
+
+def test_copy_behind_tick_held_by_queued_hits():
+    fitter = calibrated_fitter()
+    burst = [hit_at(2, 508 + c, 2 * s, 40 + c, 1000) for c in range(4) for s in range(4)]
+    late = hit_at(3, 424, 0, 50, 3500)
+    result = fitter.run(burst + [late])
+    # the tick is held until the queued hits have left, so the late hit falls before the gate
+    assert result.copies[1].gated == 1
+    assert fitter.run([late]).copies[1].made == 1
+
+
+def test_copy_replaced_by_new_window_hit():
+    fitter = calibrated_fitter()
+    hits = [
+        hit_at(3, 450, 2, 40, 3500),
+        hit_at(4, 100, 2, 40, 700),
+        hit_at(4, 120, 2, 40, 900),
+        hit_at(4, 140, 4, 40, 800),
+    ]
+    result = fitter.run(hits, strict_copies=True)
+
+    fit = result.windows[4].engines[1]
+    assert fit.hits == {(2, 10): 700, (4, 10): 800}
+    assert fit.copies == set()
+    assert result.copies[1].replaced == 1
+    # the copy is replaced, and only the third hit on the wire is a repeat
+    assert result.engine_counters[1]["HITS_REPEATED"] == 1
+    assert result.engine_counters[1]["HITS_ACCEPTED"] == 3
+
+
+def test_repeated_hit_not_copied():
+    fitter = calibrated_fitter()
+    result = fitter.run([hit_at(3, 430, 2, 40, 3400), hit_at(3, 440, 2, 40, 3480)], strict_copies=True)
+    assert result.windows[4].engines[1].hits == {(2, 10): 3400 - 4096}
+    assert result.engine_counters[1]["HITS_REPEATED"] == 1
+
+
+def sent_fits(result):
+    return [(window, fields_of(word)) for window, words in result.segments for word in words]
+
+
+def test_event_time_rule_in_both_windows():
+    chamber = tt.Chamber(seed=21)
+    fitter = m.TrackFitter(FIT_PARAMS)
+    chamber.load(fitter)
+    t_low, t_high = m.event_time_range(FIT_PARAMS)
+
+    # event time in the last 768 counts of window 2: the window 2 fit is outside
+    late = tt.Track(window=2, x=20096.0, slope=5.0, time=3450.0)
+    result = fitter.run(chamber.schedule(chamber.track_hits(late)), strict_copies=True)
+    own = result.windows[2].engines[1]
+    assert own.outside == 1 and own.segments == []
+    best = m.unpack_record(own.candidates[0].layers[-1][0][0])
+    assert best["t"] >= t_high
+    assert [window for window, _ in sent_fits(result)] == [3]
+    assert result.engine_counters[1]["SEG_OUTSIDE"] == 1
+
+    # event time before 3328: sent by its own window, its copies outside the next
+    early = tt.Track(window=2, x=40000.0, slope=-25.0, time=3000.0)
+    result = fitter.run(chamber.schedule(chamber.track_hits(early)), strict_copies=True)
+    assert [window for window, _ in sent_fits(result)] == [2]
+    following = result.windows[3].engines[2]
+    assert following.copies and following.segments == []
+    for candidate in following.candidates:
+        best = m.unpack_record(candidate.layers[-1][0][0])
+        assert best["hits"] < 6 or best["t"] < t_low
+
+
+def test_straddling_muon_sent_once():
+    chamber = tt.Chamber(seed=8)
+    fitter = m.TrackFitter(FIT_PARAMS)
+    chamber.load(fitter)
+    # event time 300 counts before the tick into window 3, three hits arriving before it
+    track = tt.Track(window=3, x=30208.0, slope=-50.0, time=-300.0)
+    hits = chamber.track_hits(track)
+    assert sorted(hit.window for hit in hits) == [2, 2, 2, 3, 3, 3, 3, 3]
+
+    result = fitter.run(chamber.schedule(hits), strict_copies=True)
+    sent = sent_fits(result)
+    assert [window for window, _ in sent] == [3]
+    fit = sent[0][1]
+    assert fit["hits"] == 8
+    assert abs(fit["x"] - track.x) <= 10
+    assert abs(k.to_signed(fit["t"], 14) - track.t()) <= 10
+    assert result.windows[3].engines[1].copies
+    assert result.windows[2].engines[1].segments == []

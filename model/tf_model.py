@@ -22,13 +22,26 @@ predicted. The following is approximate:
   arrived.
 - The window tick takes one arbiter cycle, in the first cycle of the new
   window in which no entry of the old window is left in the engine's FIFOs.
+- A hit's fill cycle is its arbiter cycle less the tick's, less one, which
+  is its cycle in the window when the tick is not held. The chip writes it
+  a few cycles later, and the tick takes the same path.
 
-The fit is not timed. Every candidate is finished, so the deadline at cycle
-464 of the fit, WINDOWS_LATE, lane cycles and SEG_DROPPED (which depends on
-seg_ready) are not modelled. Each engine window reports its update count,
-which can be compared with the 2 x 116 update slots before the deadline.
-A window is fitted if it received hits, whether or not the run lasts long
-enough for its tick.
+A hit of window n with td of at least 3328 is copied into window n+1 if it
+is written from fill cycle 416 on. The datasheet opens the copy gate after
+the last read of the previous window's fit, which comes before fill cycle
+416 for a fit of up to about 180 updates. The model raises ValueError for a
+copy-eligible hit within COPY_MARGIN cycles of fill cycle 416, and with
+strict copies also for one whose copy would depend on where the fit's
+reads end: written before fill cycle 416, or before the latest end of the
+reads behind a fit of more than READ_SAFE_UPDATES updates.
+
+The fit is not timed. Every candidate is finished, so the deadline of the
+fit, WINDOWS_LATE, lane cycles and SEG_DROPPED (which depends on seg_ready)
+are not modelled. Each engine window reports its update count, which can be
+compared with 2 x 100 update slots. That is fewer than the 2 x 116 before
+the deadline at fit cycle 464, so that a case within it also ends its
+reads before the copy gate matters. A window is fitted if its bank holds hits or copies,
+whether or not the run lasts long enough for its tick.
 
 HITS_OVERFLOW counts one drop for every FIFO that refuses a hit, so an
 overlap hit refused by both of its engines counts twice.
@@ -62,8 +75,16 @@ WINDOW_TDC     = 4096
 FIFO_DEPTH     = 4
 SURVIVORS      = 4
 LANES          = 2
-LANE_SLOTS     = 116
+LANE_SLOTS     = 100
 MAX_CANDIDATES = 8
+
+# Window overlap
+COPY_TD           = 3328
+COPY_FILL_CYCLE   = 416
+COPY_MARGIN       = 4
+FILL_CYCLE_MAX    = 1023
+LAST_READ_CYCLE   = 472
+READ_SAFE_UPDATES = 160
 
 REGISTER_ADDRESS = {
     "HITS_IN[0]":     0x008,
@@ -89,6 +110,7 @@ STATUS_WORD = {
     "ROAD_EXTRA":    10,
     "SEGMENTS":      12,
     "SEG_REJECTED":  13,
+    "SEG_OUTSIDE":   15,
 }
 
 
@@ -99,6 +121,16 @@ def engine_address(engine, name):
 
 def pin_window(cycle):
     return (cycle - WINDOW_OFFSET) // WINDOW_CYCLES
+
+
+def window_start(window):
+    return WINDOW_CYCLES * window + WINDOW_OFFSET
+
+
+def event_time_range(params=None):
+    """(T_LO, T_HI) in pu: a segment is sent only if T_LO <= t < T_HI."""
+    vdrift = param(params, "VDRIFT")
+    return (-3 * vdrift) >> 7, (13 * vdrift) >> 7
 
 
 def engines_of_wire(wire):
@@ -172,6 +204,8 @@ class EngineWindow:
     updates:       int = 0
     road_extra:    int = 0
     rejected:      int = 0
+    outside:       int = 0
+    copies:        set = field(default_factory=set)
     segments:      list = field(default_factory=list)
 
     @property
@@ -190,12 +224,20 @@ class WindowResult:
 
 
 @dataclass
+class CopyStats:
+    made:     int = 0
+    replaced: int = 0
+    gated:    int = 0
+
+
+@dataclass
 class RunResult:
     segments:        list
     counters:        dict
     engine_counters: list
     windows:         dict
     dropped:         list
+    copies:          list
 
 
 # ----------------------------------------------------------------------------
@@ -246,15 +288,16 @@ def fit_candidate(hits, seed_layer, seed_wire, params):
     return candidate
 
 
-def fit_engine_window(hits, engine, window, params=None):
+def fit_engine_window(hits, engine, window, params=None, copies=()):
     """Fit the buffer of one engine and window.
 
-    hits maps (layer, local wire) to td. Returns an EngineWindow whose
-    segments are in the engine's sending order.
+    hits maps (layer, local wire) to td, copies included. Returns an
+    EngineWindow whose segments are in the engine's sending order.
     """
-    result = EngineWindow(window, engine, dict(hits))
+    result = EngineWindow(window, engine, dict(hits), copies=set(copies))
     cand_max = min(param(params, "CAND_MAX"), MAX_CANDIDATES)
     min_hits = param(params, "MIN_HITS")
+    t_low, t_high = event_time_range(params)
 
     order = seeds(hits)
     result.seeds_dropped = max(0, len(order) - cand_max)
@@ -268,6 +311,9 @@ def fit_engine_window(hits, engine, window, params=None):
         best = unpack_record(candidate.layers[-1][0][0])
         if best["hits"] < min_hits:
             result.rejected += 1
+            continue
+        if not t_low <= best["t"] < t_high:
+            result.outside += 1
             continue
         candidate.segment = Segment(
             window=window,
@@ -321,13 +367,16 @@ def dispatch(pushes):
     """Cycle model of one engine's four FIFOs and arbiter.
 
     pushes is a list of (cycle, stream, entry) in cycle order, where entry
-    is (window, layer, wire, td). Returns (delivered, dropped) with the
-    entries that reached the engine in arbiter order and the refused ones.
+    is (window, layer, wire, td). Returns (delivered, dropped, ticks):
+    (cycle, entry) pairs in arbiter order, the refused entries, and the
+    arbiter cycle of each tick that was held behind queued hits. Every other
+    tick comes in the first cycle of its window.
     """
     delivered = []
     dropped = []
+    ticks = {}
     if not pushes:
-        return delivered, dropped
+        return delivered, dropped, ticks
 
     fifos = [[] for _ in range(STREAMS)]
     last_grant = STREAMS - 1
@@ -336,7 +385,7 @@ def dispatch(pushes):
     engine_window = pin_window(cycle - 1)
 
     while index < len(pushes) or any(fifos):
-        if not any(fifos) and cycle < pushes[index][0]:
+        if not any(fifos) and cycle < pushes[index][0] and pin_window(cycle) <= engine_window:
             cycle = pushes[index][0]
             engine_window = max(engine_window, pin_window(cycle - 1))
 
@@ -346,12 +395,14 @@ def dispatch(pushes):
         old_left = any(fifo and fifo[0][0] == engine_window for fifo in fifos)
         if pin_window(cycle) > engine_window and not old_left:
             engine_window += 1
+            if cycle != window_start(engine_window):
+                ticks[engine_window] = cycle
         else:
             for step in range(1, STREAMS + 1):
                 stream = (last_grant + step) % STREAMS
                 fifo = fifos[stream]
                 if fifo and fifo[0][0] == engine_window:
-                    delivered.append(fifo.pop(0))
+                    delivered.append((cycle, fifo.pop(0)))
                     last_grant = stream
                     break
 
@@ -366,7 +417,68 @@ def dispatch(pushes):
 
         cycle += 1
 
-    return delivered, dropped
+    return delivered, dropped, ticks
+
+
+def fill_cycle(cycle, window, ticks):
+    """Fill cycle of a hit that the arbiter passes in a cycle of a window."""
+    tick = ticks.get(window, window_start(window))
+    return min(FILL_CYCLE_MAX, cycle - tick - 1)
+
+
+def fill_banks(delivered, ticks, engine, buffers, copy_flags, late_copies):
+    """Write one engine's hits and copies into the banks of their windows.
+
+    Returns (accepted, repeated, stats). late_copies collects
+    (window, fill cycle, wire) for every copy-eligible hit, for the checks
+    that follow the fit.
+    """
+    accepted = repeated = 0
+    stats = CopyStats()
+    for cycle, (window, layer, wire, td) in delivered:
+        bank = buffers.setdefault((window, engine), {})
+        copies = copy_flags.setdefault((window, engine), set())
+        if (layer, wire) in bank and (layer, wire) not in copies:
+            repeated += 1
+            continue
+        if (layer, wire) in copies:
+            copies.discard((layer, wire))
+            stats.replaced += 1
+        bank[(layer, wire)] = td
+        accepted += 1
+
+        if td < COPY_TD:
+            continue
+        fill = fill_cycle(cycle, window, ticks)
+        if abs(fill - COPY_FILL_CYCLE) < COPY_MARGIN:
+            raise ValueError(f"engine {engine} window {window}: hit on layer {layer} wire {wire} with td {td} "
+                             f"in fill cycle {fill}, too close to the copy gate")
+        late_copies.append((window, fill, (layer, wire)))
+        if fill < COPY_FILL_CYCLE:
+            stats.gated += 1
+            continue
+        following = buffers.setdefault((window + 1, engine), {})
+        if (layer, wire) in following:
+            raise ValueError(f"engine {engine} window {window + 1}: a copy meets a hit on layer {layer} wire {wire}")
+        following[(layer, wire)] = to_signed(td - WINDOW_TDC, 16)
+        copy_flags.setdefault((window + 1, engine), set()).add((layer, wire))
+        stats.made += 1
+    return accepted, repeated, stats
+
+
+def check_copy_gate(engine, late_copies, windows):
+    """Refuse copy-eligible hits whose copy depends on when the previous fit ends its reads."""
+    for window, fill, (layer, wire) in late_copies:
+        previous = windows.get(window - 1)
+        updates = previous.engines[engine].updates if previous else 0
+        if fill < COPY_FILL_CYCLE + COPY_MARGIN:
+            reason = "before the copy gate"
+        elif updates > READ_SAFE_UPDATES and fill < LAST_READ_CYCLE + COPY_MARGIN:
+            reason = f"behind a fit of {updates} updates"
+        else:
+            continue
+        raise ValueError(f"engine {engine} window {window}: copy-eligible hit on layer {layer} wire {wire} "
+                         f"in fill cycle {fill}, {reason}")
 
 
 # ----------------------------------------------------------------------------
@@ -394,7 +506,7 @@ class TrackFitter:
         self.calib[stream][addr] = word & 0xFFFFFFFF
         self.written[stream][addr] = True
 
-    def run(self, hits, conflicts=(), stops=()):
+    def run(self, hits, conflicts=(), stops=(), strict_copies=False):
         """Fit a list of (cycle, stream, hit_word).
 
         conflicts holds (cycle, stream) pairs in which a register access
@@ -438,24 +550,22 @@ class TrackFitter:
 
         # Dispatch and hit buffers
         buffers = {}
+        copy_flags = {}
+        late_copies = [[] for _ in range(ENGINES)]
+        copy_stats = []
         engine_counters = []
         dropped = []
         for engine in range(ENGINES):
-            delivered, refused = dispatch(pushes[engine])
+            delivered, refused, ticks = dispatch(pushes[engine])
             counters["HITS_OVERFLOW"] += len(refused)
             dropped.extend((engine,) + entry for entry in refused)
-            accepted = repeated = 0
-            for window, layer, wire, td in delivered:
-                buffer = buffers.setdefault((window, engine), {})
-                if (layer, wire) in buffer:
-                    repeated += 1
-                    continue
-                buffer[(layer, wire)] = td
-                accepted += 1
+            accepted, repeated, stats = fill_banks(delivered, ticks, engine, buffers, copy_flags,
+                                                   late_copies[engine])
+            copy_stats.append(stats)
             engine_counters.append({
                 "UPDATES": 0, "CANDIDATES": 0, "CAND_DROPPED": 0,
                 "HITS_ACCEPTED": accepted, "HITS_REPEATED": repeated,
-                "ROAD_EXTRA": 0, "SEGMENTS": 0, "SEG_REJECTED": 0,
+                "ROAD_EXTRA": 0, "SEGMENTS": 0, "SEG_REJECTED": 0, "SEG_OUTSIDE": 0,
             })
 
         # Fit and merge
@@ -464,7 +574,8 @@ class TrackFitter:
         for window in sorted({w for w, _ in buffers}):
             fits = []
             for engine in range(ENGINES):
-                fit = fit_engine_window(buffers.get((window, engine), {}), engine, window, self.params)
+                fit = fit_engine_window(buffers.get((window, engine), {}), engine, window, self.params,
+                                        copy_flags.get((window, engine), ()))
                 fits.append(fit)
                 count = engine_counters[engine]
                 count["UPDATES"] += fit.updates
@@ -473,6 +584,7 @@ class TrackFitter:
                 count["ROAD_EXTRA"] += fit.road_extra
                 count["SEGMENTS"] += len(fit.segments)
                 count["SEG_REJECTED"] += fit.rejected
+                count["SEG_OUTSIDE"] += fit.outside
 
             everything = [segment for fit in fits for segment in fit.segments]
             duplicates, ordered, sent = merge(everything, self.params)
@@ -481,6 +593,10 @@ class TrackFitter:
             windows[window] = WindowResult(window, fits, duplicates, ordered, sent)
             if sent:
                 segments.append((window, [segment.word() for segment in sent]))
+
+        if strict_copies:
+            for engine in range(ENGINES):
+                check_copy_gate(engine, late_copies[engine], windows)
 
         # Register widths
         counters = {name: value & 0xFFFFFFFF for name, value in counters.items()}
@@ -491,4 +607,4 @@ class TrackFitter:
             count["UPDATES_LO"] = updates & 0xFFFF
             count["UPDATES_HI"] = (updates >> 16) & 0xFFFF
 
-        return RunResult(segments, counters, engine_counters, windows, dropped)
+        return RunResult(segments, counters, engine_counters, windows, dropped, copy_stats)

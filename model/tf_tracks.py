@@ -6,9 +6,11 @@
 
 A track is given by its position at layer 0 (pu, chamber frame), its slope
 (pu per layer) and its event time (TDC counts after the start of its
-window). Every hit is presented at the pins a fixed latency after its drift
-ends, so that a later hit of one track arrives later. Hits that one stream
-would carry in the same cycle are sent in consecutive cycles.
+window, negative for a muon just before the window). Every hit is presented
+at the pins a fixed latency after its drift ends, so that a later hit of
+one track arrives later, and it belongs to the window in which it arrives.
+Hits that one stream would carry in the same cycle are sent in consecutive
+cycles.
 """
 
 import math
@@ -129,7 +131,8 @@ class Chamber:
                 continue
             distance = abs(position - xw(layer, wire))
             td = round(track.time + self.drift_counts(distance))
-            hits.append(Hit(track.window, layer, wire, td, track))
+            window = track.window + (GUARD + self.latency + td // TDC_PER_CYCLE) // WINDOW_CYCLES
+            hits.append(Hit(window, layer, wire, td - WINDOW_TDC * (window - track.window), track))
         return hits
 
     def noise_hits(self, window, count):
@@ -145,7 +148,7 @@ class Chamber:
 
     def arrival(self, hit):
         base = WINDOW_CYCLES * hit.window + WINDOW_OFFSET
-        return base + GUARD + self.latency + max(0, hit.td) // TDC_PER_CYCLE
+        return base + GUARD + self.latency + hit.td // TDC_PER_CYCLE
 
     def schedule(self, hits, strict=True):
         """(cycle, stream, word) for a list of Hit, in cycle order.

@@ -57,7 +57,7 @@ package tf_tb_pkg;
   localparam int ENG_SEGMENTS      = 12;
   localparam int ENG_SEG_REJECTED  = 13;
   localparam int ENG_SLOTS_FREE    = 14;
-  localparam int ENG_SPARE         = 15;
+  localparam int ENG_SEG_OUTSIDE   = 15;
 
   localparam int SLOTS = 256;
 

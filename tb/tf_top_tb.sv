@@ -774,12 +774,13 @@ module tf_top_tb;
   endtask
 
   // Wait until the last window of the phase has been fitted and sent, then check that nothing is missing.
+  // The window after the last one can hold copies of its hits, so its fit is awaited too.
   task automatic phase_wait(input int phase);
     longint settle;
     longint limit;
     wait_player_done();
-    settle = window_start(phase_last_window[phase] + 2) + 200;
-    limit  = window_start(phase_last_window[phase] + 3) + 200;
+    settle = window_start(phase_last_window[phase] + 3) + 200;
+    limit  = window_start(phase_last_window[phase] + 4) + 200;
     while (main_count < settle || (seg_index <= seg_end && main_count < limit))
       @(posedge clk_main);
     checks++;
@@ -920,6 +921,34 @@ module tf_top_tb;
   // Run: workload
   // ==========================================================================
 
+  // Four whole windows of the steady part, starting two windows after the
+  // first window with hits, give the power window of the full load.
+  localparam int POWER_FROM_WINDOWS = 2;
+  localparam int POWER_WINDOWS      = 4;
+
+  task automatic report_power_window();
+    longint first_window;
+    longint from_cycle;
+    longint to_cycle;
+    real    from_ns;
+
+    @(posedge clk_main);
+    while (!((hit_valid_0 | hit_valid_1 | hit_valid_2 | hit_valid_3) === 1'b1
+             && rst_main_n === 1'b1 && main_count >= WINDOW_OFFSET))
+      @(posedge clk_main);
+    first_window = (main_count - WINDOW_OFFSET) / WINDOW_CYCLES;
+    from_cycle   = (first_window + POWER_FROM_WINDOWS) * WINDOW_CYCLES + WINDOW_OFFSET;
+    to_cycle     = from_cycle + longint'(POWER_WINDOWS) * WINDOW_CYCLES;
+
+    while (main_count < from_cycle)
+      @(posedge clk_main);
+    from_ns = $realtime;
+    while (main_count < to_cycle)
+      @(posedge clk_main);
+    $display("FIGURE power_from_ns %0.3f", from_ns);
+    $display("FIGURE power_to_ns %0.3f", $realtime);
+  endtask
+
   task automatic run_workload();
     logic [31:0] value;
     longint      lane_cycles;
@@ -929,6 +958,9 @@ module tf_top_tb;
     longint      start_cycle;
 
     power_on();
+    fork
+      report_power_window();
+    join_none
     phase_writes(0);
     start_cycle = main_count;
     phase_start(0, 1);
@@ -1115,10 +1147,39 @@ module tf_top_tb;
     phase_wait(3);
     phase_counters(3);
 
+    // muons on both sides of several ticks, each sent by the window of its event time
+    phase_writes(4);
+    phase_baseline(4);
+    phase_start(4, 1);
+    phase_wait(4);
+    phase_counters(4);
+    report_fit_ends("after the muons around ticks");
+
     wait_until_cycle(window_start(current_window() + 1) + 100);
     check_slots_free("after windows at the candidate limit");
     check_hits_in("after overflow");
     check_link_count();
+  endtask
+
+  // Survivors ended for too few hits or outside the window's event times; these are also in the
+  // phase's counters, and the sums are printed for the run record.
+  task automatic report_fit_ends(input string when);
+    logic [31:0] value;
+    int          rejected;
+    int          outside;
+    int          late;
+    rejected = 0;
+    outside  = 0;
+    late     = 0;
+    for (int k = 0; k < 4; k++) begin
+      reg_read(engine_address(k, ENG_SEG_REJECTED), value);
+      rejected += int'(value[15:0]);
+      reg_read(engine_address(k, ENG_SEG_OUTSIDE), value);
+      outside += int'(value[15:0]);
+      reg_read(engine_address(k, ENG_WINDOWS_LATE), value);
+      late += int'(value[15:0]);
+    end
+    $display("[%0t] %s: SEG_REJECTED %0d, SEG_OUTSIDE %0d, WINDOWS_LATE %0d", $time, when, rejected, outside, late);
   endtask
 
   // ==========================================================================
@@ -1685,8 +1746,9 @@ module tf_top_tb;
   // Run: params
   // ==========================================================================
 
-  // The last phase of the run serves the reset sweep, and every earlier one
-  // holds a parameter set with traffic.
+  // The last phase of the run serves the reset sweep, the one before it holds
+  // close tracks at reset parameters, and every earlier one holds a parameter
+  // set with traffic.
   localparam logic [15:0] LINK_VDRIFT = 16'd9000;
 
   task automatic check_param_writes(input int phase);
@@ -1769,33 +1831,21 @@ module tf_top_tb;
       end
   endtask
 
-  // One phase of close tracks at default parameters, with the link always ready
-  task automatic run_prune();
-    power_on();
-    ready_random = 1'b0;
-    phase_writes(0);
-    phase_baseline(0);
-    phase_start(0, 1);
-    phase_wait(0);
-    phase_counters(0);
-    check_slots_free("after the close tracks");
-    check_hits_in("after the close tracks");
-    check_link_count();
-  endtask
-
   task automatic run_params();
     int phases;
+    int prune;
 
     phases = 0;
     while (phases < 15 && hit_last[phases] >= hit_first[phases])
       phases++;
-    check(phases >= 2, $sformatf("params run holds %0d phases", phases));
+    check(phases >= 3, $sformatf("params run holds %0d phases", phases));
+    prune = phases - 2;
 
     // parameter sets with traffic
     power_on();
     ready_random  = 1'b1;
     ready_percent = 80;
-    for (int phase = 0; phase < phases - 1; phase++) begin
+    for (int phase = 0; phase < prune; phase++) begin
       phase_writes(phase);
       check_param_writes(phase);
       phase_baseline(phase);
@@ -1805,6 +1855,18 @@ module tf_top_tb;
     end
     check_slots_free("after the parameter sets");
     check_hits_in("after the parameter sets");
+    check_link_count();
+
+    // close tracks at reset parameters, with the link always ready
+    ready_random = 1'b0;
+    phase_writes(prune);
+    check_param_writes(prune);
+    phase_baseline(prune);
+    phase_start(prune, 1);
+    phase_wait(prune);
+    phase_counters(prune);
+    check_slots_free("after the close tracks");
+    check_hits_in("after the close tracks");
     check_link_count();
 
     // parameter writes cut by reset
@@ -1914,7 +1976,6 @@ module tf_top_tb;
       "bist_reg":   run_bist(1'b0);
       "bist_tap":   run_bist(1'b1);
       "params":     run_params();
-      "prune":      run_prune();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -21,11 +21,13 @@ from tf_kalman import (                                      # noqa: E402
     update,
 )
 from tf_model import (                                       # noqa: E402
+    COPY_TD,
     REGISTER_ADDRESS,
     STATUS_WORD,
     TrackFitter,
     engine_address,
     engines_of_wire,
+    event_time_range,
     pin_window,
     road,
     seeds,
@@ -49,6 +51,12 @@ GUARD         = 8
 REG_PARAM     = 0x020
 REG_CALIB     = 0x400
 
+# Event times of ordinary tracks stay below the window overlap. Tracks whose hits are placed
+# before the copy gate, or whose counters must not see copies, keep every hit below it.
+EVENT_TIME_HIGH    = 3200
+UNCOPIED_TIME_HIGH = 2800
+TIME_MARGIN        = 4
+
 # The partial run holds seg_ready low from window 1 to window 4 of its phase. Window 1's
 # segments are ready only after the stall has begun, so windows 1 and 2 are held and the
 # third window with segments, window 3, is dropped.
@@ -58,6 +66,11 @@ STALL_DROPPED = 2
 MASKED_LAYERS   = ((1, 3, 5, 7), (2, 4, 6, 7))
 REJECT_LAYERS   = ((3, 5, 2, 6), (4, 1, 7, 3))
 MIN_HITS_STRICT = 8
+
+# Tracks and lone seeds of each engine at the candidate limit
+LIMIT_PAIRS  = (3,)
+LIMIT_SINGLE = (9,)
+LIMIT_LONE   = (13, 16, 19, 22, 25, 28)
 
 # Engine, fully hit layer and track wires of the overlap fit, by window
 FULL_ENGINE = 1
@@ -83,13 +96,23 @@ P_XT_TEST_BIT  = 10
 LINK_WINDOW = 1
 
 # Close tracks with hits beside them, so that later parents often beat the first
-PRUNE_WINDOWS  = 40
-PRUNE_TRACKS   = (3, 4)
+PRUNE_WINDOWS  = 50
+PRUNE_TRACKS   = (3, 3)
 PRUNE_BESIDE   = 0.7
 PRUNE_OVERTAKE = 150
 
+# Muons around a tick, by event time in counts from the tick. Ticks are two windows
+# apart, so that no copy of one tick's muons meets the next.
+STRADDLE_OFFSETS = (-900, -700, -500, -300, -150, -50, 50, 200)
+STRADDLE_BOTH    = (-500, -300)
+STRADDLE_TICKS   = (2, 4, 6, 8, 10)
+STRADDLE_MUONS   = 16
+STRADDLE_DX      = 40
+STRADDLE_DS      = 8
+STRADDLE_DT      = 16
+
 RUNS = ("workload", "idle", "partial", "overflow", "regs", "reset_main",
-        "reset_cfg", "reset_test", "reset_all", "bist_reg", "bist_tap", "params", "prune")
+        "reset_cfg", "reset_test", "reset_all", "bist_reg", "bist_tap", "params")
 
 
 # ============================================================================
@@ -156,11 +179,20 @@ class Run:
             fitter.write_calib(stream, address, word)
         return fitter
 
-    def fit(self, phase, drop_window=None):
+    def fit(self, phase, drop_window=None, straddle=False):
         """Run the model on the phase's hits against the calibration that the chip holds."""
         hits = [hit for hit in phase.hits if hit not in phase.excluded]
-        result = self.model().run(hits)
+        try:
+            result = self.model().run(hits, strict_copies=True)
+        except ValueError as error:
+            raise SystemExit(f"{self.name} phase {phase.index}: {error}")
         phase.result = result
+        self.check_event_times(phase, result)
+        if not straddle:
+            for window, fit in result.windows.items():
+                if fit.sent and all(engine_fit.copies == set(engine_fit.hits) for engine_fit in fit.engines):
+                    raise SystemExit(f"{self.name} phase {phase.index}: window {window} holds only copies "
+                                     f"and sends a segment")
 
         dropped = 0
         for window, words in result.segments:
@@ -185,23 +217,39 @@ class Run:
                 phase.counts.append((engine_address(engine, name), value))
         return result
 
+    def check_event_times(self, phase, result):
+        """Refuse a retired survivor whose event time lies within TIME_MARGIN pu of a window limit."""
+        t_low, t_high = event_time_range(self.params)
+        for window, fit in result.windows.items():
+            for engine_fit in fit.engines:
+                for candidate in engine_fit.candidates:
+                    best = unpack_record(candidate.layers[-1][0][0])
+                    if best["hits"] < self.params["MIN_HITS"]:
+                        continue
+                    if min(abs(best["t"] - t_low), abs(best["t"] - t_high)) < TIME_MARGIN:
+                        raise SystemExit(f"{self.name} phase {phase.index} window {window} engine "
+                                         f"{engine_fit.engine}: event time {best['t']} at a window limit")
+
 
 # ============================================================================
 # Tracks
 # ============================================================================
 
-def time_range(chamber):
-    return (60, chamber.max_td() - chamber.drift_counts(256) - 1)
+def time_range(chamber, uncopied=False):
+    """Event times of ordinary tracks, or of tracks that give no copy."""
+    if uncopied:
+        return (60, min(UNCOPIED_TIME_HIGH, COPY_TD - chamber.drift_counts(256) - 1))
+    return (60, EVENT_TIME_HIGH)
 
 
-def pair_tracks(run, window, engine, slots, single=()):
+def pair_tracks(run, window, engine, slots, single=(), uncopied=False):
     """Two parallel tracks one pitch apart at each slot, so every road holds two hits.
 
     Tracks start a quarter pitch left of a wire with slopes under 12 pu per layer,
     so each uses the same wire of every layer in every window.
     """
     rng = run.rng
-    low, high = time_range(run.chamber)
+    low, high = time_range(run.chamber, uncopied)
     tracks = []
     for slot in slots:
         wire = 32 * engine + slot
@@ -216,9 +264,9 @@ def pair_tracks(run, window, engine, slots, single=()):
     return tracks
 
 
-def boundary_track(run, window, boundary_wire):
+def boundary_track(run, window, boundary_wire, uncopied=False):
     """A track on the overlap wires of two engines, which both fit, so the merge removes one."""
-    low, high = time_range(run.chamber)
+    low, high = time_range(run.chamber, uncopied)
     x = PITCH * boundary_wire - 128 + run.rng.uniform(-30, 30)
     return Track(window, x, run.rng.uniform(-8, 8), run.rng.uniform(low, high))
 
@@ -248,9 +296,9 @@ def traffic(run, windows, slots, boundaries=()):
     return schedule(run, tracks)
 
 
-def single_track(run, window, wire):
+def single_track(run, window, wire, uncopied=False):
     """A track a quarter pitch left of a global wire, which it crosses on every even layer."""
-    low, high = time_range(run.chamber)
+    low, high = time_range(run.chamber, uncopied)
     x = PITCH * wire + 128 + run.rng.uniform(-40, 40)
     return Track(window, x, run.rng.uniform(-11, 11), run.rng.uniform(low, high))
 
@@ -291,6 +339,13 @@ def sent_segments(result, window):
     return fit.sent if fit else []
 
 
+def check_slots(run, result, what):
+    for window, fit in result.windows.items():
+        for engine_fit in fit.engines:
+            if engine_fit.slot_use > FIT_SLOT_LIMIT:
+                raise SystemExit(f"{what} window {window} engine {engine_fit.engine}: {engine_fit.updates} updates")
+
+
 # ============================================================================
 # Runs
 # ============================================================================
@@ -301,13 +356,19 @@ def build_workload(run):
     phase.hits = traffic(run, range(1, 7), (5, 14, 23))
     run.calibrate(phase, used_words(phase.hits))
     result = run.fit(phase)
-    for window, fit in result.windows.items():
-        for engine_fit in fit.engines:
+    for window in range(1, 7):
+        for engine_fit in result.windows[window].engines:
             if len(engine_fit.candidates) != 6 or engine_fit.updates != 156:
                 raise SystemExit(f"workload window {window} engine {engine_fit.engine}: "
                                  f"{len(engine_fit.candidates)} candidates, {engine_fit.updates} updates")
+            if engine_fit.copies:
+                raise SystemExit(f"workload window {window} engine {engine_fit.engine}: copies not replaced")
     if result.dropped or any(result.counters[name] for name in ("HITS_MASKED", "HITS_OVERFLOW")):
         raise SystemExit("workload drops hits")
+    if any(counts["HITS_REPEATED"] for counts in result.engine_counters):
+        raise SystemExit("workload repeats a wire")
+    if not sum(stats.replaced for stats in result.copies):
+        raise SystemExit("workload replaces no copy")
 
 
 def build_partial(run):
@@ -345,8 +406,8 @@ def build_overflow(run):
     window = 1
     tracks = []
     for engine in range(4):
-        tracks.extend(pair_tracks(run, window, engine, (8,), single=(20,)))
-    tracks.append(boundary_track(run, window, 64))
+        tracks.extend(pair_tracks(run, window, engine, (8,), single=(20,), uncopied=True))
+    tracks.append(boundary_track(run, window, 64, uncopied=True))
     phase.hits = burst_hits(run, tracks, window_start(window) + 40)
     # Wires 12 and 13 of each quarter carry no track: masked words on even layers, unwritten on odd.
     masked = set()
@@ -363,13 +424,19 @@ def build_overflow(run):
     phase.hits = sorted(phase.hits + noise)
     words = used_words(phase.hits) - {(s, w & 0xFF) for _, s, w in noise if (s, w & 0xFF) not in masked}
 
-    # Phase 1: over-rate on engine 2, then eight windows and more at the candidate limit
+    # Phase 1: over-rate on engine 2, then eight windows and more at the candidate limit.
+    # Lone seeds with empty roads fill the limit, because eight candidates with a hit in
+    # every road need 208 updates, more than FIT_SLOT_LIMIT allows.
     second = run.phase()
     tracks = []
+    lone = []
+    low, high = time_range(run.chamber)
     for window in range(2, 13):
         for engine in range(4):
-            tracks.extend(pair_tracks(run, window, engine, (3, 9, 15, 21), single=(27,)))
-    limit_hits = schedule(run, tracks)
+            tracks.extend(pair_tracks(run, window, engine, LIMIT_PAIRS, single=LIMIT_SINGLE))
+            lone.extend(Hit(window, 0, 32 * engine + slot, round(run.rng.uniform(low, high)))
+                        for slot in LIMIT_LONE)
+    limit_hits = run.chamber.schedule([hit for track in tracks for hit in run.chamber.track_hits(track)] + lone)
     limit_words = used_words(limit_hits)
     over = []
     per_stream = {stream: sorted(a for s, a in limit_words if s == stream and 64 <= (a & 0x7F) < 96)
@@ -389,24 +456,27 @@ def build_overflow(run):
         raise SystemExit("over-rate drops nothing in the model")
     if phase.result.counters["HITS_OVERFLOW"]:
         raise SystemExit("coincident hits overflow in the model")
-    for window, fit in result.windows.items():
-        if window >= 2 and any(len(engine_fit.candidates) != 8 for engine_fit in fit.engines):
+    for window in range(2, 13):
+        fit = result.windows[window]
+        if any(len(engine_fit.candidates) != 8 or not engine_fit.seeds_dropped for engine_fit in fit.engines):
             raise SystemExit(f"overflow window {window} is not at the candidate limit")
+    check_slots(run, result, "overflow")
 
     build_overlap_fit(run)
     build_tick_queue(run)
+    build_straddle(run)
 
 
 def build_overlap_fit(run):
     """Every local wire of one engine hit on one layer, read through the roads of tracks across it."""
     phase = run.phase()
-    low, high = time_range(run.chamber)
+    low, high = time_range(run.chamber, uncopied=True)
     first = 32 * FULL_ENGINE - 2
     timed = []
     for window, (layer, wires) in enumerate(zip(FULL_LAYERS, FULL_TRACKS), start=1):
         crossed = {}
         for wire in wires:
-            for hit in run.chamber.track_hits(single_track(run, window, wire)):
+            for hit in run.chamber.track_hits(single_track(run, window, wire, uncopied=True)):
                 if hit.layer == layer and first <= hit.wire < first + 36:
                     crossed[hit.wire] = hit
                 else:
@@ -437,7 +507,7 @@ def build_tick_queue(run):
 
     # two tracks, four hits a stream in the last cycles that the guard allows
     timed = []
-    tracks = [single_track(run, 1, wire) for wire in TICK_TRACK_WIRES]
+    tracks = [single_track(run, 1, wire, uncopied=True) for wire in TICK_TRACK_WIRES]
     for index, track in enumerate(tracks):
         for hit in run.chamber.track_hits(track):
             timed.append((window_start(1) + TICK_BURST_START + 2 * index + (hit.layer & 1), hit))
@@ -468,10 +538,72 @@ def build_tick_queue(run):
     for shift in range(-4, 5):
         moved = sorted((cycle + shift, stream, word) if (cycle, stream, word) in phase.unguarded
                        else (cycle, stream, word) for cycle, stream, word in phase.hits)
-        other = run.model().run(moved)
+        other = run.model().run(moved, strict_copies=True)
         if (other.counters != result.counters or other.engine_counters != result.engine_counters
                 or other.segments != result.segments):
             raise SystemExit(f"late burst moved by {shift} cycles changes the model's result")
+
+
+def straddle_track(run, tick, offset, engine):
+    """A muon of an engine's quarter with its event time offset counts from a tick.
+
+    Its position and slope are drawn until no hit arrives in a window's guard
+    cycles, and for an offset in STRADDLE_BOTH until at least two hits arrive
+    on each side of the tick.
+    """
+    rng = run.rng
+    for _ in range(2000):
+        x = PITCH * (32 * engine + rng.uniform(6, 26))
+        track = Track(tick, x, rng.uniform(-60, 60), offset)
+        hits = run.chamber.track_hits(track)
+        try:
+            run.chamber.schedule(hits)
+        except ValueError:
+            continue
+        before = sum(hit.window < tick for hit in hits)
+        if offset in STRADDLE_BOTH and not 2 <= before <= len(hits) - 2:
+            continue
+        return track, hits
+    raise SystemExit(f"straddle: no muon at offset {offset} fits tick {tick}")
+
+
+def build_straddle(run):
+    """Muons with event times on both sides of several ticks, each sent once by its own window."""
+    phase = run.phase()
+    muons = []
+    hits = []
+    for index in range(STRADDLE_MUONS):
+        tick = STRADDLE_TICKS[index % len(STRADDLE_TICKS)]
+        offset = STRADDLE_OFFSETS[index % len(STRADDLE_OFFSETS)]
+        engine = (index + index // len(STRADDLE_TICKS)) % 4
+        while any(other_tick == tick and other_engine == engine for other_tick, _, other_engine, _ in muons):
+            engine = (engine + 1) % 4
+        track, track_hits = straddle_track(run, tick, offset, engine)
+        muons.append((tick, offset, engine, track))
+        hits.extend(track_hits)
+    phase.hits = run.chamber.schedule(hits)
+    run.calibrate(phase, used_words(phase.hits))
+    result = run.fit(phase, straddle=True)
+
+    sent = [(window, segment) for window, fit in result.windows.items() for segment in fit.sent]
+    for tick, offset, engine, track in muons:
+        window = tick - 1 if offset < COPY_TD - WINDOW_TDC else tick
+        time = offset + WINDOW_TDC * (tick - window)
+        found = [(w, segment) for w, segment in sent
+                 if abs(segment.x - track.x) <= STRADDLE_DX and abs(segment.s - track.slope) <= STRADDLE_DS]
+        if len(found) != 1 or found[0][0] != window:
+            raise SystemExit(f"straddle: muon {offset} counts from tick {tick} in engine {engine} "
+                             f"sent in windows {[w for w, _ in found]}, expected {window}")
+        segment = found[0][1]
+        if segment.hits != 8 or abs(segment.t - time * run.params["VDRIFT"] / 32768) > STRADDLE_DT:
+            raise SystemExit(f"straddle: muon {offset} counts from tick {tick} fitted with {segment.hits} hits "
+                             f"and t {segment.t}")
+    if len(sent) != len(muons):
+        raise SystemExit(f"straddle: {len(sent)} segments sent for {len(muons)} muons")
+    if not sum(counts["SEG_OUTSIDE"] for counts in result.engine_counters):
+        raise SystemExit("straddle: no fit outside its window's event times")
+    if not sum(stats.made for stats in result.copies):
+        raise SystemExit("straddle: no copies")
 
 
 def masked_tracks(run, slots, layers):
@@ -480,7 +612,7 @@ def masked_tracks(run, slots, layers):
     masked = set()
     for window, (slot, window_layers) in enumerate(zip(slots, layers), start=1):
         for engine, layer in enumerate(window_layers):
-            track = single_track(run, window, 32 * engine + slot)
+            track = single_track(run, window, 32 * engine + slot, uncopied=True)
             hit = layer_hit(run, track, layer)
             masked.add((hit.stream, hit.address))
             tracks.append(track)
@@ -505,7 +637,7 @@ def build_regs(run):
     second = run.phase()
     run.write_param(second, "MIN_HITS", MIN_HITS_STRICT)
     rejected, masked = masked_tracks(run, (14, 17), REJECT_LAYERS)
-    whole = [single_track(run, window, 32 * engine + slot)
+    whole = [single_track(run, window, 32 * engine + slot, uncopied=True)
              for window, slot in ((1, 26), (2, 4)) for engine in range(4)]
     second.hits = schedule(run, rejected + whole)
     run.calibrate(second, used_words(second.hits), masked)
@@ -631,15 +763,12 @@ def build_params(run):
         phase.hits = run.chamber.schedule(hits)
         run.calibrate(phase, used_words(phase.hits))
         result = run.fit(phase)
-
-        for window, fit in result.windows.items():
-            for engine_fit in fit.engines:
-                if engine_fit.slot_use > FIT_SLOT_LIMIT:
-                    raise SystemExit(f"params phase {index} window {window} engine {engine_fit.engine}: "
-                                     f"{engine_fit.updates} updates")
+        check_slots(run, result, f"params phase {index}")
         shown = {segment.engine for window, fit in result.windows.items() for segment in fit.sent}
         if shown != set(range(4)):
             raise SystemExit(f"params phase {index}: engines {sorted(shown)} alone reach the link")
+
+    build_prune(run)
 
     # The reset returns every parameter and clears every written flag.
     run.clear_state()
@@ -656,9 +785,9 @@ def build_params(run):
 
 
 def prune_track_hits(run, window, engine, wire):
-    """A track from a layer-0 wire, with a hit beside it on layers 1 to 7 most of the time."""
+    """A track from a layer-0 wire, with a hit beside it on layers 1 to 7 most of the time, and no copies."""
     rng = run.rng
-    low, high = time_range(run.chamber)
+    low, high = time_range(run.chamber, uncopied=True)
     x = PITCH * wire + rng.uniform(64, 448)
     track = Track(window, x, rng.uniform(-60, 60), rng.uniform(low, high))
     hits = run.chamber.track_hits(track)
@@ -669,7 +798,7 @@ def prune_track_hits(run, window, engine, wire):
         beside = hit.wire + rng.choice((-1, 1))
         if 32 * engine <= beside < 32 * (engine + 1) and (hit.layer, beside) not in taken:
             taken.add((hit.layer, beside))
-            hits.append(Hit(window, hit.layer, beside, rng.randint(0, run.chamber.max_td())))
+            hits.append(Hit(window, hit.layer, beside, rng.randint(0, COPY_TD - 1)))
     return hits
 
 
@@ -707,8 +836,10 @@ def overtakes(engine_fit, params):
 
 
 def build_prune(run):
-    """Close tracks with hits beside them, kept only where the lanes often overtake the best child."""
+    """Close tracks with hits beside them at reset parameters, kept only where the lanes often overtake the best child."""
     phase = run.phase()
+    for name in PARAM_NAMES:
+        run.write_param(phase, name, DEFAULT_PARAMS[name])
     hits = []
     for window in range(1, PRUNE_WINDOWS + 1):
         for engine in range(4):
@@ -719,11 +850,10 @@ def build_prune(run):
     run.calibrate(phase, used_words(phase.hits))
     result = run.fit(phase)
 
+    check_slots(run, result, "prune")
     total = 0
     for window, fit in result.windows.items():
         for engine_fit in fit.engines:
-            if engine_fit.slot_use > FIT_SLOT_LIMIT:
-                raise SystemExit(f"prune window {window} engine {engine_fit.engine}: {engine_fit.updates} updates")
             total += overtakes(engine_fit, run.params)
     if total < PRUNE_OVERTAKE:
         raise SystemExit(f"prune: only {total} overtaking cycles")
@@ -743,7 +873,6 @@ BUILDERS = {
     "bist_reg":   lambda run: build_cut_then_clean(run, False, True),
     "bist_tap":   lambda run: build_cut_then_clean(run, False, True),
     "params":     build_params,
-    "prune":      build_prune,
 }
 
 
