@@ -8,6 +8,7 @@
 # ----------------------------------------------------------------------------
 SYNTH          := gatesyn
 PNR            := laypnr
+PNR_HOOKS      := tools/pnr_hooks.tcl
 SIM            := poppy
 EQUIV          := eqcheck
 
