@@ -123,3 +123,7 @@ set_false_path -hold -from [get_clocks clk_main] -to [get_clocks clk_test]
 # domain: bound its wire to one clk_main period and drop the hold check.
 set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_main_n rst_cfg_n rst_test_n}]
 set_false_path -hold -from [get_ports {rst_main_n rst_cfg_n rst_test_n}]
+
+# An engine's view has no check on its reset pin, which its own
+# synchronizer takes, so the same bound ends there.
+set_max_delay 6.25 -ignore_clock_latency -from [get_ports rst_main_n] -to [get_pins u_engine*/rst_main_n]

@@ -64,3 +64,4 @@ set_output_delay {*}$test_edge -max 20.00 [get_ports scan_out*]
 # clears, so the pins are bound to half a clk_test period with no hold check.
 set_max_delay 20.00 -ignore_clock_latency -from [get_ports {rst_main_n rst_cfg_n rst_test_n}]
 set_false_path -hold -from [get_ports {rst_main_n rst_cfg_n rst_test_n}]
+set_max_delay 20.00 -ignore_clock_latency -from [get_ports rst_main_n] -to [get_pins u_engine*/rst_main_n]

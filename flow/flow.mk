@@ -21,7 +21,7 @@ ENGINE_LEF     := $(ENGINE_DIR)/tf_engine.lef
 ENGINE_CORNERS := slow typ fast
 ENGINE_VIEWS   := $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_DIR)/tf_engine_$(corner).lib)
 TOP_BLOCK      := $(ENGINE_LEF) $(ENGINE_VIEWS)
-COMMON_TCL     := flow/common/load.tcl flow/common/scan.tcl flow/common/reports.tcl flow/common/floorplan.tcl
+COMMON_TCL     := flow/common/load.tcl flow/common/scan.tcl flow/common/reports.tcl flow/common/floorplan.tcl flow/common/scenes.tcl
 
 .PHONY: floorplan-engine place-engine groute-engine abstract-engine views-engine ir-engine
 .PHONY: floorplan-top place-top groute-top
@@ -51,11 +51,11 @@ $(1): $(2) FORCE
 endef
 
 ENGINE_SETTINGS := flow/tf_engine/settings.tcl flow/tf_engine/pins.tcl $(COMMON_TCL)
-TOP_SETTINGS    := flow/tf_top/settings.tcl flow/tf_top/pins.tcl flow/tf_top/channel.tcl flow/tf_top/scenes.tcl $(COMMON_TCL)
+TOP_SETTINGS    := flow/tf_top/settings.tcl flow/tf_top/pins.tcl flow/tf_top/channel.tcl $(COMMON_TCL)
 
 # The functional constraints source their level's shared file and the
 # sign-off helper, so both count as inputs.
-ENGINE_CONSTRAINTS := $(ENGINE_SDC) $(wildcard $(dir $(ENGINE_SDC))tf_engine_common.sdc) $(SIGNOFF_HELPER)
+ENGINE_CONSTRAINTS := $(ENGINE_SDC) $(wildcard $(dir $(ENGINE_SDC))tf_engine_common.sdc $(dir $(ENGINE_SDC))tf_engine_shift.sdc) $(SIGNOFF_HELPER)
 TOP_CONSTRAINTS    := $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))tf_top_common.sdc $(dir $(TOP_SDC))tf_top_shift.sdc) $(SIGNOFF_HELPER)
 
 $(eval $(call content_stamp,$(ENGINE_DIR)/floorplan.sha256,$(ENGINE_NETLIST) $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/tf_engine/floorplan.tcl))
@@ -79,9 +79,10 @@ $(eval $(call content_stamp,$(TOP_DIR)/groute.sha256,$(TOP_DIR)/place.odb $(TOP_
 # after everything else.
 define run_stage
 	$(if $(PNR),,$(error PNR is not set; the router comes from the tool settings))
+	$(if $(PNR_HOOKS),,$(error PNR_HOOKS is not set; the router's own commands come from the tool settings))
 	@echo "layout: $(1) $(2)"
 	@rm -f $(5)
-	@LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(PNR_THREADS) NETLIST=$(3) SDC_FILE=$(4) ENGINE_LEF=$(ENGINE_LEF) \
+	@LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(PNR_THREADS) NETLIST=$(3) SDC_FILE=$(4) ENGINE_LEF=$(ENGINE_LEF) PNR_HOOKS=$(PNR_HOOKS) \
 	  taskset -c $(PNR_CPUS) $(PNR) flow/$(1)/$(2).tcl < /dev/null > $(LAYOUT_DIR)/$(1)/$(2).log 2>&1; \
 	  if [ ! -s $(5) ] || grep -q '^Error' $(LAYOUT_DIR)/$(1)/$(2).log; then \
 	    rm -f $(5); tail -n 30 $(LAYOUT_DIR)/$(1)/$(2).log; exit 1; \
@@ -175,8 +176,8 @@ route-engine:     $(ENGINE_DIR)/route.odb
 final-engine:     $(ENGINE_DIR)/final.gds
 
 $(eval $(call content_stamp,$(ENGINE_DIR)/cts.sha256,$(ENGINE_DIR)/groute.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/common/closure.tcl flow/tf_engine/cts.tcl))
-$(eval $(call content_stamp,$(ENGINE_DIR)/route.sha256,$(ENGINE_DIR)/cts.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/common/closure.tcl flow/tf_engine/route.tcl))
-$(eval $(call content_stamp,$(ENGINE_DIR)/final.sha256,$(ENGINE_DIR)/route.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/common/closure.tcl flow/tf_engine/finish.tcl))
+$(eval $(call content_stamp,$(ENGINE_DIR)/route.sha256,$(ENGINE_DIR)/cts.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/common/closure.tcl flow/tf_engine/route.tcl $(PNR_HOOKS)))
+$(eval $(call content_stamp,$(ENGINE_DIR)/final.sha256,$(ENGINE_DIR)/route.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/common/closure.tcl flow/tf_engine/finish.tcl $(PNR_HOOKS)))
 $(eval $(call content_stamp,$(ENGINE_DIR)/gds.sha256,$(ENGINE_DIR)/final.def flow/common/gds.py $(ENGINE_GDS_LEFS) $(ENGINE_GDS_CELLS)))
 
 $(ENGINE_DIR)/cts.odb: $(ENGINE_DIR)/cts.sha256
@@ -221,8 +222,8 @@ route-top:  $(TOP_DIR)/route.odb
 final-top:  $(TOP_DIR)/final.gds
 
 $(eval $(call content_stamp,$(TOP_DIR)/cts.sha256,$(TOP_DIR)/groute.odb $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/common/closure.tcl flow/tf_top/cts.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/route.sha256,$(TOP_DIR)/cts.odb $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/common/closure.tcl flow/tf_top/route.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/final.sha256,$(TOP_DIR)/route.odb $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/common/closure.tcl flow/tf_top/finish.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/route.sha256,$(TOP_DIR)/cts.odb $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/common/closure.tcl flow/tf_top/route.tcl $(PNR_HOOKS)))
+$(eval $(call content_stamp,$(TOP_DIR)/final.sha256,$(TOP_DIR)/route.odb $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/common/closure.tcl flow/tf_top/finish.tcl $(PNR_HOOKS)))
 $(eval $(call content_stamp,$(TOP_DIR)/gds.sha256,$(TOP_DIR)/final.def flow/common/gds.py $(TOP_GDS_LEFS) $(TOP_GDS_CELLS)))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha256

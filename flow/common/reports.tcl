@@ -58,7 +58,10 @@ proc route_overflow {route_report} {
 }
 
 # Endpoints that no constraint reaches. An input port that drives nothing,
-# such as a reserved hit bit, ends no path and is not counted.
+# such as a reserved hit bit, ends no path and is not counted. A block pin
+# without a check in the block's view (an engine's reset pin) is listed by
+# the timer even where a path delay ends on it, so a pin with a timed path
+# is not counted either.
 proc unconstrained_endpoints {report} {
   tee -file $report {check_setup -unconstrained_endpoints -verbose}
   set block [ord::get_db_block]
@@ -69,6 +72,10 @@ proc unconstrained_endpoints {report} {
     }
     set port [$block findBTerm $name]
     if {$port ne "NULL" && [llength [[$port getNet] getITerms]] == 0} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {$pins ne "" && [llength [find_timing_paths -to $pins -path_delay max]] > 0} {
       continue
     }
     incr count

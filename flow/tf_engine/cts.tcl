@@ -7,6 +7,7 @@ source flow/common/load.tcl
 source flow/common/reports.tcl
 source flow/common/closure.tcl
 source flow/common/floorplan.tcl
+source flow/common/scenes.tcl
 source flow/tf_engine/settings.tcl
 
 set started [clock seconds]
@@ -125,24 +126,23 @@ foreach store [instances_of $store_master] {
 
 # The port budgets count from the mean arrival at the registers, which the
 # constraints find only once the tree exists.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+add_scenes
 estimate_parasitics -placement
-puts [format "cts: before repair setup %.3f ns (TNS %.3f), hold %.3f ns" \
-  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+report_scenes "cts: before repair"
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired at the slow corner alone, and the SRAMs' data and address
-# pins need 0.1 ns beyond the 0.05 ns uncertainty at the fast one, so the
-# margin is taken everywhere.
-set hold_margin 0.10
+# The SRAMs' data and address pins need 0.1 ns beyond the 0.05 ns
+# uncertainty at the fast corner, so the margin is taken everywhere. Shift
+# at the fast corner kept only 2 ps at the hit inputs while hold was
+# repaired in the functional slow scene alone.
+set hold_margin  0.10
+set setup_margin 0.05
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 collapse_constant_chains sg13g2_tiehi/L_HI sg13g2_tielo/L_LO $tie_separation
 detailed_placement
@@ -153,6 +153,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+report_scenes "cts: after repair"
 report_stage cts
 report_closure cts clk_main $started
 save_stage cts

@@ -6,12 +6,14 @@
 source flow/common/load.tcl
 source flow/common/reports.tcl
 source flow/common/closure.tcl
+source $::env(PNR_HOOKS)
 source flow/tf_engine/settings.tcl
+source flow/common/scenes.tcl
 
 set started [clock seconds]
 set ::clock_tree_built 1
 load_stage route
-set_propagated_clock [all_clocks]
+add_scenes
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -30,7 +32,7 @@ check_placement -verbose
 
 set drc_count      [router_violations [stage_path final drc.rpt]]
 set antenna_count  [check_antennas -report_file [stage_path final antenna.rpt]]
-set wiring_faults  [check_wiring]
+set wiring_faults  [wiring_fault_count]
 
 # ----------------------------------------------------------------------------
 # Database and reports

@@ -6,6 +6,8 @@
 source flow/common/load.tcl
 source flow/common/reports.tcl
 source flow/common/closure.tcl
+source $::env(PNR_HOOKS)
+source flow/common/scenes.tcl
 source flow/tf_engine/settings.tcl
 
 # The port budgets follow the built tree only if the constraints know of it
@@ -13,7 +15,7 @@ source flow/tf_engine/settings.tcl
 set started [clock seconds]
 set ::clock_tree_built 1
 load_stage cts
-set_propagated_clock [all_clocks]
+add_scenes
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # ----------------------------------------------------------------------------
@@ -55,12 +57,16 @@ detailed_route -droute_time_limit $route_time_limit -verbose 1
 # ----------------------------------------------------------------------------
 
 # Routing takes back part of the hold margin that the tree stage left, so
-# hold is repaired again to the same 0.1 ns. The last detailed route puts
-# back the metal patches that extraction drops.
-set hold_margin 0.10
-set rc_rules    $platform/rcx_patterns.rules
+# hold is repaired again to the same 0.1 ns. Setup keeps 0.05 ns in hand,
+# since sign-off's slow extraction reads about 0.02 ns off the flow's and
+# the denser TopMetal1 grid took the first trial route to +0.007 ns. The
+# last detailed route puts back the metal patches that extraction drops.
+set hold_margin  0.10
+set setup_margin 0.05
+set rc_rules     $platform/rcx_patterns.rules
 
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]
+repair_extracted_timing $setup_margin $hold_margin $rc_rules
+report_scenes "route: after repair"
 
 # ----------------------------------------------------------------------------
 # Slew and capacitance with margin
@@ -81,7 +87,7 @@ global_route -end_incremental
 detailed_route -droute_time_limit $route_time_limit -verbose 1
 set drc_count      [router_violations [stage_path route drc.rpt]]
 set antenna_count  [check_antennas -report_file [stage_path route antenna.rpt]]
-set wiring_faults  [check_wiring]
+set wiring_faults  [wiring_fault_count]
 
 # ----------------------------------------------------------------------------
 # Database and reports

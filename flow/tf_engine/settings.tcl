@@ -47,7 +47,9 @@ set pin_inset            10.0
 # thin layers, so the straps stay narrow. The drop is mostly along the
 # Metal1 rails, so the pitch was brought from 75.6 to 50.4 um and the first
 # strap to 6.3 um from the edge, which took the worst drop from 0.40 to
-# 0.16% at no cost in overflow.
+# 0.16% at no cost in overflow. A trial at 37.8 um, with hold also repaired
+# in shift, routed at +0.007 ns of setup against +0.057 ns before, and the
+# top feeds every strap along its length, so the pitch stays.
 set rail_width           0.44
 set strap_layer          TopMetal1
 set strap_width          2.2
@@ -63,10 +65,10 @@ set sram_strap_spacing   4.0
 set sram_strap_pitch     12.0
 set sram_strap_offset    3.0
 
-# Static drop at full load, against the 1.2 V supply
+# Static drop at the measured full load, against the 1.2 V supply
 set supply_voltage       1.2
-set engine_power_mw      100.0
-set ir_limit_pct         0.6
+set engine_power_mw      187.0
+set ir_limit_pct         0.5
 set ir_source_step       10.0
 set ir_stage             place
 

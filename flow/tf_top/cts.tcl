@@ -8,7 +8,7 @@ source flow/common/reports.tcl
 source flow/common/closure.tcl
 source flow/common/floorplan.tcl
 source flow/tf_top/settings.tcl
-source flow/tf_top/scenes.tcl
+source flow/common/scenes.tcl
 
 set started [clock seconds]
 load_stage groute

@@ -6,10 +6,11 @@
 source flow/common/load.tcl
 source flow/common/reports.tcl
 source flow/common/closure.tcl
+source $::env(PNR_HOOKS)
 source flow/common/floorplan.tcl
 source flow/tf_top/settings.tcl
 source flow/tf_top/channel.tcl
-source flow/tf_top/scenes.tcl
+source flow/common/scenes.tcl
 
 set started [clock seconds]
 set ::clock_tree_built 1
@@ -113,8 +114,7 @@ set hold_margin  0.10
 set setup_margin 0.10
 set rc_rules     $platform/rcx_patterns.rules
 
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rc_rules]
+repair_extracted_timing $setup_margin $hold_margin $rc_rules
 report_scenes "route: after repair"
 
 # ----------------------------------------------------------------------------
@@ -157,7 +157,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 
 set drc_count      [router_violations [stage_path route drc.rpt]]
 set antenna_count  [check_antennas -report_file [stage_path route antenna.rpt]]
-set wiring_faults  [check_wiring]
+set wiring_faults  [wiring_fault_count]
 
 # ----------------------------------------------------------------------------
 # Database and reports
