@@ -48,7 +48,7 @@ set pin_inset            10.0
 # Metal1 rails, so the pitch was brought from 75.6 to 50.4 um and the first
 # strap to 6.3 um from the edge, which took the worst drop from 0.40 to
 # 0.16% at no cost in overflow. A trial at 37.8 um, with hold also repaired
-# in shift, routed at +0.007 ns of setup against +0.057 ns before, and the
+# in shift, routed at +0.007 ns of setup against +0.051 ns at 50.4 um, and the
 # top feeds every strap along its length, so the pitch stays.
 set rail_width           0.44
 set strap_layer          TopMetal1
