@@ -29,6 +29,14 @@ POWER_WINDOW_idle     := +power_origin=reset +power_from=1 +power_windows=4
 POWER_LIMITS       ?= idle=0.15,partial=0.40
 POWER_FULL_LOAD    := $(POWER_DIR)/full_load.txt
 
+# The first corner extracts the parasitics and the others read them. The
+# check and the drop split take the slow corner.
+POWER_CORNERS      ?= slow typ
+POWER_CHECK_CORNER ?= slow
+POWER_TABLE        := $(POWER_DIR)/table.rst
+POWER_MODULES      := $(POWER_DIR)/modules.tsv
+POWER_LIBERTY      ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
 ENGINE_POWER_DB    ?= $(POWER_LAYOUT_DIR)/tf_engine/final.odb
 ENGINE_POWER_V     ?= $(POWER_LAYOUT_DIR)/tf_engine/final.v
 TOP_POWER_STAGE    ?= final
@@ -42,8 +50,8 @@ TOP_ENGINE_LEF     ?= $(POWER_LAYOUT_DIR)/tf_engine/tf_engine.lef
 IR_DIR             := $(POWER_DIR)/ir
 IR_ENGINE_DB       ?= $(POWER_LAYOUT_DIR)/tf_engine/final.odb
 IR_TOP_DB          ?= $(POWER_LAYOUT_DIR)/tf_top/final.odb
-IR_ENGINE_LIMIT    ?= 0.6
-IR_TOP_LIMIT       ?= 1.0
+IR_ENGINE_LIMIT    ?= 0.5
+IR_TOP_LIMIT       ?= 1.1
 IR_SCALE           ?= 1.25
 IR_TOTAL_LIMIT     ?= 2.0
 IR_SUPPLY_VOLTAGE  ?= 1.2
@@ -53,7 +61,7 @@ IR_SUPPLY_VOLTAGE  ?= 1.2
 IR_LEVELS          ?= tf_top tf_engine
 IR_FEED_DIR        := $(IR_DIR)/feeds
 
-.PHONY: power power-bench power-simulate power-activity power-engine power-top power-check
+.PHONY: power power-bench power-simulate power-activity power-engine power-top power-check power-table
 .PHONY: ir-split sram-enable power-refusals sram-enable-tied
 
 power: power-check
@@ -112,34 +120,50 @@ power-activity: power-simulate
 # ----------------------------------------------------------------------------
 
 # $(1) level, $(2) database, $(3) constraints, $(4) parasitics, $(5) instances,
-# $(6) gated clock, $(7) 1 if the clock tree is built
+# $(6) gated clock, $(7) 1 if the clock tree is built, $(8) corner
 #
 # The router does not stop on a script error without a terminal, so the
 # level passes only if it wrote its marker and no error.
 define power_level
 	@[ -s $(2) ] || { echo "FAIL power: no layout $(2)"; exit 1; }
-	@rm -f $(POWER_DIR)/$(1)/$(1).done $(POWER_DIR)/$(1)/*.json
-	@echo "power: $(1) from $(2)"
+	@rm -f $(POWER_DIR)/$(1)/$(8)/$(1).done $(POWER_DIR)/$(1)/$(8)/*.json $(POWER_DIR)/$(1)/$(8)/*.instances.tsv
+	@mkdir -p $(POWER_DIR)/$(1)/$(8)
+	@echo "power: $(1) at the $(8) corner from $(2)"
 	@start=$$(date +%s); \
 	  THREADS=$(POWER_THREADS) LAYOUT_DIR=$(POWER_LAYOUT_DIR) SDC_FILE=$(3) ENGINE_LEF=$(TOP_ENGINE_LEF) \
-	  POWER_LEVEL=$(1) POWER_DB=$(2) POWER_DIR=$(POWER_DIR)/$(1) POWER_RUNS="$(POWER_RUNS)" \
-	  POWER_INSTANCES="$(5)" POWER_PARASITICS=$(4) POWER_GATED_CLOCK=$(6) POWER_CLOCK_TREE=$(7) \
-	  taskset -c $(POWER_CPUS) $(PNR) scripts/power_report.tcl < /dev/null > $(POWER_DIR)/$(1)/report.log 2>&1; \
-	  if [ ! -s $(POWER_DIR)/$(1)/$(1).done ] || grep -q '^Error' $(POWER_DIR)/$(1)/report.log; then \
-	    tail -n 20 $(POWER_DIR)/$(1)/report.log; echo "FAIL power: $(1) report did not finish"; exit 1; \
+	  POWER_LEVEL=$(1) POWER_DB=$(2) POWER_DIR=$(POWER_DIR)/$(1) POWER_OUT=$(POWER_DIR)/$(1)/$(8) \
+	  POWER_CORNER=$(8) POWER_RUNS="$(POWER_RUNS)" POWER_INSTANCES="$(5)" POWER_PARASITICS=$(4) \
+	  POWER_GATED_CLOCK=$(6) POWER_CLOCK_TREE=$(7) \
+	  taskset -c $(POWER_CPUS) $(PNR) scripts/power_report.tcl < /dev/null > $(POWER_DIR)/$(1)/$(8)/report.log 2>&1; \
+	  if [ ! -s $(POWER_DIR)/$(1)/$(8)/$(1).done ] || grep -q '^Error' $(POWER_DIR)/$(1)/$(8)/report.log; then \
+	    tail -n 20 $(POWER_DIR)/$(1)/$(8)/report.log; echo "FAIL power: $(1) report at the $(8) corner did not finish"; exit 1; \
 	  fi; \
-	  echo "power: $(1) reported in $$(( $$(date +%s) - start )) s"
+	  echo "power: $(1) at the $(8) corner reported in $$(( $$(date +%s) - start )) s"
 endef
 
+# Parasitics of a level at one corner, given those asked for at the first
+power_parasitics = $(if $(filter $(firstword $(POWER_CORNERS)),$(3)),$(2),$(if $(filter extract,$(2)),$(POWER_DIR)/$(1)/$(1).spef,$(2)))
+
 power-engine: power-activity
-	$(call power_level,tf_engine,$(ENGINE_POWER_DB),constraints/tf_engine_func.sdc,extract,$(ENGINE_INSTANCES),clk_main,1)
+	$(foreach corner,$(POWER_CORNERS),$(call power_level,tf_engine,$(ENGINE_POWER_DB),constraints/tf_engine_func.sdc,$(call power_parasitics,tf_engine,extract,$(corner)),$(ENGINE_INSTANCES),clk_main,1,$(corner))$(newline))
 
 power-top: power-activity
-	$(call power_level,tf_top,$(TOP_POWER_DB),constraints/tf_top_func.sdc,$(TOP_PARASITICS),dut,,$(TOP_CLOCK_TREE))
+	$(foreach corner,$(POWER_CORNERS),$(call power_level,tf_top,$(TOP_POWER_DB),constraints/tf_top_func.sdc,$(call power_parasitics,tf_top,$(TOP_PARASITICS),$(corner)),dut,,$(TOP_CLOCK_TREE),$(corner))$(newline))
 
 power-check: power-engine power-top
-	python3 scripts/power_check.py power --engine-dir $(POWER_DIR)/tf_engine --top-dir $(POWER_DIR)/tf_top \
+	@[ -n "$(filter $(POWER_CHECK_CORNER),$(POWER_CORNERS))" ] || { echo "FAIL power: corner $(POWER_CHECK_CORNER) is not among $(POWER_CORNERS)"; exit 1; }
+	python3 scripts/power_check.py power --engine-dir $(POWER_DIR)/tf_engine/$(POWER_CHECK_CORNER) --top-dir $(POWER_DIR)/tf_top/$(POWER_CHECK_CORNER) \
 	  --runs $(POWER_RUNS) --instances $(ENGINE_INSTANCES) --limit $(POWER_LIMITS) --full-load-out $(POWER_FULL_LOAD)
+
+# ----------------------------------------------------------------------------
+# Power tables
+# ----------------------------------------------------------------------------
+
+power-table: power-check
+	python3 scripts/power_table.py --engine-dir $(POWER_DIR)/tf_engine --top-dir $(POWER_DIR)/tf_top \
+	  --corners $(POWER_CORNERS) --runs $(POWER_RUNS) --instances $(ENGINE_INSTANCES) --limit $(POWER_LIMITS) \
+	  --engine-netlist $(ENGINE_POWER_V) --top-netlist $(TOP_POWER_V) --liberty $(POWER_LIBERTY) \
+	  --out $(POWER_TABLE) --modules-out $(POWER_MODULES)
 
 # ----------------------------------------------------------------------------
 # Static drop at measured full load

@@ -6,9 +6,12 @@
 source flow/common/load.tcl
 source flow/$::env(POWER_LEVEL)/settings.tcl
 
-set out_dir   $::env(POWER_DIR)
-set runs      $::env(POWER_RUNS)
-set instances $::env(POWER_INSTANCES)
+set activity_dir $::env(POWER_DIR)
+set out_dir      [expr {[info exists ::env(POWER_OUT)] ? $::env(POWER_OUT) : $activity_dir}]
+set corner       [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "slow"}]
+set runs         $::env(POWER_RUNS)
+set instances    $::env(POWER_INSTANCES)
+file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
 # Design and constraints
@@ -18,7 +21,7 @@ set instances $::env(POWER_INSTANCES)
 set ::clock_tree_built $::env(POWER_CLOCK_TREE)
 
 read_db $::env(POWER_DB)
-read_slow_libraries
+read_corner_libraries $corner
 read_constraints
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -28,12 +31,54 @@ if {$::clock_tree_built} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-if {$::env(POWER_PARASITICS) eq "extract"} {
+# A second corner reads the SPEF that the first one extracted. The
+# extraction rules have one RC corner, so both library corners see the same
+# wires.
+set parasitics $::env(POWER_PARASITICS)
+if {$parasitics eq "extract"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out_dir/$level.spef
-  read_spef $out_dir/$level.spef
+  write_spef $activity_dir/$level.spef
+  read_spef $activity_dir/$level.spef
+} elseif {[file extension $parasitics] eq ".spef"} {
+  read_spef $parasitics
 } else {
   estimate_parasitics -global_routing
+}
+
+# ----------------------------------------------------------------------------
+# Instance classes
+# ----------------------------------------------------------------------------
+
+# A cell whose outputs all carry a clock is part of the clock tree, which
+# takes in the clock gates, buffers and inverters. Cells of no power
+# (fill, decap, tap) are left out of the instance tables.
+set macro_masters [concat $::sram_masters [expr {[info exists ::engine_master] ? $::engine_master : {}}]]
+set classified {}
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {[lsearch -exact $macro_masters $master] >= 0} {
+    lappend classified $cell $master macro
+    continue
+  }
+  set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
+  if {[llength $outputs] == 0} {
+    continue
+  }
+  set clocked 1
+  foreach pin $outputs {
+    if {[llength [get_property $pin clocks]] == 0} {
+      set clocked 0
+      break
+    }
+  }
+  if {$clocked} {
+    set class clock
+  } elseif {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+    set class sequential
+  } else {
+    set class combinational
+  }
+  lappend classified $cell $master $class
 }
 
 # ----------------------------------------------------------------------------
@@ -52,7 +97,7 @@ if {$gated_clock ne ""} {
 
 foreach run $runs {
   foreach instance $instances {
-    set base $out_dir/$run.$instance
+    set base $activity_dir/$run.$instance
     source $base.tcl
 
     if {$gated_clock ne ""} {
@@ -70,20 +115,30 @@ foreach run $runs {
       set period 0.0
     }
 
-    report_power -format json -digits 4 > $base.json
-    report_power -digits 4 > $base.rpt
-    set summary [open $base.clock w]
+    set result $out_dir/$run.$instance
+    report_power -format json -digits 4 > $result.json
+    report_power -digits 4 > $result.rpt
+
+    set table [open $result.instances.tsv w]
+    puts $table "instance\tcell\tclass\tinternal_w\tswitching_w\tleakage_w"
+    foreach {cell master class} $classified {
+      lassign [sta::instance_power $cell [sta::cmd_scene]] internal switching leakage
+      puts $table [join [list [get_full_name $cell] $master $class $internal $switching $leakage] \t]
+    }
+    close $table
+
+    set summary [open $result.clock w]
     puts $summary [format "clock_period_ns %.4f" $period]
     puts $summary [format "clock_edges %d" $activity_clock_edges]
     puts $summary [format "window_ns %.3f" $activity_window_ns]
     puts $summary [format "registers %d" $activity_registers]
     puts $summary [format "registers_matched %d" $activity_registers_matched]
     close $summary
-    puts "power: $run $instance done"
+    puts "power: $run $instance $corner done"
   }
 }
 
 # The marker goes last, since its presence marks the level as done.
 set marker [open $out_dir/$level.done w]
-puts $marker "$runs / $instances"
+puts $marker "$corner / $runs / $instances"
 close $marker
