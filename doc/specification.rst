@@ -206,7 +206,9 @@ updates. After a reset, and after a window with nothing to fit, the fit's
 reads are over at once. Because the deadline
 comes 41 cycles before the earliest tick, the reads are always over by the
 tick, and at the tick the other bank becomes the filling bank with its
-copies in place.
+copies in place. A tick that comes while the reads are still going on,
+which the dispatcher's tick spacing never gives, clears the map of the
+bank that starts filling, which then holds no copies.
 
 Copies are ordinary hits for the fit. They seed candidates, suppress layer-1
 seeds and fill roads like any other hit. A hit of the new window on a wire
@@ -506,7 +508,7 @@ beside the gate. The gate is open while any of these holds:
 
 - ``rst_main_n`` asserted, and for 16 cycles after its release
 - a hit waiting for the engine in the dispatcher
-- the engine busy (a fit whose hit-bank reads are not yet over and whose
+- the engine busy (a fit whose hit-bank reads are not yet over or whose
   copy clear is not yet done, candidates in progress, or segments to send)
 - cycles 508 to 3 around each window tick
 - a parameter write or status read pending for the engine
@@ -652,11 +654,13 @@ over four whole windows of its steady part.
 10.4 RTL freeze
 ---------------
 
-The RTL is frozen as of commit 55f9420, whose last change is the reset
-synchronizer's test bypass (run record 2026-12-24-engine-signoff.rst). The
-outlines of section 10.1 and 10.2 are fixed with it. A later RTL change
-needs its reason from a report, review or test, and a new run of every
-level.
+The RTL was frozen as of commit 55f9420, whose last change is the reset
+synchronizer's test bypass. The outlines of section 10.1 and 10.2 are fixed
+with it. A later RTL change needs its reason from a report, review or test,
+and a new run of every level. One change followed: the window overlap of
+section 5.1 and the event-time rule of section 5.5, whose reason is case S2
+of the design review (a muon that straddles a tick is split). It adds 622
+flops and about 4,800 cells to an engine, within the frozen outline.
 
 11 Open items
 =============

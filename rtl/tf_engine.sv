@@ -145,6 +145,7 @@ module tf_engine #(
   logic        inc_window_late;
   logic        inc_segment;
   logic        inc_seg_rejected;
+  logic        inc_seg_outside;
 
   tf_engine_regs u_regs (
     .clk              (clk),
@@ -180,8 +181,27 @@ module tf_engine #(
     .inc_road_extra   (inc_road_extra),
     .inc_window_late  (inc_window_late),
     .inc_segment      (inc_segment),
-    .inc_seg_rejected (inc_seg_rejected)
+    .inc_seg_rejected (inc_seg_rejected),
+    .inc_seg_outside  (inc_seg_outside)
   );
+
+  // event-time limits of the window
+  logic [17:0] vdrift_3;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [18:0] vdrift_3_negative;
+  logic [19:0] vdrift_13;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [13:0] time_low;
+  logic [13:0] time_high;
+
+  assign vdrift_3          = {1'b0, vdrift, 1'b0} + 18'(vdrift);
+  assign vdrift_3_negative = 19'd0 - 19'(vdrift_3);
+  assign vdrift_13         = {1'b0, vdrift, 3'd0} + {2'd0, vdrift, 2'd0} + 20'(vdrift);
+
+  always_ff @(posedge clk) begin
+    time_low  <= {{2{vdrift_3_negative[18]}}, vdrift_3_negative[18:7]};
+    time_high <= {1'b0, vdrift_13[19:7]};
+  end
 
   // ==========================================================================
   // Memory BIST
@@ -240,32 +260,40 @@ module tf_engine #(
   logic [7:0]   buffer_write_addr;
   logic [31:0]  buffer_write_data;
   logic [31:0]  buffer_write_mask;
+  logic         buffer_copy_req;
+  logic [31:0]  buffer_copy_data;
   logic         fill_bank;
   logic         swap;
   logic [287:0] read_map;
+  logic         copy_pending;
 
   logic         hit_read_req;
   logic [7:0]   hit_read_addr;
   logic [31:0]  hit_read_data;
+  logic         hit_reads_done;
 
   tf_ingress u_ingress (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .clear        (clear),
-    .hit_valid    (in_hit_valid),
-    .hit_tick     (in_hit_tick),
-    .hit_layer    (in_hit_layer),
-    .hit_wire     (in_hit_wire),
-    .hit_time     (in_hit_time),
-    .write_req    (buffer_write_req),
-    .write_addr   (buffer_write_addr),
-    .write_data   (buffer_write_data),
-    .write_mask   (buffer_write_mask),
-    .fill_bank    (fill_bank),
-    .swap         (swap),
-    .read_map     (read_map),
-    .hit_accepted (inc_hit_accepted),
-    .hit_repeated (inc_hit_repeated)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (clear),
+    .fit_reads_done (hit_reads_done),
+    .hit_valid      (in_hit_valid),
+    .hit_tick       (in_hit_tick),
+    .hit_layer      (in_hit_layer),
+    .hit_wire       (in_hit_wire),
+    .hit_time       (in_hit_time),
+    .write_req      (buffer_write_req),
+    .write_addr     (buffer_write_addr),
+    .write_data     (buffer_write_data),
+    .write_mask     (buffer_write_mask),
+    .copy_req       (buffer_copy_req),
+    .copy_data      (buffer_copy_data),
+    .fill_bank      (fill_bank),
+    .swap           (swap),
+    .read_map       (read_map),
+    .copy_pending   (copy_pending),
+    .hit_accepted   (inc_hit_accepted),
+    .hit_repeated   (inc_hit_repeated)
   );
 
   tf_hit_buffer u_hit_buffer (
@@ -276,6 +304,8 @@ module tf_engine #(
     .write_addr (buffer_write_addr),
     .write_data (buffer_write_data),
     .write_mask (buffer_write_mask),
+    .copy_req   (buffer_copy_req),
+    .copy_data  (buffer_copy_data),
     .read_req   (hit_read_req),
     .read_addr  (hit_read_addr),
     .read_data  (hit_read_data),
@@ -438,12 +468,15 @@ module tf_engine #(
     .seed_d              (seed_d),
     .min_hits            (min_hits),
     .cand_max            (cand_max),
+    .time_low            (time_low),
+    .time_high           (time_high),
     .bist_active         (mbist_busy),
     .swap                (swap),
     .read_map            (read_map),
     .hit_read_req        (hit_read_req),
     .hit_read_addr       (hit_read_addr),
     .hit_read_data       (hit_read_data),
+    .hit_reads_done      (hit_reads_done),
     .store_read_req      (store_read_req),
     .store_read_slot     (store_read_slot),
     .store_read_free     (store_read_free),
@@ -487,7 +520,8 @@ module tf_engine #(
     .inc_road_extra      (inc_road_extra),
     .inc_window_late     (inc_window_late),
     .inc_segment         (inc_segment),
-    .inc_seg_rejected    (inc_seg_rejected)
+    .inc_seg_rejected    (inc_seg_rejected),
+    .inc_seg_outside     (inc_seg_outside)
   );
 
   // ==========================================================================
@@ -495,7 +529,8 @@ module tf_engine #(
   // ==========================================================================
 
   // A tick takes three cycles to reach the manager, and busy covers them so
-  // that the branch clock gate never closes under it.
+  // that the branch clock gate never closes under it. Busy also holds until
+  // the other bank has been cleared for copies after the fit's last read.
   logic tick_passing;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -516,7 +551,7 @@ module tf_engine #(
       bist_done <= mbist_done & in_bist_run;
       bist_fail <= mbist_fail & mbist_done & in_bist_run;
       tick_passing <= in_hit_tick;
-      eng_busy  <= busy | in_hit_tick | tick_passing | swap;
+      eng_busy  <= busy | in_hit_tick | tick_passing | swap | copy_pending;
     end
   end
 

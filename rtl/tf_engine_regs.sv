@@ -46,7 +46,8 @@ module tf_engine_regs (
   input  logic        inc_road_extra,
   input  logic        inc_window_late,
   input  logic        inc_segment,
-  input  logic        inc_seg_rejected
+  input  logic        inc_seg_rejected,
+  input  logic        inc_seg_outside
 );
 
   // ==========================================================================
@@ -115,6 +116,7 @@ module tf_engine_regs (
   logic [15:0] count_windows_late;
   logic [15:0] count_segments;
   logic [15:0] count_seg_rejected;
+  logic [15:0] count_seg_outside;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,6 +131,7 @@ module tf_engine_regs (
       count_windows_late  <= '0;
       count_segments      <= '0;
       count_seg_rejected  <= '0;
+      count_seg_outside   <= '0;
     end else begin
       if (inc_window)             count_window        <= count_window + 16'd1;
       if (inc_update)             count_updates       <= count_updates + 32'd1;
@@ -141,6 +144,7 @@ module tf_engine_regs (
       if (inc_window_late)        count_windows_late  <= count_windows_late + 16'd1;
       if (inc_segment)            count_segments      <= count_segments + 16'd1;
       if (inc_seg_rejected)       count_seg_rejected  <= count_seg_rejected + 16'd1;
+      if (inc_seg_outside)        count_seg_outside   <= count_seg_outside + 16'd1;
     end
   end
 
@@ -167,7 +171,7 @@ module tf_engine_regs (
       4'd12:   status_word = count_segments;
       4'd13:   status_word = count_seg_rejected;
       4'd14:   status_word = {7'd0, slots_free};
-      default: status_word = 16'd0;
+      default: status_word = count_seg_outside;
     endcase
   end
 

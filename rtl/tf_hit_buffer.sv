@@ -15,6 +15,10 @@ module tf_hit_buffer (
   input  logic [31:0] write_data,
   input  logic [31:0] write_mask,
 
+  // copy into the other bank
+  input  logic        copy_req,
+  input  logic [31:0] copy_data,
+
   // reading bank
   input  logic        read_req,
   input  logic [7:0]  read_addr,
@@ -36,18 +40,27 @@ module tf_hit_buffer (
   logic [1:0]  bank_req;
   logic [1:0]  bank_we;
   logic [7:0]  bank_addr [2];
+  logic [31:0] bank_wdata [2];
   logic [31:0] bank_rdata [2];
 
+  // A copy shares the address and mask of the hit that it comes with.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       if (fill_bank == b[0]) begin
-        bank_req[b]  = write_req;
-        bank_we[b]   = 1'b1;
-        bank_addr[b] = write_addr;
+        bank_req[b]   = write_req;
+        bank_we[b]    = 1'b1;
+        bank_addr[b]  = write_addr;
+        bank_wdata[b] = write_data;
+      end else if (copy_req) begin
+        bank_req[b]   = 1'b1;
+        bank_we[b]    = 1'b1;
+        bank_addr[b]  = write_addr;
+        bank_wdata[b] = copy_data;
       end else begin
-        bank_req[b]  = read_req;
-        bank_we[b]   = 1'b0;
-        bank_addr[b] = read_addr;
+        bank_req[b]   = read_req;
+        bank_we[b]    = 1'b0;
+        bank_addr[b]  = read_addr;
+        bank_wdata[b] = copy_data;
       end
     end
   end
@@ -59,7 +72,7 @@ module tf_hit_buffer (
       .req       (bank_req[b]),
       .we        (bank_we[b]),
       .addr      (bank_addr[b]),
-      .wdata     (write_data),
+      .wdata     (bank_wdata[b]),
       .wmask     (write_mask),
       .rdata     (bank_rdata[b]),
       .bist_en   (bist_en),
@@ -109,6 +122,11 @@ module tf_hit_buffer (
   assert_no_read_during_bist: assert property (
     @(posedge clk) disable iff (!rst_n)
       !((read_req || write_req) && bist_en)
+  );
+
+  assert_copy_apart: assert property (
+    @(posedge clk) disable iff (!rst_n)
+      copy_req |-> !read_req && !bist_en
   );
   /* verilator lint_on SYNCASYNCNET */
 

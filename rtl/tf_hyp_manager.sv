@@ -19,6 +19,8 @@ module tf_hyp_manager #(
   input  logic [15:0]      seed_d,
   input  logic [3:0]       min_hits,
   input  logic [3:0]       cand_max,
+  input  logic [13:0]      time_low,
+  input  logic [13:0]      time_high,
   input  logic             bist_active,
 
   // ingress
@@ -29,6 +31,7 @@ module tf_hyp_manager #(
   output logic             hit_read_req,
   output logic [7:0]       hit_read_addr,
   input  logic [31:0]      hit_read_data,
+  output logic             hit_reads_done,
 
   // store port A and group release
   output logic             store_read_req,
@@ -85,7 +88,8 @@ module tf_hyp_manager #(
   output logic             inc_road_extra,
   output logic             inc_window_late,
   output logic             inc_segment,
-  output logic             inc_seg_rejected
+  output logic             inc_seg_rejected,
+  output logic             inc_seg_outside
 );
 
   localparam int          CANDS         = 8;
@@ -93,6 +97,7 @@ module tf_hyp_manager #(
   localparam int          SEED_BITS     = 2 * WIRES;
   localparam int          LANE_BITS     = (LANES > 1) ? $clog2(LANES) : 1;
   localparam logic [9:0]  DEADLINE      = 10'd464;
+  localparam logic [9:0]  EARLIEST_TICK = 10'd505;
   localparam int          UPDATE_BOUND  = 36;
 
   // steps from hit A to hit B
@@ -852,6 +857,23 @@ module tf_hyp_manager #(
     end
   end
 
+  // The reads of a fit are over once no job is streaming and none can start,
+  // because every candidate has started its last layer or the deadline has
+  // passed. The swap itself clears the flag, because the banks have already
+  // changed and fit_pending is set only a cycle later.
+  logic reads_left;
+
+  always_comb begin
+    case (fit_state)
+      FIT_IDLE: reads_left = 1'b0;
+      FIT_SEED: reads_left = 1'b1;
+      FIT_RUN:  reads_left = job_valid || (seed_stage != '0) || (!deadline && (cand_unfinished != '0));
+      default:  reads_left = 1'b0;
+    endcase
+  end
+
+  assign hit_reads_done = !swap && !fit_pending && !reads_left;
+
   // lane issue
   logic issue_fire;
 
@@ -933,6 +955,9 @@ module tf_hyp_manager #(
   logic        beat_room;
   logic        output_active;
   logic        segment_kept;
+  logic        segment_hits;
+  logic        segment_inside;
+  logic [13:0] segment_time;
   logic [63:0] segment_word;
 
   // Candidates retire in order while the fit goes on, each as soon as its
@@ -944,11 +969,17 @@ module tf_hyp_manager #(
   assign retire_read   = output_active && (out_state == OUT_READ) && (out_cand != cand_total)
                          && cand_settled[out_cand[2:0]] && !step_b;
   assign retire_cand   = out_cand[2:0];
-  assign segment_kept  = (store_read_data[5:2] >= min_hits);
   assign segment_word  = {store_read_data[127:112], store_read_data[111:100],
                           store_read_data[99:86], store_read_data[25:14],
                           store_read_data[5:2], fit_window};
   assign output_done   = (out_state == OUT_END) && (beat_count == 3'd0);
+
+  // hit count first, then event time
+  assign segment_time   = store_read_data[99:86];
+  assign segment_hits   = (store_read_data[5:2] >= min_hits);
+  assign segment_inside = ($signed(segment_time) >= $signed(time_low))
+                          && ($signed(segment_time) < $signed(time_high));
+  assign segment_kept   = segment_hits && segment_inside;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1086,7 +1117,8 @@ module tf_hyp_manager #(
   assign inc_cand_dropped = drop_pending ? drop_count : 7'd0;
   assign inc_road_extra   = issue_fire && parent[4].road.extra;
   assign inc_segment      = (out_state == OUT_DATA) && segment_kept;
-  assign inc_seg_rejected = (out_state == OUT_DATA) && !segment_kept;
+  assign inc_seg_rejected = (out_state == OUT_DATA) && !segment_hits;
+  assign inc_seg_outside  = (out_state == OUT_DATA) && segment_hits && !segment_inside;
 
   // ==========================================================================
   // Assertions
@@ -1143,6 +1175,18 @@ module tf_hyp_manager #(
   assert_one_hit_reader: assert property (
     @(posedge clk) disable iff (!rst_n)
       !(seed_pop && (step_a || step_b))
+  );
+
+  assert_no_read_after_done: assert property (
+    @(posedge clk) disable iff (!rst_n)
+      hit_reads_done |-> !hit_read_req
+  );
+
+  // A tick before the earliest window end cuts the fit short while it may
+  // still be reading, so such a swap is not checked.
+  assert_reads_done_by_swap: assert property (
+    @(posedge clk) disable iff (!rst_n)
+      swap && (fit_cycle >= EARLIEST_TICK) |-> $past(hit_reads_done)
   );
   /* verilator lint_on SYNCASYNCNET */
 
