@@ -105,8 +105,12 @@ estimate_parasitics -placement
 repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
 repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
 buffer_ports -inputs -outputs
+# Repair to zero left lane paths at -0.03 ns once the rows were legalized,
+# so setup keeps the margin of the tree stage.
+set setup_margin 0.05
+
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
