@@ -5,49 +5,342 @@ Rakaposhi-TF: integration notes
 1 The block at chip level
 =========================
 
-``tf_top`` is a hard block for the chamber ASIC. The time-to-digital front
-end, the serializer and the pad ring lie outside it. It is delivered as GDS,
-LEF, Liberty for the slow, typical and fast corners, a netlist, SPEF and the
-SDC of each mode (``func``, ``shift``, ``mbist``). Figures in this document
-that come from a run name that run in runs/.
+``tf_top`` is a hard block for the chamber ASIC, built in IHP SG13G2 for
+160 MHz. It contains four engine partitions (``u_engine0`` to ``u_engine3``)
+in a 2x2 block, the four calibration SRAMs at the west end of the north strip
+and the top's own logic in strips on the west, south and north sides. The
+time-to-digital front end, the serializer and the pad ring lie outside it.
+Ports and registers are given in the interface specification, and figures
+taken from a run name its record in runs/.
 
-2 Clocks
-========
+The outline and layers are given in the following table (floorplan of the
+current layout scripts and the datasheet, section 10).
 
-The block takes ``clk_main`` (160 MHz), ``clk_cfg`` (40 MHz) and
-``clk_test`` (25 MHz) at its southwest corner. They are mutually asynchronous
-inside the block. Port budgets count from the mean clock arrival at the
-port registers, which lies 3.3 to 4.2 ns after the corner pin (the Liberty
-view gives the figure of the release). The front end that drives the hit
-streams and the serializer that takes the segment link must therefore be
-clocked from the chip's clock tree balanced to that latency, so that their
-registers and the block's port registers see one clock edge. The hit inputs
-then need no extra hold delay.
+==============  ===================================================================================
+Item            Value
+==============  ===================================================================================
+Outline         3660.96 x 4398.66 um (16.1 mm2), origin at the southwest corner
+Core            3560.16 x 4297.86 um, 50.4 um from every edge
+Signal routing  Metal2 to TopMetal1, Metal1 inside the cells
+Supply grid     Metal1 rails, TopMetal1 and TopMetal2 straps, Metal5 over the SRAMs
+Core ring       inside the margin, TopMetal2 on the north and south sides, TopMetal1 on the others
+Signal pins     Metal3 on the west edge, Metal4 on the north and south edges, 0.20 x 0.72 um
+Supply taps     TopMetal2 (section 5)
+==============  ===================================================================================
 
-3 Resets and start-up
-=====================
+The abstract blocks every layer from Metal1 to TopMetal2 over the whole
+outline and opens it only at the signal pins. The chip must route nothing
+over the block, on any layer, and connects its supply only at the taps.
 
-The three resets are asserted asynchronously and released synchronously
-inside the block. The minimum lengths are 100 ns for ``rst_main_n`` and
-``rst_cfg_n`` and 160 ns for ``rst_test_n``. The TDC counter of the front end
-must be reset with ``rst_main_n``, so that window n starts at TDC time
-4096 n. SRAM contents are unknown after power-up. Every calibration word must
-be written before hits on its wire are taken; until then such hits are
-dropped and counted.
-
-4 Supplies
-==========
-
-The core ring is fed at five taps per rail, two on the north side, two on the
-south side and one on the east side, on TopMetal2. The static drop limit is
-2% at 1.25 times full-load power, shared as 0.6% in the engines and 1.0% in
-the top.
-
-5 Test
+2 Pins
 ======
 
-Scan has 20 chains at the pins, shifted on ``clk_test`` with ``test_mode``
-and ``scan_en`` high. The TAP follows IEEE 1149.1; its IDCODE carries
-manufacturer code 0, which is to be replaced at integration. Memory BIST
-runs at speed on ``clk_main`` and is started through the TAP or the register
-port.
+2.1 Placement
+-------------
+
+The pins are placed in four regions, given in the following table (pin
+settings of the layout). Distances run along the edge from the southwest
+corner, and the north region starts at the east end of the calibration
+SRAMs. The order inside a region is set anew in every layout, so exact
+positions are read from the LEF of the release.
+
+====================================================  ======  =====  ======================
+Pins                                                  Edge    Layer  Region (um)
+====================================================  ======  =====  ======================
+``clk_main``, ``clk_cfg``, ``rst_main_n``,            south   M4     50.4 to 110.4
+``rst_cfg_n``
+``clk_test``, ``rst_test_n``, ``tap_*``,              south   M4     110.4 to 510.4
+``test_mode``, ``scan_en``, ``scan_in``,
+``scan_out``
+``hit_valid_0`` to ``_3``, ``hit_data_0`` to ``_3``   west    M3     3648.26 to 4348.26
+``seg_*``, ``cfg_*``                                  north   M4     1777.44 to 3610.56
+====================================================  ======  =====  ======================
+
+2.2 Timing budgets
+------------------
+
+Each budget is the time that the chip may use outside the block, counted
+from the mean arrival of its clock at the port registers (section 3). An
+input figure runs from the launching edge to the pin, and an output figure
+from the pin to the capturing edge, setup included. A minimum of 0 ns means
+that the chip's paths must meet hold on their own. The budgets are given in
+the following table (constraints of each mode and the port budgets of the
+sign-off configuration, which agree).
+
+==========================================  ===  ================  ======================  ==================
+Pins                                        Dir  Clock in func     func and mbist (ns)     shift, clk_test
+                                                 and mbist                                 (ns)
+==========================================  ===  ================  ======================  ==================
+``hit_valid_*``, ``hit_data_*``             in   clk_main          0 to 2.50               0 to 2.50
+``seg_ready``                               in   clk_main          0 to 2.80               0 to 2.80
+``seg_valid``, ``seg_data``                 out  clk_main          0 to 2.80               0 to 2.80
+``cfg_req``, ``cfg_we``, ``cfg_addr``,      in   clk_cfg           0 to 12.50              0 to 12.50
+``cfg_wdata``
+``cfg_rdata``, ``cfg_ack``                  out  clk_cfg           0 to 12.50              0 to 12.50
+``tap_tms``, ``tap_tdi``                    in   clk_test          0 to 20.00              0 to 20.00
+``tap_tdo``                                 out  clk_test          0 to 20.00              0 to 20.00
+``scan_in``                                 in   none              at most 31.25, no hold  0 to 20.00
+``scan_out``                                out  none              at most 26.25, no hold  0 to 20.00
+``rst_main_n``, ``rst_cfg_n``,              in   asynchronous      at most 6.25 inside,    at most 20.00
+``rst_test_n``                                                     no hold                 inside, no hold
+``test_mode``, ``scan_en``                  in   static            held at 0               held at 1
+==========================================  ===  ================  ======================  ==================
+
+Outside shift the scan ports carry no data, so their bounds run from the pin
+without clock latency. The reset bounds cover the block's own wires to its
+synchronizers (section 4). ``tap_tdo`` changes after the rising edge of
+``clk_test`` (interface specification, section 3).
+
+The budgets hold for inputs driven as by ``sg13g2_buf_2`` and outputs
+loaded with 20 fF. Clocks, resets, ``test_mode`` and ``scan_en`` are taken
+as driven by ``sg13g2_buf_4``.
+
+3 Clocks
+========
+
+The three clocks are mutually asynchronous inside the block, and every
+crossing between them is synchronized there, so the chip need not relate
+them. Each root has a test multiplexer that puts ``clk_test`` on every flop
+when ``test_mode`` is high. Every clock is constrained with 0.19 ns of setup
+and 0.05 ns of hold uncertainty. The clocks are given in the following
+table. Insertion delay and skew come from the flat timing of the eighth top
+layout (run record "2026-12-24: top clock tree, routing, GDS", section 5),
+and marked cells are taken from the final layout.
+
+========================  ===================  ==================  ==================
+Item                      clk_main             clk_cfg             clk_test
+========================  ===================  ==================  ==================
+Frequency                 160 MHz              40 MHz              25 MHz
+Insertion, slow corner    3.58 to 3.89 ns      **final layout**    **final layout**
+Insertion, fast corner    **see runs record**  **final layout**    **final layout**
+Skew, slow and fast       0.310 and 0.131 ns   **final layout**    **final layout**
+Mean arrival at the       **final layout**     **final layout**    **final layout**
+port registers
+========================  ===================  ==================  ==================
+
+The planned ``clk_main`` insertion delay was 3.3 to 4.2 ns from the pin
+(datasheet, section 10.3), and the measured figure lies inside it.
+
+The port budgets count from the mean clock arrival at the port registers,
+not from the clock pin. In the hand-off constraints each budget names as its
+reference the clock pin of a port register at that arrival. The front end
+that drives the hit streams and the serializer that takes the segment link
+must therefore be clocked from the chip's ``clk_main`` tree balanced to the
+block's insertion delay, so that their registers and the port registers see
+one clock edge. The hit inputs then need no extra hold delay. The register
+port's host and the TAP's driver are clocked the same way on ``clk_cfg``
+and ``clk_test``.
+
+4 Resets and start-up
+=====================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. A port whose domain is in reset accepts no
+transfer. The resets are given in the following table (datasheet,
+section 8.2, and the crossings of the sign-off configuration).
+
+==============  ==========  =======  ===================================================
+Reset           Domain      Minimum  Synchronizer
+==============  ==========  =======  ===================================================
+``rst_main_n``  clk_main    100 ns   one in the north strip and one in the south strip,
+                                     each placed among the registers it clears, and one
+                                     in each engine
+``rst_cfg_n``   clk_cfg     100 ns   one for the clk_cfg side of the register port
+``rst_test_n``  clk_test    160 ns   one for the TAP, which goes to Test-Logic-Reset
+==============  ==========  =======  ===================================================
+
+With ``test_mode`` high every reset pin bypasses its synchronizer and drives
+the flops' clears directly, so that scan controls every clear from the pins.
+
+The TDC counter of the front end must be reset with ``rst_main_n``, so that
+window n starts at TDC time 4096 n (datasheet, section 2.3). Window n takes
+the hits presented in cycles 512n+3 to 512n+514 after the release
+(interface specification, section 1.1). SRAM contents are unknown after
+power-up. Hit intake runs from reset (``CONTROL.RUN`` resets to 1), and a
+hit on a wire whose calibration word has not yet been written is dropped and
+counted in ``HITS_MASKED``. The host must therefore write every calibration
+word, and any fit parameter that differs from its reset value, before the
+front end starts sending hits.
+
+5 Supplies
+==========
+
+5.1 Supply taps
+---------------
+
+The core ring is fed at five taps per rail, two on the north side, two on
+the south side and one on the east side, every one on TopMetal2. VDD is the
+outer ring and VSS the inner one. The north and south taps lie at a quarter
+and three quarters along the engine columns, which draw nearly all of the
+current. The east side of the ring is TopMetal1, so its tap is a TopMetal2
+pad on vias over it, level with the foot of the engines. The taps are given
+in the following table (floorplan of the current layout scripts). The
+figures will be refreshed from the final layout.
+
+.. Tap figures read from build/h5b/layout/tf_top/floorplan.def, the newest
+   floorplan DEF. Refresh them from the final layout's DEF before release.
+
+=================  ======================================  ======================================
+Tap                VDD, corners (um)                       VSS, corners (um)
+=================  ======================================  ======================================
+North, west        (1111.56, 4375.00) (1141.56, 4394.00)   (1111.56, 4351.00) (1141.56, 4370.00)
+North, east        (2767.56, 4375.00) (2797.56, 4394.00)   (2767.56, 4351.00) (2797.56, 4370.00)
+South, west        (1111.56, 5.92) (1141.56, 24.92)        (1111.56, 29.92) (1141.56, 48.92)
+South, east        (2767.56, 5.92) (2797.56, 24.92)        (2767.56, 29.92) (2797.56, 48.92)
+East               (3638.56, 176.72) (3657.56, 206.72)     (3621.94, 176.72) (3633.56, 206.72)
+=================  ======================================  ======================================
+
+The north and south taps are 30 x 19 um and the VDD east tap 19 x 30 um.
+The VSS east tap starts 5 um clear of the last VDD strap, which runs over
+the inner rail, so it is only 11.62 x 30 um.
+
+5.2 Current and drop
+--------------------
+
+The measured full load is 761 mW at the slow corner (datasheet,
+section 10.3), which is 2 to 3 times the planned 250 to 400 mW. At the
+1.2 V supply each rail carries about 0.63 A at full load and 0.79 A at
+1.25 times full load. The static drop budget is counted from the taps, so the chip's own
+network must deliver the supply there. The split is given in the following
+table (datasheet, section 10.3), and it is not yet met (section 8).
+
+=========================  ==============  ================
+Part                       Share           At 1.2 V
+=========================  ==============  ================
+Limit at 1.25 x full load  2.0%            24.0 mV
+Total at full load         1.6%            19.2 mV
+Inside an engine           0.5%            6.0 mV
+In the top                 1.1%            13.2 mV
+=========================  ==============  ================
+
+6 Test
+======
+
+The block has three timed modes, set by the static pins ``test_mode`` and
+``scan_en`` (datasheet, section 9). Both are low in func and in mbist, which
+runs memory BIST on the functional clocks, and both are high in shift, where
+``clk_test`` clocks every flop.
+
+6.1 Memory BIST
+---------------
+
+Memory BIST runs March C- at speed on ``clk_main`` over all 28 macros
+(datasheet, section 7). It is started either through the register port, by
+writing 1 to ``CONTROL.BIST_START``, or through the TAP, by loading 1 into
+the ``BIST_START`` data register (interface specification, sections 2
+and 3). Entry stops hit intake, and the hits that arrive are counted in
+``HITS_STOPPED``. The top waits at most 4096 cycles for the engines'
+results, so BIST always ends. The result is read in the following places.
+
+=============================  ==================================================================================
+Register                       Content
+=============================  ==================================================================================
+``STATUS``, register port      ``BIST_BUSY``, ``BIST_DONE``, ``BIST_FAIL``, ``CLEARED``, engine failures 11:8
+``BIST_STATUS``, TAP           busy, done, fail, cleared, engine failures 7:4
+=============================  ==================================================================================
+
+BIST leaves every word at zero and clears all valid state, so the host must
+write the calibration words again before hits are sent. A ``rst_test_n``
+pulse during BIST does not stop it.
+
+6.2 Scan
+--------
+
+Scan has 20 chains of mux-D flops at the pins. Engine k drives
+``scan_out[4k+3:4k]`` from ``scan_in[4k+3:4k]``, and the top's own chains
+use bits 19 to 16. Shift is run with ``test_mode`` and ``scan_en`` high on
+``clk_test`` at up to 25 MHz, with the budgets of section 2.2. The TAP and
+the first stages of the reset synchronizers lie outside the chains. All 20
+chains were seen to shift on the eighth top layout (run record
+"2026-12-24: top clock tree, routing, GDS", section 5). The chain lengths
+are **from final layout**.
+
+6.3 Test access port
+--------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It is
+clocked by ``clk_test`` (there is no separate TCK pin) and reset by
+``rst_test_n``. The instructions are given in the following table, and
+their data registers in the interface specification, section 3.
+
+======  ===============  ======================================================
+Code    Instruction      Use
+======  ===============  ======================================================
+0001    ``IDCODE``       32-bit code 0x10000001, manufacturer code 0
+0100    ``BIST_START``   a change of the bit from 0 to 1 starts memory BIST
+0101    ``BIST_STATUS``  captures the BIST result
+1111    ``BYPASS``       bypass, also taken by every unused code
+======  ===============  ======================================================
+
+The IDCODE is held in the block's netlist, so a manufacturer code assigned
+at integration needs a new layout of the top.
+
+7 Hand-off views
+================
+
+``make handoff`` writes the views of the routed block to
+``build/handoff/tf_top/`` and those of the engine to
+``build/handoff/tf_engine/``. The views of the top are given in the
+following table.
+
+=============================  ===================================================
+File                           Content
+=============================  ===================================================
+``tf_top.gds``                 layout, engines merged in
+``tf_top.lef``                 abstract, every layer blocked, openings at the
+                               signal pins
+``tf_top_slow.lib``            timing view, 1.08 V and 125 C
+``tf_top_typ.lib``             timing view, 1.20 V and 25 C
+``tf_top_fast.lib``            timing view, 1.32 V and -40 C
+``tf_top.v``                   routed netlist, engines as ``tf_engine`` instances
+``tf_top.spef``                parasitics of the top, engines as instances
+``tf_top_func.sdc``,           constraints of each mode, written flat with
+``tf_top_shift.sdc``,          propagated clocks and the port budgets resolved
+``tf_top_mbist.sdc``           against the built tree
+=============================  ===================================================
+
+The timing views are written from the extracted layout with propagated
+clocks, so their arcs carry the insertion delay, and with ``scan_en`` free
+for the scan arcs. Flat timing also needs ``tf_engine.v`` and
+``tf_engine.spef`` from the engine's folder. The layout's rules have one
+nominal extraction corner, so there is one SPEF per level.
+
+8 Known limits and open items
+=============================
+
+The supply drop is not met. The measured figures are given in the following
+table, with the limit in force at each run (the top's share is 1.1% now).
+
+=================================  ==========  ==========  =======  ============================
+Analysis                           VDD         VSS         Limit    Source
+=================================  ==========  ==========  =======  ============================
+Sign-off of the eighth layout,     1.358%      1.210%      1.0%     excerpt of the last whole
+fed at four TopMetal2 taps a rail  (16.3 mV)   (14.5 mV)            sign-off run of tf_top
+Own check at 761 mW, top, five     5.0%        none        1.0%     open sign-off items
+taps a rail
+Same, whole ring at the supply     0.41%       none        1.0%     open sign-off items
+Own check, engine at 187 mW        0.636%      none        0.6%     open sign-off items
+Current taps, all on TopMetal2     **see runs  **see runs  1.1%     **final layout**
+                                   record**    record**
+=================================  ==========  ==========  =======  ============================
+
+The east taps of the eighth layout were on TopMetal1 and were not read as
+sources. More taps would change the supply requirement of section 5. The
+other items that affect integration are listed below.
+
+- The top is not signed off. Its last whole run failed on crossings and
+  drop (record "2026-12-24: top clock tree, routing, GDS", section 6). The
+  crossing entry added since passed 15 of 15, and the engine level is open.
+- The abstract's TopMetal2 blockage covers the tap shapes as well, so the
+  chip's connection to the taps must be checked against it.
+- The SPEF comes from the nominal extraction only, while the sign-off's
+  slow corner has 1.12 times the nominal capacitance (same record,
+  section 5).
+- The kit's extra DRC rules are not run at this size, so the chip's own run
+  must cover the block.
+- Only shift is timed among the test modes. Capture, with ``test_mode`` high
+  and ``scan_en`` low, has no constraints of its own.
+- The IDCODE carries manufacturer code 0 (section 6.3).
+- A muon whose hits straddle a window tick is split between the windows,
+  and fits near a boundary can be sent by both windows or by neither. The
+  merge removes duplicates only within one window (datasheet, section 11).
