@@ -210,11 +210,67 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Engine columns
+set dbu [$block getDbUnitsPerMicron]
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+set columns [dict create]
+foreach inst $engines {
+  if {[$inst getOrient] ni {R0 MX}} {
+    error "floorplan: [$inst getName] is placed [$inst getOrient], which the engine straps do not follow"
+  }
+  set outline [$inst getBBox]
+  set x [$outline xMin]
+  if {![dict exists $columns $x]} {
+    dict set columns $x [list $outline [$outline yMin] [$outline yMax] {}]
+  }
+  lassign [dict get $columns $x] first y1 y2 members
+  dict set columns $x [list $first [expr {min($y1, [$outline yMin])}] \
+    [expr {max($y2, [$outline yMax])}] [concat $members [list $inst]]]
+}
+
+proc pin_columns {master net_name} {
+  set found {}
+  foreach mpin [[$master findMTerm $net_name] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "TopMetal1"} {
+        lappend found [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $found]
+}
+
+set engine_cell [[ord::get_db] findMaster $engine_master]
+set engine_pins [dict create VDD [pin_columns $engine_cell VDD] VSS [pin_columns $engine_cell VSS]]
+set reach   [dbu $engine_strap_reach]
+set gap     [dbu $ring_spacing]
+set columns_x1 [lindex [lsort -integer [dict keys $columns]] 0]
+set columns_y1 [tcl::mathfunc::min {*}[lmap {x column} $columns {lindex $column 1}]]
+set columns_y2 [tcl::mathfunc::max {*}[lmap {x column} $columns {lindex $column 2}]]
+
+# The TopMetal1 straps start under the first ground pin of the west column,
+# so that every engine strap lands on one of them in the halos.
+set core      [$block getCoreArea]
+set first_pin [lindex [dict get $engine_pins VSS] 0 0]
+set strap_offset [expr {fmod(($columns_x1 + $first_pin - [$core xMin]) / double($dbu), $strap_pitch)}]
+
+# pdngen runs TopMetal2 east to west, which would cross the engine straps.
+# A blockage over the engine columns keeps it to the strips while it runs.
+set tech     [[ord::get_db] getTech]
+set top_layer  [$tech findLayer TopMetal2]
+set side_layer [$tech findLayer TopMetal1]
+set engine_keepout [odb::dbObstruction_create $block $top_layer \
+  [expr {$columns_x1 - [dbu $engine_strap_width] - $gap}] [expr {$columns_y1 - $reach - $gap}] \
+  [[$block getDieArea] xMax] [expr {$columns_y2 + $reach + $gap}]]
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
   -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
   -pitch $strap_pitch -offset $strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $power_strap_width -spacing $power_strap_spacing \
   -pitch $power_strap_pitch -offset $power_strap_offset -extend_to_core_ring
@@ -227,20 +283,213 @@ add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -spacing $sram_
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-# The engines bring their supplies up as TopMetal1 pins; the TopMetal2
-# straps that cross them only need the vias.
-define_pdn_grid -name engine -macro -cells $engine_master -voltage_domains CORE
-add_pdn_connect -grid engine -layers {TopMetal1 TopMetal2}
-
 pdngen
+odb::dbObstruction_destroy $engine_keepout
 
 # ----------------------------------------------------------------------------
-# Supply taps
+# Engine straps
 # ----------------------------------------------------------------------------
 
-# Each rail is fed at five taps, two on the north side, two on the south and
-# one on the east, so that the drop analysis sees the package's feeds and
-# not a ring held at the supply all round.
+# TopVia2 arrays filling a TopMetal1 to TopMetal2 overlap. Long overlaps are
+# cut into pieces, so that the drop analysis joins the layers all along them
+# and not only at one centre.
+#
+# The cuts of every array lie on a 1.96 um grid, anchored at the die origin
+# in y and at the centre of its strap in x, so that the pieces of one strap
+# abut at exactly the cut spacing. A cut that would come within 1.06 um of a
+# TopVia2 cut already in place is left out, and the rest of the piece is
+# filled with smaller arrays. This keeps clear of the vias that pdngen puts
+# where its thin TopMetal1 straps cross the ring and the bars. The engine
+# columns are not on the strap pitch to each other, so in the east column
+# those crossings lie off the centre line of the engine straps.
+set via_piece     [dbu 50.0]
+set cut_size      900
+set cut_space     1060
+set cut_pitch     [expr {$cut_size + $cut_space}]
+set cut_enclosure 500
+set cut_bin       [dbu 50.0]
+set cut_layer     [$tech findLayer TopVia2]
+set cut_boxes     [dict create]
+
+proc add_cut_box {x1 y1 x2 y2} {
+  for {set i [expr {$x1 / $::cut_bin}]} {$i <= $x2 / $::cut_bin} {incr i} {
+    for {set j [expr {$y1 / $::cut_bin}]} {$j <= $y2 / $::cut_bin} {incr j} {
+      dict lappend ::cut_boxes $i,$j [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+
+proc near_cut_boxes {x1 y1 x2 y2} {
+  set found {}
+  set reach $::cut_space
+  for {set i [expr {($x1 - $reach) / $::cut_bin}]} {$i <= ($x2 + $reach) / $::cut_bin} {incr i} {
+    for {set j [expr {($y1 - $reach) / $::cut_bin}]} {$j <= ($y2 + $reach) / $::cut_bin} {incr j} {
+      if {![dict exists $::cut_boxes $i,$j]} {
+        continue
+      }
+      foreach box [dict get $::cut_boxes $i,$j] {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx1 < $x2 + $reach && $bx2 > $x1 - $reach && $by1 < $y2 + $reach && $by2 > $y1 - $reach} {
+          lappend found $box
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# First and last grid index whose cut, starting at base + index * pitch,
+# comes closer than the cut spacing to b1..b2
+proc blocked_indices {base b1 b2} {
+  set first [expr {($b1 - $::cut_space - $::cut_size - $base) / $::cut_pitch + 1}]
+  set last  [expr {-((-($b2 + $::cut_space - $base)) / $::cut_pitch) - 1}]
+  return [list $first $last]
+}
+
+proc place_cut_array {swire x_base first_column last_column first_row last_row} {
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set columns [expr {$last_column - $first_column + 1}]
+  set rows    [expr {$last_row - $first_row + 1}]
+  set name "topvia2_${columns}x${rows}"
+  set via [$block findVia $name]
+  if {$via eq "NULL"} {
+    set params [odb::dbViaParams]
+    $params setBottomLayer [$tech findLayer TopMetal1]
+    $params setCutLayer    $::cut_layer
+    $params setTopLayer    [$tech findLayer TopMetal2]
+    $params setXCutSize    $::cut_size
+    $params setYCutSize    $::cut_size
+    $params setXCutSpacing $::cut_space
+    $params setYCutSpacing $::cut_space
+    foreach side {XBottom YBottom XTop YTop} {
+      $params set${side}Enclosure $::cut_enclosure
+    }
+    $params setNumCutCols $columns
+    $params setNumCutRows $rows
+    set via [odb::dbVia_create $block $name]
+    $via setViaParams $params
+  }
+  set cx1 [expr {$x_base + $first_column * $::cut_pitch}]
+  set cy1 [expr {$first_row * $::cut_pitch}]
+  set cx2 [expr {$x_base + $last_column * $::cut_pitch + $::cut_size}]
+  set cy2 [expr {$last_row * $::cut_pitch + $::cut_size}]
+  odb::dbSBox_create $swire $via [expr {($cx1 + $cx2) / 2}] [expr {($cy1 + $cy2) / 2}] STRIPE
+  add_cut_box $cx1 $cy1 $cx2 $cy2
+}
+
+proc via_array {swire anchor x1 y1 x2 y2} {
+  set x_base [expr {$anchor - $::cut_size / 2}]
+  set first_column [expr {-((-($x1 + $::cut_enclosure - $x_base)) / $::cut_pitch)}]
+  set last_column  [expr {($x2 - $::cut_enclosure - $::cut_size - $x_base) / $::cut_pitch}]
+  if {$first_column > $last_column} {
+    return
+  }
+  for {set y $y1} {$y < $y2} {set y [expr {$y + $::via_piece}]} {
+    set top [expr {min($y + $::via_piece, $y2)}]
+    set first_row [expr {-((-($y + $::cut_enclosure)) / $::cut_pitch)}]
+    set last_row  [expr {($top - $::cut_enclosure - $::cut_size) / $::cut_pitch}]
+    if {$first_row > $last_row} {
+      continue
+    }
+
+    # Blocked grid ranges
+    set blocked {}
+    set edges [list $first_row [expr {$last_row + 1}]]
+    set px1 [expr {$x_base + $first_column * $::cut_pitch}]
+    set px2 [expr {$x_base + $last_column * $::cut_pitch + $::cut_size}]
+    set py1 [expr {$first_row * $::cut_pitch}]
+    set py2 [expr {$last_row * $::cut_pitch + $::cut_size}]
+    foreach box [near_cut_boxes $px1 $py1 $px2 $py2] {
+      lassign $box bx1 by1 bx2 by2
+      lassign [blocked_indices $x_base $bx1 $bx2] c1 c2
+      lassign [blocked_indices 0 $by1 $by2] r1 r2
+      set r1 [expr {max($r1, $first_row)}]
+      set r2 [expr {min($r2, $last_row)}]
+      if {$c1 > $last_column || $c2 < $first_column || $r1 > $r2} {
+        continue
+      }
+      lappend blocked [list $c1 $c2 $r1 $r2]
+      lappend edges $r1 [expr {$r2 + 1}]
+    }
+
+    # Free column runs in each band of rows
+    set edges [lsort -integer -unique $edges]
+    for {set band 0} {$band < [llength $edges] - 1} {incr band} {
+      set row1 [lindex $edges $band]
+      set row2 [expr {[lindex $edges [expr {$band + 1}]] - 1}]
+      set in_band {}
+      foreach range $blocked {
+        if {[lindex $range 2] <= $row1 && [lindex $range 3] >= $row2} {
+          lappend in_band $range
+        }
+      }
+      set column $first_column
+      foreach range [lsort -integer -index 0 $in_band] {
+        lassign $range c1 c2
+        if {$c1 > $column} {
+          place_cut_array $swire $x_base $column [expr {min($c1 - 1, $last_column)}] $row1 $row2
+        }
+        set column [expr {max($column, $c2 + 1)}]
+      }
+      if {$column <= $last_column} {
+        place_cut_array $swire $x_base $column $last_column $row1 $row2
+      }
+    }
+  }
+}
+
+# TopVia2 cuts of the grid
+set via_cuts [dict create]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      set name [$via getName]
+      if {![dict exists $via_cuts $name]} {
+        set cuts {}
+        foreach shape [$via getBoxes] {
+          if {[$shape getTechLayer] eq $cut_layer} {
+            lappend cuts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+        if {$cuts ne {}} {
+          set cuts [list \
+            [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 0}]] \
+            [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 1}]] \
+            [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 2}]] \
+            [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 3}]]]
+        }
+        dict set via_cuts $name $cuts
+      }
+      set cuts [dict get $via_cuts $name]
+      if {$cuts ne {}} {
+        lassign [$box getViaXY] x y
+        lassign $cuts cx1 cy1 cx2 cy2
+        add_cut_box [expr {$x + $cx1}] [expr {$y + $cy1}] [expr {$x + $cx2}] [expr {$y + $cy2}]
+      }
+    }
+  }
+}
+
+proc same_net_metal {net layer} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} {
+        lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $found
+}
+
 proc ring_rail {net layer side} {
   set core [[ord::get_db_block] getCoreArea]
   foreach swire [$net getSWires] {
@@ -261,6 +510,107 @@ proc ring_rail {net layer side} {
   error "floorplan: no $side ring rail of [$net getName] on $layer"
 }
 
+# Parts of y1..y2 left after taking out the given intervals
+proc y_pieces {y1 y2 cuts} {
+  set pieces {}
+  set start $y1
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut c1 c2
+    if {$c1 > $start} {
+      lappend pieces [list $start [expr {min($c1, $y2)}]]
+    }
+    set start [expr {max($start, $c2)}]
+    if {$start >= $y2} {
+      break
+    }
+  }
+  if {$start < $y2} {
+    lappend pieces [list $start $y2]
+  }
+  return $pieces
+}
+
+# Each strap runs over one engine pin through both rows of its column and
+# on through the strips to the ring rail of its net, merging with the bars
+# of its net and stopping short of the other net's. In the strips a
+# TopMetal1 strap of the same width lies under it from the engine edge to
+# the ring, narrowed where other TopMetal1 comes near, and carries the
+# current past those gaps.
+set half_width [expr {[dbu $engine_strap_width] / 2}]
+foreach net_name {VDD VSS} {
+  set net    [$block findNet $net_name]
+  set other  [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+  set other_bars   [same_net_metal $other $top_layer]
+  set other_ladder [same_net_metal $other $side_layer]
+  set bottom [lindex [ring_rail $net TopMetal2 south] 1]
+  set top    [lindex [ring_rail $net TopMetal2 north] 3]
+  set swire  [odb::dbSWire_create $net ROUTED]
+  dict for {x column} $columns {
+    lassign $column outline y1 y2 members
+    foreach pin [dict get $engine_pins $net_name] {
+      lassign $pin pin_x1 pin_x2
+      set centre [expr {$x + ($pin_x1 + $pin_x2) / 2}]
+      set sx1 [expr {$centre - $half_width}]
+      set sx2 [expr {$centre + $half_width}]
+
+      set crossings {}
+      foreach box $other_bars {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx1 < $sx2 && $bx2 > $sx1 && $by2 > $bottom && $by1 < $top} {
+          lappend crossings [list [expr {$by1 - $gap}] [expr {$by2 + $gap}]]
+        }
+      }
+      set segments [y_pieces $bottom $top $crossings]
+      foreach segment $segments {
+        odb::dbSBox_create $swire $top_layer $sx1 [lindex $segment 0] $sx2 [lindex $segment 1] STRIPE
+      }
+
+      # TopMetal1 under the strap, strip by strip
+      set pieces [list [list $bottom [expr {$y1 - $gap}]] [list [expr {$y2 + $gap}] $top]]
+      foreach piece $pieces {
+        lassign $piece py1 py2
+        set tx1 $sx1
+        set tx2 $sx2
+        foreach box $other_ladder {
+          lassign $box ox1 oy1 ox2 oy2
+          if {$oy1 < $py2 + $gap && $oy2 > $py1 - $gap && $ox1 < $tx2 + $gap && $ox2 > $tx1 - $gap} {
+            if {$ox1 + $ox2 > 2 * $centre} {
+              set tx2 [expr {min($tx2, $ox1 - $gap)}]
+            } else {
+              set tx1 [expr {max($tx1, $ox2 + $gap)}]
+            }
+          }
+        }
+        if {$tx2 - $tx1 < [dbu 4.0]} {
+          error "floorplan: no room for $net_name TopMetal1 under the strap at [expr {$centre / $dbu}] um"
+        }
+        odb::dbSBox_create $swire $side_layer $tx1 $py1 $tx2 $py2 STRIPE
+        foreach segment $segments {
+          set oy1 [expr {max([lindex $segment 0], $py1)}]
+          set oy2 [expr {min([lindex $segment 1], $py2)}]
+          if {$oy1 >= $oy2} {
+            continue
+          }
+          via_array $swire $centre $tx1 $oy1 $tx2 $oy2
+        }
+      }
+
+      foreach inst $members {
+        set bounds [$inst getBBox]
+        via_array $swire $centre [expr {$x + $pin_x1}] [$bounds yMin] [expr {$x + $pin_x2}] [$bounds yMax]
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Supply taps
+# ----------------------------------------------------------------------------
+
+# Each rail is fed at five taps, two on the north side, two on the south and
+# one on the east, so that the drop analysis sees the package's feeds and
+# not a ring held at the supply all round. The sign-off feeds a net only on
+# the highest layer of its pins, so every tap lies on TopMetal2.
 # The kit draws on a 5 nm grid, and a tap centred at a share of the core
 # came off it (32 markers of topmetal2_pin_Offgrid in the first DRC run).
 proc on_grid {value} {
@@ -274,11 +624,14 @@ proc add_tap {bterm layer x1 y1 x2 y2} {
   $pin setPlacementStatus FIRM
 }
 
-set tech       [[ord::get_db] getTech]
-set top_layer  [$tech findLayer TopMetal2]
-set side_layer [$tech findLayer TopMetal1]
-set tap_half   [expr {round($ring_tap_length * [$block getDbUnitsPerMicron] / 2)}]
-set core       [$block getCoreArea]
+# The north and south taps sit at a quarter and three quarters of the
+# engine columns, which draw nearly all of the current. The east side of
+# the ring is TopMetal1, so its tap is a TopMetal2 pad on vias, level with
+# the foot of the engines. The ground pad starts 5 um clear of the last
+# power strap, which runs over the inner rail.
+set tap_length [dbu $ring_tap_length]
+set tap_half   [expr {$tap_length / 2}]
+set columns_x2 [[$block getCoreArea] xMax]
 foreach net_name {VDD VSS} {
   set net   [$block findNet $net_name]
   set bterm [odb::dbBTerm_create $net $net_name]
@@ -286,14 +639,24 @@ foreach net_name {VDD VSS} {
   $bterm setSigType [$net getSigType]
   foreach side {north south} {
     lassign [ring_rail $net TopMetal2 $side] x1 y1 x2 y2
-    foreach share {0.33 0.67} {
-      set centre [on_grid [expr {[$core xMin] + round($share * [$core dx])}]]
+    foreach share {0.25 0.75} {
+      set centre [on_grid [expr {$columns_x1 + round($share * ($columns_x2 - $columns_x1))}]]
       add_tap $bterm $top_layer [expr {$centre - $tap_half}] $y1 [expr {$centre + $tap_half}] $y2
     }
   }
   lassign [ring_rail $net TopMetal1 east] x1 y1 x2 y2
-  set centre [on_grid [expr {[$core yMin] + [$core dy] / 2}]]
-  add_tap $bterm $side_layer $x1 [expr {$centre - $tap_half}] $x2 [expr {$centre + $tap_half}]
+  set tap_y1 [on_grid [expr {$columns_y1 - $reach}]]
+  set tap_y2 [expr {$tap_y1 + $tap_length}]
+  foreach box [same_net_metal [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]] $top_layer] {
+    lassign $box bx1 by1 bx2 by2
+    if {$by1 < $tap_y2 && $by2 > $tap_y1 && $bx1 < $x2 && $bx2 + $gap > $x1} {
+      set x1 [on_grid [expr {$bx2 + $gap + 9}]]
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $top_layer $x1 $tap_y1 $x2 $tap_y2 STRIPE
+  via_array $swire [on_grid [expr {($x1 + $x2) / 2}]] $x1 $tap_y1 $x2 $tap_y2
+  add_tap $bterm $top_layer $x1 $tap_y1 $x2 $tap_y2
 }
 
 # ----------------------------------------------------------------------------

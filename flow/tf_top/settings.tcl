@@ -59,26 +59,30 @@ set north_pins           {seg_* cfg_*}
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Core ring, 45 um a side with its offset
-set ring_width           18.0
+# Core ring, 47 um a side with its offset
+set ring_width           19.0
 set ring_spacing         5.0
 set ring_offset          4.0
 set ring_tap_length      30.0
 
-# Each rail joins the straps through a via stack that closes tracks on all
-# thin layers, so the straps are narrow and far apart.
+# Each rail joins the TopMetal1 straps through a via stack that closes
+# tracks on all thin layers, so the straps stay narrow. They lie under the
+# engine straps, one pair to each pair of engine pins.
 set rail_width           0.44
 set strap_width          2.2
-set strap_spacing        35.6
-set strap_pitch          75.6
-set strap_offset         18.9
+set strap_pitch          50.4
 
-# TopMetal2 lines over 5 um wide that run side by side for more than 50 um
-# must keep 5 um apart; these keep 10.
-set power_strap_width    10.0
+# TopMetal2 runs north to south over the engines, one strap on each engine
+# pin, from ring to ring. In the strips it also runs east to west, so that
+# the taps spread along them, and TopMetal1 under the straps carries them
+# past the other net's bars. Lines over 5 um wide that run side by side for
+# more than 50 um must keep 5 um apart.
+set engine_strap_width   16.0
+set engine_strap_reach   40.0
+set power_strap_width    15.0
 set power_strap_spacing  10.0
-set power_strap_pitch    40.0
-set power_strap_offset   10.0
+set power_strap_pitch    50.0
+set power_strap_offset   5.0
 
 # SRAM straps
 set sram_strap_width     2.0
