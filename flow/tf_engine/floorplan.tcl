@@ -39,10 +39,24 @@ set blocked_area   [expr {4 * $store_blocked + 2 * $buffer_blocked}]
 set core_width    [snap_up [expr {2 * $store_width + $store_passage}] $site_width]
 set area_height   [expr {($blocked_area + $cell_area / $target_utilization) / $core_width}]
 set stack_height  [expr {2 * $store_height + $buffer_height + 4 * $macro_halo_y}]
-set core_height   [snap_up [expr {max($area_height, $stack_height)}] $row_height]
 
-puts [format "outline: cells %.0f um2 with scan, macros %.0f um2 blocking %.0f um2, %.2f x %.2f um (area %.1f, stack %.1f)" \
-  $cell_area $macro_area $blocked_area $core_width $core_height $area_height $stack_height]
+puts [format "outline: cells %.0f um2 with scan, macros %.0f um2 blocking %.0f um2, %.2f um wide (area %.1f, stack %.1f um high)" \
+  $cell_area $macro_area $blocked_area $core_width $area_height $stack_height]
+
+# The outline was fixed at RTL freeze from the frozen netlist at the
+# target. A later netlist keeps it and fills the rows further, up to the
+# ceiling at which the rows still route.
+lassign $frozen_outline frozen_width frozen_height
+if {abs($core_width - $frozen_width) > 0.001} {
+  error [format "outline: %.2f um wide, frozen at %.2f um" $core_width $frozen_width]
+}
+set core_height $frozen_height
+set utilization [expr {$cell_area / ($core_width * $core_height - $blocked_area)}]
+puts [format "outline: frozen %.2f x %.2f um, starting utilization %.3f (target %.2f, at most %.2f)" \
+  $core_width $core_height $utilization $target_utilization $max_utilization]
+if {$utilization > $max_utilization || $core_height < $stack_height} {
+  error [format "outline: the frozen outline does not hold the netlist (utilization %.3f)" $utilization]
+}
 
 initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site $site
 make_kit_tracks

@@ -21,6 +21,8 @@ set dont_use_cells   {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # ----------------------------------------------------------------------------
 
 set target_utilization   0.62
+set max_utilization      0.70
+set frozen_outline       {1645.92 1806.84}
 set site                 CoreSite
 set store_passage        240.0
 set min_store_passage    200.0
