@@ -105,7 +105,7 @@ ci-equiv-engine: equiv-engine
 ci-equiv-top: equiv-top
 ci-equiv-final-engine: equiv-final-engine
 ci-equiv-final-top: equiv-final-top
-ci-checks: checks check-refusals
+ci-checks: checks check-refusals drop-map-refusals
 ci-scan: scan-engine scan-top
 ci-power: power sram-enable power-refusals
 ci-ir-split: ir-split
@@ -135,5 +135,6 @@ signoff: final-top handoff
 	$(MAKE) --no-print-directory scan-engine scan-top power sram-enable ir-split checks
 
 include scripts/checks.mk
+include scripts/pictures.mk
 include scripts/power.mk
 include scripts/flat.mk
