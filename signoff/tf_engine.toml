@@ -38,6 +38,17 @@ name = "mbist"
 sdc  = ["constraints/tf_engine_mbist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Power and drop are judged over the steady full load: four whole windows
+# from two windows after the first window with hits, as the workload run
+# prints them, the same window as the project's own power figures.
+[power]
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
