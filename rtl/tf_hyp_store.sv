@@ -106,7 +106,9 @@ module tf_hyp_store (
     slot_clear = '0;
     if (write_req) slot_set[write_slot] = 1'b1;
     if (read_req && read_free) slot_clear[read_slot] = 1'b1;
-    if (release_req) slot_clear[{release_group, 2'd0} +: 4] = 4'hF;
+    // A shift rather than an indexed part-select: the part-select came out of
+    // a Yosys read as a negative-base select that Verilator takes as group 0.
+    if (release_req) slot_clear = slot_clear | (SLOTS'(4'hF) << {release_group, 2'd0});
   end
 
   assign slot_valid_next = clear ? '0 : ((slot_valid & ~slot_clear) | slot_set);
