@@ -396,3 +396,52 @@ endef
 define simulate_activity
 $(call simulate_four_state,$(1),$(2),$(3),$(4),+vcd_arrays $(5))
 endef
+
+# ----------------------------------------------------------------------------
+# Final-netlist simulations
+# ----------------------------------------------------------------------------
+FINAL_SIM_THREADS    ?= 3
+FINAL_SIM_CPUS       ?= 12-14
+final_sdf_value_slow := max
+final_sdf_value_fast := min
+
+# $(1) level, $(2) corner, $(3) database, $(4) SDF, $(5) engine view
+define write_final_sdf
+SDF_LEVEL=$(1) SDF_CORNER=$(2) SDF_DB=$(3) SDF_OUT=$(4) SDF_ENGINE_VIEW=$(5) SDF_THREADS=$(FINAL_SIM_THREADS) \
+  taskset -c $(FINAL_SIM_CPUS) $(PNR) -exit scripts/final_sdf.tcl < /dev/null > $(basename $(4)).log 2>&1
+endef
+
+# $(1) file list, $(2) bench top, $(3) log, $(4) kit models, $(5) corner
+# (slow, fast or none), $(6) SDF files as SCOPE=FILE, $(7) plusargs
+#
+# The slow corner takes the late values of its files and the fast corner
+# the early ones. Timing checks only report, into the .tchk file beside the
+# log. A run without a corner is at zero delay.
+define simulate_final
+taskset -c $(FINAL_SIM_CPUS) $(SIM) sim -f $(1) $(foreach model,$(4),-v $(model)) \
+  $(if $(filter none,$(5)),-nospecify,-sdf_port_wires -tchk_report $(basename $(3)).tchk \
+    $(foreach sdf,$(6),-sdf $(final_sdf_value_$(5)):$(sdf))) \
+  --top $(2) --seed 1 --threads $(FINAL_SIM_THREADS) --cache $(dir $(3))cache $(7) > $(3) 2>&1
+endef
+
+# $(1) log, $(2) number of SDF files
+#
+# Prints what each file annotated and fails unless every file was read
+# without a parse error and every cell in it was found.
+define final_sdf_summary
+python3 -c 'import re, sys; \
+  pattern = re.compile(r"^\[sdf\] \S+ \((\w+), scope (\S+)\): cells (\d+)/(\d+) matched .*?IOPATH (\d+) \((\d+) applied\); INTERCONNECT/PORT (\d+) \((\d+) applied, (\d+) unresolved\); TIMINGCHECK (\d+) \((\d+) applied\);.*? parse errors (\d+)"); \
+  rows = {}; \
+  [rows.setdefault(m.group(2), m.groups()) for m in map(pattern.match, open(sys.argv[1])) if m]; \
+  [print("sdf: %s %s, cells %s of %s, IOPATH %s of %s, INTERCONNECT %s of %s (%s unresolved), checks %s of %s, parse errors %s" \
+         % (r[1], r[0].lower(), r[2], r[3], r[5], r[4], r[7], r[6], r[8], r[10], r[9], r[11])) for r in rows.values()]; \
+  bad = [r[1] for r in rows.values() if r[2] != r[3] or r[11] != "0"]; \
+  print("sdf: %d of %s files annotated" % (len(rows), sys.argv[2])) if len(rows) != int(sys.argv[2]) or bad else None; \
+  sys.exit(1 if len(rows) != int(sys.argv[2]) or bad else 0)' $(1) $(2)
+endef
+
+# $(1) timing check report, $(2) time in ns from which a violation counts
+define final_late_violations
+awk -F'\t' -v from=$(2) 'NR > 1 && $$1 >= from * 1000 { count++; if (count <= 10) print "timing check: " $$0 } \
+  END { print "timing checks: " count + 0 " violations after " from " ns, " NR - 1 - count " before"; exit count > 0 }' $(1)
+endef
