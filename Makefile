@@ -42,7 +42,7 @@ CI_DIR   := build/ci
 CI_STEPS := ci-model ci-bench ci-bench-engine ci-synth-engine ci-synth-top ci-layout-engine ci-layout-top \
             ci-route-engine ci-route-top ci-stage-engine ci-stage-top ci-early-engine ci-early-top \
             ci-floorplan-engine ci-floorplan-top ci-equiv-engine ci-equiv-top \
-            ci-equiv-final-engine ci-equiv-final-top ci-checks ci-scan ci-power ci-ir-split ci-flat
+            ci-equiv-final-engine ci-equiv-final-top ci-checks ci-scan ci-power ci-ir-split ci-flat ci-final-sim
 
 .PHONY: ci $(CI_STEPS)
 
@@ -108,6 +108,7 @@ ci-equiv-final-top: equiv-final-top
 ci-checks: checks check-refusals drop-map-refusals
 ci-scan: scan-engine scan-top
 ci-power: power sram-enable power-refusals
+ci-final-sim: final-sim-quick
 ci-ir-split: ir-split
 # CI has no sign-off run, so flat timing reads the flow's own netlists and
 # its one nominal extraction at both corners.
@@ -136,5 +137,6 @@ signoff: final-top handoff
 
 include scripts/checks.mk
 include scripts/pictures.mk
+include scripts/final_sim.mk
 include scripts/power.mk
 include scripts/flat.mk
