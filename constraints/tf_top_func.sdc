@@ -91,6 +91,12 @@ set_output_delay {*}$test_edge -max 20.00 [get_ports scan_out*]
 # delay counts from the clock's mean arrival, so the bound on the inputs
 # also holds the insertion delay limit of 5 ns.
 set_max_delay 31.25 -ignore_clock_latency -from [get_ports scan_in*]
+
+# An engine's view counts its own clock latency into the setup at its scan
+# inputs, which the bound above ignores, so the top saw 1.7 ns more than
+# flat timing gives (-0.55 ns flat). The top's part ends at the engine pins
+# and leaves the engine the 2.5 ns of its own input budget.
+set_max_delay 28.75 -ignore_clock_latency -from [get_ports scan_in*] -to [get_pins u_engine*/scan_in*]
 set_max_delay 26.25 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
