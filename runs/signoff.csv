@@ -1,21 +1,23 @@
 name,figure,value
-tf_engine,bench_cycles,6908
+tf_engine,bench_cycles,7596
 tf_engine,bench_hits_dropped,0
 tf_engine,bench_lane_update_interval,4
+tf_engine,bench_power_from_ns,45061
+tf_engine,bench_power_to_ns,57861
 tf_engine,bench_windows_late,0
-tf_engine,cell_area_um2,1.58045e+06
+tf_engine,cell_area_um2,1.67456e+06
 tf_engine,core_area_um2,2.97391e+06
 tf_engine,die_area_um2,2.97391e+06
-tf_engine,excepted_endpoints,3136
+tf_engine,excepted_endpoints,4322
 tf_engine,exceptions,8
-tf_engine,hold_slack_ns,0.00173
+tf_engine,hold_slack_ns,0.132625
 tf_engine,max_delays_ns,22
 tf_engine,period_ns,6.25
-tf_engine,power_mw,20.8793
-tf_engine,setup_slack_ns,0.080798
-tf_engine,synth_cells,78717
-tf_engine,timed_endpoints,83051
-tf_engine,wire_length_um,4.82295e+06
+tf_engine,power_mw,88.9043
+tf_engine,setup_slack_ns,0.191421
+tf_engine,synth_cells,83528
+tf_engine,timed_endpoints,88559
+tf_engine,wire_length_um,4.9899e+06
 tf_top,bench_cycles,6908
 tf_top,bench_hits_dropped,0
 tf_top,bench_lane_update_interval,4
