@@ -109,7 +109,8 @@ detailed_route -droute_time_limit $route_time_limit -verbose 1
 
 # Sign-off extracts with 1.12 times the nominal capacitance at the slow
 # corner, which took the first signed-off top from +0.012 ns to -0.062 ns on
-# the merge unit's chi2 compare, so setup keeps 0.1 ns in hand.
+# the merge unit's chi2 compare, so setup keeps 0.1 ns in hand. A margin of
+# 0.25 ns gained nothing on the worst path, whose cause was its slew (below).
 set hold_margin  0.10
 set setup_margin 0.10
 set rc_rules     $platform/rcx_patterns.rules
@@ -124,12 +125,22 @@ report_scenes "route: after repair"
 # Sign-off extracts the slow corner with 1.12 times the nominal capacitance,
 # which took two SRAM mask pins of the engine 4 ps over their slew limit
 # where the flow's nominal extraction saw none. Slew and capacitance are
-# repaired to 10% inside their limits on the extracted wires.
-set limit_margin 10
+# repaired to 10% inside their limits on the extracted wires. A 1.0 ns bound
+# on every net's slew, far inside the cells' own limits, also holds the long
+# strip nets: a nand4_1 on 111 fF reached 1.99 ns and took the merge's
+# candidate entry from +0.10 ns in the flow to -0.10 ns at sign-off, where
+# setup repair had left it.
+set limit_margin   10
+set max_data_slew  1.0
 
 extract_parasitics -for_timing -ext_model_file $rc_rules
+set_max_transition $max_data_slew [current_design]
 global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+
+# The faster strip nets took hold from +0.10 to +0.02 ns, so hold is
+# repaired once more to its margin.
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
