@@ -440,8 +440,13 @@ python3 -c 'import re, sys; \
   sys.exit(1 if len(rows) != int(sys.argv[2]) or bad else 0)' $(1) $(2)
 endef
 
-# $(1) timing check report, $(2) time in ns from which a violation counts
+# $(1) timing check report, $(2) time in ns from which a violation counts,
+# $(3) pattern of the reset synchronizer flops, whose recovery and removal
+# checks on the asynchronous release are left out and counted apart
 define final_late_violations
-awk -F'\t' -v from=$(2) 'NR > 1 && $$1 >= from * 1000 { count++; if (count <= 10) print "timing check: " $$0 } \
-  END { print "timing checks: " count + 0 " violations after " from " ns, " NR - 1 - count " before"; exit count > 0 }' $(1)
+awk -F'\t' -v from=$(2) -v sync='$(3)' 'NR > 1 && $$1 >= from * 1000 { \
+    if (($$4 == "$$recovery" || $$4 == "$$removal") && $$2 ~ sync) { released++; next } \
+    count++; if (count <= 10) print "timing check: " $$0 } \
+  END { print "timing checks: " count + 0 " violations after " from " ns, " NR - 1 - count - released " before, " \
+        released + 0 " on reset synchronizers at an asynchronous release"; exit count > 0 }' $(1)
 endef
