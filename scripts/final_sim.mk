@@ -21,6 +21,10 @@ FINAL_SDF_DIR        := $(FINAL_DIR)/sdf
 # before then, while the flops leave X, are not counted.
 FINAL_QUIET_NS       := 200
 
+# The first two stages of a reset synchronizer take the asynchronous release
+# of their reset, so a recovery or removal miss there is what they resolve.
+FINAL_SYNC_FLOPS     := (reset_sync|_reset)[.]stage[12][$$]
+
 # The planted fault: bit 13 of port A of one hypothesis store macro of
 # engine 2 reads 0.
 FINAL_FAULT_ENGINE   := u_engine2
@@ -103,7 +107,7 @@ define final_run
   annotated=0; late=0; \
   if [ "$(2)" != none ]; then \
     $(call final_sdf_summary,$(FINAL_DIR)/$(1)/run.log,5) || annotated=1; \
-    $(call final_late_violations,$(FINAL_DIR)/$(1)/run.tchk,$(FINAL_QUIET_NS)) || late=1; \
+    $(call final_late_violations,$(FINAL_DIR)/$(1)/run.tchk,$(FINAL_QUIET_NS),$(FINAL_SYNC_FLOPS)) || late=1; \
   fi; \
   echo "final sim: $(1) $${result:-no result line}, exit $$status after $$elapsed s"; \
   if [ -n "$(6)" ]; then \
