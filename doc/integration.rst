@@ -174,11 +174,8 @@ outer ring and VSS the inner one. The north and south taps lie at a quarter
 and three quarters along the engine columns, which draw nearly all of the
 current. The east side of the ring is TopMetal1, so its tap is a TopMetal2
 pad on vias over it, level with the foot of the engines. The taps are given
-in the following table (floorplan of the current layout scripts). The
-figures will be refreshed from the final layout.
-
-.. Tap figures read from build/h5b/layout/tf_top/floorplan.def, the newest
-   floorplan DEF. Refresh them from the final layout's DEF before release.
+in the following table, as the final layout of run record
+2026-12-25-closure.rst draws them.
 
 =================  ======================================  ======================================
 Tap                VDD, corners (um)                       VSS, corners (um)
@@ -197,12 +194,15 @@ the inner rail, so it is only 11.62 x 30 um.
 5.2 Current and drop
 --------------------
 
-The measured full load is 761 mW at the slow corner (datasheet,
-section 10.3), which is 2 to 3 times the planned 250 to 400 mW. At the
-1.2 V supply each rail carries about 0.63 A at full load and 0.79 A at
-1.25 times full load. The static drop budget is counted from the taps, so the chip's own
-network must deliver the supply there. The split is given in the following
-table (datasheet, section 10.3), and it is not yet met (section 8).
+Full load reads 384 mW at the typical corner in the top's sign-off run
+(four engines at 88.9 mW each and 28 mW of the top's own cells, run record
+2026-12-25-closure.rst), and 757 mW at the slow corner in the project's own
+power tables (run record 2026-12-24-power.rst), whose figure is the higher
+of the two and is not yet explained. The grid is sized for 761 mW times
+1.25, about 0.79 A a rail at 1.2 V. The static drop budget is counted from
+the taps, so the chip's own network must deliver the supply there. The
+split is given in the following table (datasheet, section 10.3), and the
+top's share is not met (section 8).
 
 =========================  ==============  ================
 Part                       Share           At 1.2 V
@@ -308,29 +308,27 @@ nominal extraction corner, so there is one SPEF per level.
 8 Known limits and open items
 =============================
 
-The supply drop is not met. The measured figures are given in the following
-table, with the limit in force at each run (the top's share is 1.1% now).
+The top's supply drop is not met. The figures are given in the following
+table.
 
-=================================  ==========  ==========  =======  ============================
+=================================  ==========  ==========  =======  ==============================
 Analysis                           VDD         VSS         Limit    Source
-=================================  ==========  ==========  =======  ============================
-Sign-off of the eighth layout,     1.358%      1.210%      1.0%     excerpt of the last whole
-fed at four TopMetal2 taps a rail  (16.3 mV)   (14.5 mV)            sign-off run of tf_top
-Own check at 761 mW, top, five     5.0%        none        1.0%     open sign-off items
-taps a rail
-Same, whole ring at the supply     0.41%       none        1.0%     open sign-off items
-Own check, engine at 187 mW        0.636%      none        0.6%     open sign-off items
-Current taps, all on TopMetal2     **see runs  **see runs  1.1%     **final layout**
-                                   record**    record**
-=================================  ==========  ==========  =======  ============================
+=================================  ==========  ==========  =======  ==============================
+Sign-off of the top, five          1.166%      1.201%      1.1%     run record
+TopMetal2 taps a rail                                               2026-12-25-closure.rst
+Sign-off of the engine             0.078%      0.085%      0.5%     same record
+Own check of the top at 757 mW     1.246%      1.242%      1.1%     run record
+                                                                    2026-12-24-power.rst
+Own check of the engine, fed       0.604%      0.625%      0.5%     same record
+where the top's straps reach it
+=================================  ==========  ==========  =======  ==============================
 
-The east taps of the eighth layout were on TopMetal1 and were not read as
-sources. More taps would change the supply requirement of section 5. The
-other items that affect integration are listed below.
+More taps would change the supply requirement of section 5. The other items
+that affect integration are listed below.
 
-- The top is not signed off. Its last whole run failed on crossings and
-  drop (record "2026-12-24: top clock tree, routing, GDS", section 6). The
-  crossing entry added since passed 15 of 15, and the engine level is open.
+- The top is not signed off: its third whole run is OPEN on the drop above
+  and on mutants (24 of 30 caught against 26), both listed; the engine is
+  signed off.
 - The abstract's TopMetal2 blockage covers the tap shapes as well, so the
   chip's connection to the taps must be checked against it.
 - The SPEF comes from the nominal extraction only, while the sign-off's
@@ -341,6 +339,7 @@ other items that affect integration are listed below.
 - Only shift is timed among the test modes. Capture, with ``test_mode`` high
   and ``scan_en`` low, has no constraints of its own.
 - The IDCODE carries manufacturer code 0 (section 6.3).
-- A muon whose hits straddle a window tick is split between the windows,
-  and fits near a boundary can be sent by both windows or by neither. The
-  merge removes duplicates only within one window (datasheet, section 11).
+- A muon whose hits straddle a window tick is kept by the window of its
+  event time through the window overlap, but fits within about 1 pu of a
+  boundary can be sent by both windows or by neither, and the merge removes
+  duplicates only within one window (datasheet, section 11).

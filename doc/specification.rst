@@ -644,6 +644,23 @@ and 1.0%, and moved once the routed engine reached 0.43% with a denser
 TopMetal1 grid while the top's ring carried most of the drop at the measured
 761 mW.
 
+The top's grid is sized for 761 mW times 1.25, 0.79 A a rail, fed at five
+taps a rail on TopMetal2 (two north, two south, one east). An engine draws
+156 mA at 187 mW through 33 TopMetal1 pins a net, 4.7 mA a pin. One 16 um
+TopMetal2 strap lies over every engine pin at the pins' 25.2 um pitch,
+which leaves 9.2 um between the power and ground straps (rule TM2.bR asks
+for 5 um) and covers 63% of the engines. A strap has 0.91 mOhm/um and is
+fed from both ends of its 3634 um column, so its own drop stays under 4 mV.
+The straps run on through the strips to the ring, with a 16 um TopMetal1
+strap beneath each one there to carry the current past the other net's
+15 um TopMetal2 bars, which run east to west at a 50 um pitch. The ring is
+19 um wide with 5 um spacing and fills 47 um of the 50.4 um core margin.
+The north and south taps are centred on the two engine columns, at a
+quarter and three quarters of their span, and the east tap sits at the
+foot of the engines. The drop that remains is mostly in spreading each
+tap's current 823 um east and west along the strip bars and the ring (run
+record 2026-12-25-closure.rst).
+
 Standard-cell power must stay at most 15% of full load when idle and at
 most 40% under partial load. Full load is the sustained workload at peak
 occupancy (bench run ``workload``), idle has no hits (``idle``), and partial

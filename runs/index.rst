@@ -40,6 +40,14 @@ Date        Level       Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DR
 2026-12-24  tf_top      groute      +0.289    0          --         857       --     1.034       2026-12-24-top-route.rst
 2026-12-24  tf_top      cts         +0.223    0          +0.100     --        --     1.128       2026-12-24-top-route.rst
 2026-12-24  tf_top      route       +0.191    0          +0.114     10        0      1.143       2026-12-24-top-route.rst
+2026-12-25  tf_engine   place       -0.038     --         --         --        --     --          2026-12-25-closure.rst
+2026-12-25  tf_engine   groute      +0.015     --         --         469       --     --          2026-12-25-closure.rst
+2026-12-25  tf_engine   cts         +0.101     0          +0.100     --        --     --          2026-12-25-closure.rst
+2026-12-25  tf_engine   route       +0.173     0          +0.134     375       0      1.675       2026-12-25-closure.rst
+2026-12-25  tf_top      place       +0.157     0          --         --        --     --          2026-12-25-closure.rst
+2026-12-25  tf_top      groute      +0.155     0          --         1,053     --     --          2026-12-25-closure.rst
+2026-12-25  tf_top      cts         +0.080     0          +0.100     --        --     --          2026-12-25-closure.rst
+2026-12-25  tf_top      route       +0.101     0          +0.117     7         0      --          2026-12-25-closure.rst
 ==========  ==========  ==========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Synthesis slack is the synthesis tool's own estimate with wires; placement
@@ -47,5 +55,7 @@ slack is from the placed database. Hold is not judged before the clock tree.
 From the clock tree on, slack is on the propagated tree, and the top's is
 the worst of its four repair scenes (functional and shift, slow and fast)
 from its fifth route on. Cell area excludes fill. Rows 16 to 19 are the
-engine that the engine's sign-off runs read; the last four rows are the top
-that the top's second sign-off run read.
+engine that the engine's first sign-off runs read, and rows 28 to 31 the top
+that the top's second sign-off run read. The last eight rows are the layouts
+of the window overlap that the engine's SIGNOFF PASS and the top's third whole
+sign-off run read; the engine's cell area is the sign-off's.
