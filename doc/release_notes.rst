@@ -35,7 +35,7 @@ Item                           Figure and cause
 =============================  =================================================================
 Top supply drop (sign-off)     1.166% (VDD) and 1.201% (VSS) at 384 mW, at the supply nodes of
                                engines 0 and 3; the top's own cells see at most 0.98%
-Top mutants                    24 of 30 caught (26 needed); four survivors change only clock or
+Top mutants                    25 of 30 caught (26 needed); four survivors change only clock or
                                macro enables that no port shows, or an unreachable store group
 Own drop check                 top 1.246%, engine 0.625% at the own flow's 757 mW; sum 2.34% at
                                1.25 times full load against 2%

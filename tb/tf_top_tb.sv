@@ -21,9 +21,13 @@ module tf_top_tb;
   real test_phase_ns;
 
   // Holding main_clock_on low stops clk_main low without moving its phase.
+  // While test_clock_on is high clk_main repeats clk_test, as the design does
+  // in test mode, so that the bench keeps its cycle count.
   bit   main_clock_on = 1'b1;
+  bit   test_clock_on = 1'b0;
+  logic main_generated = 1'b0;
 
-  logic clk_main   = 1'b0;
+  logic clk_main;
   logic clk_cfg    = 1'b0;
   logic clk_test   = 1'b0;
   logic rst_main_n = 1'b1;
@@ -1513,6 +1517,42 @@ module tf_top_tb;
   endtask
 
   // ==========================================================================
+  // Test clock
+  // ==========================================================================
+
+  int test_link_moves;
+
+  assign clk_main = test_clock_on ? clk_test : main_generated;
+
+  // With test_mode set the main domain is clocked by clk_test, so the segment
+  // link may only move with its rising edge.
+  always @(seg_valid or seg_data)
+    if (test_clock_on && rst_main_n === 1'b1) begin
+      test_link_moves++;
+      if (clk_test !== 1'b1)
+        fail("segment link changed while clk_test was low in test mode");
+    end
+
+  // Switch while clk_main and clk_test are both low, so that the root
+  // multiplexer passes no extra edge.
+  task automatic test_clock(input bit on);
+    if (on) begin
+      main_clock_on = 1'b0;
+      while (main_generated !== 1'b0)
+        @(negedge main_generated);
+      @(negedge clk_test);
+      test_clock_on   = 1'b1;
+      test_mode       = 1'b1;
+      test_link_moves = 0;
+    end else begin
+      @(negedge clk_test);
+      test_mode     = 1'b0;
+      test_clock_on = 1'b0;
+      main_clock_on = 1'b1;
+    end
+  endtask
+
+  // ==========================================================================
   // Run: reset_test
   // ==========================================================================
 
@@ -1548,6 +1588,18 @@ module tf_top_tb;
     phase_counters(0);
     check_slots_free("after rst_test_n");
     check_hits_in("after rst_test_n");
+    check_link_count();
+
+    // the same hits again with every flop on clk_test
+    phase_baseline(0);
+    test_clock(1'b1);
+    phase_start(0, 1);
+    phase_wait(0);
+    test_clock(1'b0);
+    phase_counters(0);
+    check(test_link_moves > 0, "no segment link change seen in test mode");
+    check_slots_free("after test mode");
+    check_hits_in("after test mode");
     check_link_count();
   endtask
 
@@ -1938,8 +1990,8 @@ module tf_top_tb;
         #(main_phase_ns);
         forever begin
           #(main_period_ns / 2.0);
-          if (main_clock_on || clk_main)
-            clk_main = ~clk_main;
+          if (main_clock_on || main_generated)
+            main_generated = ~main_generated;
         end
       end
       begin
