@@ -27,7 +27,7 @@ module tf_top_tb;
   bit   test_clock_on = 1'b0;
   logic main_generated = 1'b0;
 
-  logic clk_main;
+  logic clk_main   = 1'b0;
   logic clk_cfg    = 1'b0;
   logic clk_test   = 1'b0;
   logic rst_main_n = 1'b1;
@@ -1522,7 +1522,9 @@ module tf_top_tb;
 
   int test_link_moves;
 
-  assign clk_main = test_clock_on ? clk_test : main_generated;
+  // A variable with its start value, so that time 0 brings no clock edge
+  always @(test_clock_on or clk_test or main_generated)
+    clk_main = test_clock_on ? clk_test : main_generated;
 
   // With test_mode set the main domain is clocked by clk_test, so the segment
   // link may only move with its rising edge.
