@@ -53,6 +53,8 @@ and the cause is not established. Fits within about 1 pu of a window
 boundary can be sent by both windows or by neither (datasheet, section 11).
 The kit's extra DRC rules and density rules were not run.
 
-A ``signoff run --release`` of each level and a ``make signoff`` from a
-clean checkout at the release commit are recorded in runs/ where they were
-run; the top was not given a release run, since it is not signed off.
+The engine's release run (``signoff run --release``) ended SIGNOFF PASS
+with 30 checks, on the final bench (excerpt in runs/signoff/). The top was
+given no release run, since it is not signed off. A ``make signoff`` from a
+clean checkout at the release commit was not run; every step of it was run
+on the same layouts, each on its own.
