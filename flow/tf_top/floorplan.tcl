@@ -346,7 +346,7 @@ proc blocked_indices {base b1 b2} {
   return [list $first $last]
 }
 
-proc place_cut_array {swire x_base first_column last_column first_row last_row} {
+proc place_cut_array {swire x_base first_column last_column first_row last_row {y_offset 0}} {
   set block [ord::get_db_block]
   set tech  [[ord::get_db] getTech]
   set columns [expr {$last_column - $first_column + 1}]
@@ -371,9 +371,9 @@ proc place_cut_array {swire x_base first_column last_column first_row last_row} 
     $via setViaParams $params
   }
   set cx1 [expr {$x_base + $first_column * $::cut_pitch}]
-  set cy1 [expr {$first_row * $::cut_pitch}]
+  set cy1 [expr {$first_row * $::cut_pitch + $y_offset}]
   set cx2 [expr {$x_base + $last_column * $::cut_pitch + $::cut_size}]
-  set cy2 [expr {$last_row * $::cut_pitch + $::cut_size}]
+  set cy2 [expr {$last_row * $::cut_pitch + $::cut_size + $y_offset}]
   odb::dbSBox_create $swire $via [expr {($cx1 + $cx2) / 2}] [expr {($cy1 + $cy2) / 2}] STRIPE
   add_cut_box $cx1 $cy1 $cx2 $cy2
 }
@@ -436,6 +436,27 @@ proc via_array {swire anchor x1 y1 x2 y2} {
         place_cut_array $swire $x_base $column $last_column $row1 $row2
       }
     }
+  }
+}
+
+# One row of cuts with its bottom edge at cut_y, off the grid, across the
+# columns that no other cut comes near
+proc link_row {swire anchor x1 x2 cut_y} {
+  set x_base [expr {$anchor - $::cut_size / 2}]
+  set first_column [expr {-((-($x1 + $::cut_enclosure - $x_base)) / $::cut_pitch)}]
+  set last_column  [expr {($x2 - $::cut_enclosure - $::cut_size - $x_base) / $::cut_pitch}]
+  set px1 [expr {$x_base + $first_column * $::cut_pitch}]
+  set px2 [expr {$x_base + $last_column * $::cut_pitch + $::cut_size}]
+  set column $first_column
+  foreach box [lsort -integer -index 0 [near_cut_boxes $px1 $cut_y $px2 [expr {$cut_y + $::cut_size}]]] {
+    lassign [blocked_indices $x_base [lindex $box 0] [lindex $box 2]] c1 c2
+    if {$c1 > $column} {
+      place_cut_array $swire $x_base $column [expr {min($c1 - 1, $last_column)}] 0 0 $cut_y
+    }
+    set column [expr {max($column, $c2 + 1)}]
+  }
+  if {$column <= $last_column} {
+    place_cut_array $swire $x_base $column $last_column 0 0 $cut_y
   }
 }
 
@@ -537,6 +558,7 @@ proc y_pieces {y1 y2 cuts} {
 # the ring, narrowed where other TopMetal1 comes near, and carries the
 # current past those gaps.
 set half_width [expr {[dbu $engine_strap_width] / 2}]
+set clearance  [dbu $engine_tm1_clearance]
 foreach net_name {VDD VSS} {
   set net    [$block findNet $net_name]
   set other  [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
@@ -565,8 +587,9 @@ foreach net_name {VDD VSS} {
         odb::dbSBox_create $swire $top_layer $sx1 [lindex $segment 0] $sx2 [lindex $segment 1] STRIPE
       }
 
-      # TopMetal1 under the strap, strip by strip
-      set pieces [list [list $bottom [expr {$y1 - $gap}]] [list [expr {$y2 + $gap}] $top]]
+      # TopMetal1 under the strap, strip by strip, up to the engines'
+      # obstruction plus the spacing
+      set pieces [list [list $bottom [expr {$y1 - $clearance}]] [list [expr {$y2 + $clearance}] $top]]
       foreach piece $pieces {
         lassign $piece py1 py2
         set tx1 $sx1
@@ -585,13 +608,25 @@ foreach net_name {VDD VSS} {
           error "floorplan: no room for $net_name TopMetal1 under the strap at [expr {$centre / $dbu}] um"
         }
         odb::dbSBox_create $swire $side_layer $tx1 $py1 $tx2 $py2 STRIPE
+        # The drop solver joins an array to the strap over the engine only
+        # from a node close to the strap's first one, and it puts nodes on
+        # every third cut row of an array. So the end next to the engine
+        # gets a row of cuts of its own, right at the edge of the piece.
         foreach segment $segments {
           set oy1 [expr {max([lindex $segment 0], $py1)}]
           set oy2 [expr {min([lindex $segment 1], $py2)}]
           if {$oy1 >= $oy2} {
             continue
           }
-          via_array $swire $centre $tx1 $oy1 $tx2 $oy2
+          if {$oy2 == $y1 - $clearance} {
+            via_array $swire $centre $tx1 $oy1 $tx2 [expr {$oy2 - $cut_pitch}]
+            link_row $swire $centre $tx1 $tx2 [expr {$oy2 - $cut_enclosure - $cut_size}]
+          } elseif {$oy1 == $y2 + $clearance} {
+            link_row $swire $centre $tx1 $tx2 [expr {$oy1 + $cut_enclosure}]
+            via_array $swire $centre $tx1 [expr {$oy1 + $cut_pitch}] $tx2 $oy2
+          } else {
+            via_array $swire $centre $tx1 $oy1 $tx2 $oy2
+          }
         }
       }
 

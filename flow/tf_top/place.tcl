@@ -86,6 +86,41 @@ foreach synchronizer $centred_resets {
 }
 
 # ----------------------------------------------------------------------------
+# BIST data register
+# ----------------------------------------------------------------------------
+
+# The BIST's data bit drives the data inputs of all four calibration SRAMs
+# along the north strip. Left by the controller at the strip's west end, its
+# chain of buffers missed setup by 0.33 ns at placement, so the register
+# starts in the middle of the pins that it drives.
+foreach name $centred_registers {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "place: no register $name"
+  }
+  set net [single_output_net $inst]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  $inst setLocation $x $y
+  puts [format "place: %s to (%.1f, %.1f), the middle of %d loads" $name [microns $x] [microns $y] $count]
+}
+
+# ----------------------------------------------------------------------------
 # Engine links
 # ----------------------------------------------------------------------------
 
@@ -141,7 +176,13 @@ buffer_ports -inputs -outputs
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+
+# Engine 1's scan outputs leave its north edge for the ports at the south
+# edge, 4.4 mm away, and met setup by less than the wire estimate's error:
+# -0.09 ns here and +0.24 ns after global routing. Setup is repaired with
+# the margin of the later stages.
+set setup_margin 0.10
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

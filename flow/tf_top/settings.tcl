@@ -79,6 +79,7 @@ set strap_pitch          50.4
 # more than 50 um must keep 5 um apart.
 set engine_strap_width   16.0
 set engine_strap_reach   40.0
+set engine_tm1_clearance 2.3
 set power_strap_width    15.0
 set power_strap_spacing  10.0
 set power_strap_pitch    50.0
@@ -111,6 +112,7 @@ set engine_name          u_engine%d
 set link_pattern         {^g_link\\\[(\d+)\\\]\.(u_\w+_link)\.}
 set tie_separation       5.0
 set centred_resets       {u_clk_rst.u_north_reset u_clk_rst.u_south_reset}
+set centred_registers    {u_mbist.bist_data$_DFFE_PP_}
 
 # ----------------------------------------------------------------------------
 # Routing
