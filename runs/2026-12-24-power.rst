@@ -95,6 +95,31 @@ The sum at 1.25 times full load is 2.34% against 2%. The top's worst point
 is at engine 0's supply node, where this check draws each engine's power
 at one point, which overstates the drop inside the engine columns.
 
+Own figures against sign-off
+============================
+
+Sign-off's power check reads the engine at 88.9 mW and the top at 384 mW
+over the same window at the typical corner (third whole runs of both
+levels), where the own table gives 223.7 mW for engine 0 and 917 mW in all.
+The engine's parts compare as follows, in mW at the typical corner.
+
+=============  ==========  ==========  =============  =====
+Source         Clock tree  Sequential  Combinational  Macro
+=============  ==========  ==========  =============  =====
+own table           24.75       65.65         129.25   4.02
+sign-off            23.67       38.03          22.19   5.01
+=============  ==========  ==========  =============  =====
+
+The clock trees agree, and the difference lies in the logic. The own
+figures annotate only the register outputs and the ports from the RTL dump
+(12,389 registers an engine) and leave the timer to carry their activity
+through the combinational logic, where sign-off annotates every pin from
+its run of the final netlist. Propagation through the multipliers' adder
+trees, which take most of the engine's logic, is therefore the likely
+cause of the factor of 5.8 in combinational power. It was not confirmed by
+an own run with every pin annotated. The own drop check inherits the high
+figure, so it overstates both levels' drop.
+
 Not checked
 ===========
 
