@@ -397,6 +397,17 @@ define simulate_activity
 $(call simulate_four_state,$(1),$(2),$(3),$(4),+vcd_arrays $(5))
 endef
 
+# $(1) file list, $(2) bench top, $(3) log, $(4) kit models, $(5) plusargs
+#
+# The routed netlists at zero delay, as the sign-off's power run takes them,
+# so that no glitch is counted. The bench itself picks the scopes of the
+# dump; the nets of a netlist are plain, so no arrays are asked for.
+GATE_SIM_THREADS     ?= 2
+define simulate_gate_activity
+$(SIM) sim -f $(1) $(foreach model,$(4),-v $(model)) -nospecify --top $(2) --seed 1 --threads $(GATE_SIM_THREADS) \
+  --cache $(dir $(3))cache $(5) > $(3) 2>&1
+endef
+
 # ----------------------------------------------------------------------------
 # Final-netlist simulations
 # ----------------------------------------------------------------------------
