@@ -11,11 +11,26 @@ POWER_MODELS       ?= $(KIT_MODELS)
 POWER_CASES        := tests/cases/power
 
 POWER_BENCH_DIR    := $(POWER_DIR)/bench
-POWER_SIM_DIR      := $(POWER_DIR)/sim
+
+# Activity from a run of the routed netlists (gate), which dumps every net of
+# each netlist module, or from the RTL run (rtl), whose registers and input
+# ports alone are set and the timer carries their activity through the logic.
+# A gate run fails when its dump covers less than POWER_MIN_ANNOTATED of the
+# pins of a level.
+POWER_ACTIVITY      ?= gate
+POWER_MIN_ANNOTATED ?= 0.95
+ifeq ($(filter gate rtl,$(POWER_ACTIVITY)),)
+$(error power: POWER_ACTIVITY is $(POWER_ACTIVITY), not gate or rtl)
+endif
+POWER_GATE_BENCH_DIR := $(POWER_DIR)/gate_bench
+POWER_SIM_DIR      := $(POWER_DIR)/$(if $(filter gate,$(POWER_ACTIVITY)),gate_sim,sim)
+POWER_SIM_FILES     = $(if $(filter gate,$(POWER_ACTIVITY)),$(POWER_GATE_BENCH_DIR),$(POWER_BENCH_DIR))/files.f
+POWER_SIM_RECIPE    = $(if $(filter gate,$(POWER_ACTIVITY)),simulate_gate_activity,simulate_activity)
 POWER_RUNS         := workload partial idle
 SRAM_RUNS          := $(POWER_RUNS) bist_reg
 ENGINE_INSTANCES   := u_engine0 u_engine1 u_engine2 u_engine3
 DUT_SCOPE          := tf_power_bench.u_bench.dut
+POWER_GATE_SCOPES  := dut $(addprefix dut.,$(ENGINE_INSTANCES))
 
 # Four whole windows in the steady part of each run. Full and partial load
 # start two windows after the first window with hits, when hits fill one
@@ -61,7 +76,7 @@ IR_SUPPLY_VOLTAGE  ?= 1.2
 IR_LEVELS          ?= tf_top tf_engine
 IR_FEED_DIR        := $(IR_DIR)/feeds
 
-.PHONY: power power-bench power-simulate power-activity power-engine power-top power-check power-table
+.PHONY: power power-bench power-gate-bench power-simulate power-activity power-engine power-top power-check power-table
 .PHONY: ir-split sram-enable power-refusals sram-enable-tied
 
 power: power-check
@@ -73,7 +88,14 @@ power: power-check
 power-bench:
 	@python3 scripts/power_bench.py --out $(POWER_BENCH_DIR)
 
-# $(1) run, $(2) file list, $(3) run folder, $(4) plusargs
+# The same bench on the routed netlists, which dumps the nets of the top and
+# of each engine instance over the window
+power-gate-bench:
+	@python3 scripts/power_bench.py --out $(POWER_GATE_BENCH_DIR) --netlist $(TOP_POWER_V) --netlist $(ENGINE_POWER_V) \
+	  $(foreach scope,$(POWER_GATE_SCOPES),--dump-scope $(scope))
+
+# $(1) run, $(2) file list, $(3) run folder, $(4) plusargs, $(5) simulation
+# recipe (simulate_activity if not given)
 #
 # The exit status is kept rather than acted on, so that the power and SRAM
 # checks each judge the log for their own part.
@@ -83,19 +105,21 @@ define power_simulate
 	@rm -rf $(3)/run.log $(3)/activity.vcd $(3)/status
 	@mkdir -p $(3)
 	@start=$$(date +%s); \
-	  taskset -c $(POWER_CPUS) $(call simulate_activity,$(2),tf_power_bench,$(3)/run.log,$(POWER_MODELS),+test=$(1) $(4)); \
+	  taskset -c $(POWER_CPUS) $(call $(or $(5),simulate_activity),$(2),tf_power_bench,$(3)/run.log,$(POWER_MODELS),+test=$(1) $(4)); \
 	  status=$$?; echo $$status > $(3)/status; \
 	  echo "power: run $(1) exit $$status after $$(( $$(date +%s) - start )) s, $$(grep -hE '^BENCH (PASS|FAIL)' $(3)/run.log)"
 endef
 
-power-simulate: power-bench
-	$(foreach run,$(POWER_RUNS),$(call power_simulate,$(run),$(POWER_BENCH_DIR)/files.f,$(POWER_SIM_DIR)/$(run),+power_vcd=$(POWER_SIM_DIR)/$(run)/activity.vcd $(POWER_WINDOW_$(run)))$(newline))
+power-simulate: power-bench $(if $(filter gate,$(POWER_ACTIVITY)),power-gate-bench)
+	$(foreach run,$(POWER_RUNS),$(call power_simulate,$(run),$(POWER_SIM_FILES),$(POWER_SIM_DIR)/$(run),+power_vcd=$(POWER_SIM_DIR)/$(run)/activity.vcd $(POWER_WINDOW_$(run)),$(POWER_SIM_RECIPE))$(newline))
 
 # ----------------------------------------------------------------------------
 # Activity
 # ----------------------------------------------------------------------------
 
-# A run without a passing bench or a full window gives no activity.
+# A run without a passing bench or a full window gives no activity. A
+# netlist dump is read by the router itself; here its scopes, window and
+# clock edges are checked and written down.
 power-activity: power-simulate
 	@for run in $(POWER_RUNS); do \
 	  log=$(POWER_SIM_DIR)/$$run/run.log; \
@@ -104,7 +128,23 @@ power-activity: power-simulate
 	  grep -q '^POWER_WINDOW' $$log || { echo "FAIL power: run $$run ended before its window"; exit 1; }; \
 	done
 	@mkdir -p $(POWER_DIR)/tf_engine $(POWER_DIR)/tf_top
-	@for run in $(POWER_RUNS); do \
+	@echo "power: activity from the $(POWER_ACTIVITY) runs in $(POWER_SIM_DIR)"
+	@$(if $(filter gate,$(POWER_ACTIVITY)),$(power_gate_activity),$(power_rtl_activity))
+
+define power_gate_activity
+for run in $(POWER_RUNS); do \
+	  ls -l $(POWER_SIM_DIR)/$$run/activity.vcd | awk '{printf "power: %s dump %.1f MB\n", $$NF, $$5 / 1e6}'; \
+	  taskset -c $(POWER_CPUS) python3 scripts/power_activity.py --gate-log $(POWER_SIM_DIR)/$$run/run.log --vcd $(POWER_SIM_DIR)/$$run/activity.vcd \
+	    --clock clk_main $(foreach instance,$(ENGINE_INSTANCES),--scope $(DUT_SCOPE).$(instance)=$(POWER_DIR)/tf_engine/$$run.$(instance).tcl) \
+	    || exit 1; \
+	  taskset -c $(POWER_CPUS) python3 scripts/power_activity.py --gate-log $(POWER_SIM_DIR)/$$run/run.log --vcd $(POWER_SIM_DIR)/$$run/activity.vcd \
+	    --clock clk_main --scope $(DUT_SCOPE)=$(POWER_DIR)/tf_top/$$run.dut.tcl \
+	    || exit 1; \
+	done
+endef
+
+define power_rtl_activity
+for run in $(POWER_RUNS); do \
 	  taskset -c $(POWER_CPUS) python3 scripts/power_activity.py --vcd $(POWER_SIM_DIR)/$$run/activity.vcd \
 	    --netlist $(ENGINE_POWER_V) --module tf_engine --clock clk_main \
 	    $(foreach instance,$(ENGINE_INSTANCES),--scope $(DUT_SCOPE).$(instance)=$(POWER_DIR)/tf_engine/$$run.$(instance).tcl) \
@@ -114,6 +154,7 @@ power-activity: power-simulate
 	    --scope $(DUT_SCOPE)=$(POWER_DIR)/tf_top/$$run.dut.tcl \
 	    || exit 1; \
 	done
+endef
 
 # ----------------------------------------------------------------------------
 # Power of each level
@@ -133,7 +174,7 @@ define power_level
 	  THREADS=$(POWER_THREADS) LAYOUT_DIR=$(POWER_LAYOUT_DIR) SDC_FILE=$(3) ENGINE_LEF=$(TOP_ENGINE_LEF) \
 	  POWER_LEVEL=$(1) POWER_DB=$(2) POWER_DIR=$(POWER_DIR)/$(1) POWER_OUT=$(POWER_DIR)/$(1)/$(8) \
 	  POWER_CORNER=$(8) POWER_RUNS="$(POWER_RUNS)" POWER_INSTANCES="$(5)" POWER_PARASITICS=$(4) \
-	  POWER_GATED_CLOCK=$(6) POWER_CLOCK_TREE=$(7) \
+	  POWER_GATED_CLOCK=$(6) POWER_CLOCK_TREE=$(7) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
 	  taskset -c $(POWER_CPUS) $(PNR) scripts/power_report.tcl < /dev/null > $(POWER_DIR)/$(1)/$(8)/report.log 2>&1; \
 	  if [ ! -s $(POWER_DIR)/$(1)/$(8)/$(1).done ] || grep -q '^Error' $(POWER_DIR)/$(1)/$(8)/report.log; then \
 	    tail -n 20 $(POWER_DIR)/$(1)/$(8)/report.log; echo "FAIL power: $(1) report at the $(8) corner did not finish"; exit 1; \
@@ -186,8 +227,9 @@ define ir_level
 	  THREADS=$(POWER_THREADS) LAYOUT_DIR=$(POWER_LAYOUT_DIR) SDC_FILE=$(3) ENGINE_LEF=$(TOP_ENGINE_LEF) \
 	  IR_LEVEL=$(1) IR_DB=$(2) IR_OUT=$(IR_DIR)/$(1) IR_POWER_FILE=$(POWER_FULL_LOAD) IR_LIMIT_PCT=$(4) \
 	  IR_ACTIVITY=$(5) IR_GATED_CLOCK=$(6) IR_FEED_DIR=$(IR_FEED_DIR) IR_SUPPLY_VOLTAGE=$(IR_SUPPLY_VOLTAGE) \
+	  IR_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
 	  taskset -c $(POWER_CPUS) $(PNR) scripts/power_ir_split.tcl < /dev/null > $(IR_DIR)/$(1).log 2>&1; \
-	  grep -h -E 'activity .* gives|^power: .* (draws|drops)|^Error' $(IR_DIR)/$(1).log; \
+	  grep -h -E 'activity( .*)? gives|dump gives|^power: .* (draws|drops)|^Error' $(IR_DIR)/$(1).log; \
 	  echo "ir: $(1) analysed in $$(( $$(date +%s) - start )) s"; \
 	fi
 endef
@@ -237,12 +279,17 @@ power-refusals:
 	$(call expect_refusal,power report unreadable,$(call power_case,$(POWER_BAD_DIR)/unparsed),^FAIL power: cannot read power report)
 	$(call expect_refusal,power report missing,$(call power_case,$(POWER_BAD_DIR)/missing),^FAIL power: no power report)
 	$(call expect_refusal,registers not found in the dump,python3 scripts/power_activity.py --vcd $(POWER_CASES)/unmatched.vcd --netlist $(POWER_CASES)/unmatched.v --module tf_engine --scope tb.dut=$(POWER_BAD_DIR)/unmatched.tcl,^FAIL activity tb.dut: 50.0 % of registers matched)
+	$(call expect_refusal,netlist dump empty,$(call gate_case,empty,dut),no dump .*empty.vcd)
+	$(call expect_refusal,netlist dump not closed at the window's end,$(call gate_case,open,dut),has no .dumpoff)
+	$(call expect_refusal,scope missing from the netlist dump,$(call gate_case,closed,missing),^FAIL activity tf_power_bench.u_bench.missing: 0 signals)
 	$(call expect_refusal,engine drop above its share,python3 scripts/power_check.py ir --level tf_engine:$(POWER_CASES)/drop_high.summary:$(IR_ENGINE_LIMIT),^FAIL drop: tf_engine worst 0.720 %)
 	$(call expect_refusal,top drop above its share,python3 scripts/power_check.py ir --level tf_top:$(POWER_CASES)/top_drop_high.summary:$(IR_TOP_LIMIT) --level tf_engine:$(POWER_CASES)/drop_low.summary:$(IR_ENGINE_LIMIT),^FAIL drop: tf_top worst 1.200 %)
 	$(call expect_refusal,top grid not analysed,python3 scripts/power_check.py ir --level tf_engine:$(POWER_CASES)/drop_low.summary:$(IR_ENGINE_LIMIT) --level tf_top:$(POWER_BAD_DIR)/missing.summary:$(IR_TOP_LIMIT),^FAIL drop: tf_top: no drop summary)
 	$(call expect_refusal,SRAM log with a macro missing,python3 scripts/power_check.py sram $(POWER_CASES)/sram_missing/run.log,^FAIL sram enable: sram_missing: 27 of 28 macros)
 	$(call expect_refusal,SRAM enable tied high,$(MAKE) --no-print-directory -f scripts/checks.mk -f scripts/power.mk sram-enable-tied,^FAIL sram enable: idle: .* port A enabled without an access)
 
+gate_case = python3 scripts/power_activity.py --gate-log $(POWER_CASES)/gate/run.log --vcd $(POWER_CASES)/gate/$(1).vcd \
+  --clock clk_main --scope tf_power_bench.u_bench.$(2)=$(POWER_BAD_DIR)/gate_$(1).tcl
 power_case = python3 scripts/power_check.py power --engine-dir $(1)/tf_engine --top-dir $(1)/tf_top \
   --runs $(POWER_RUNS) --instances u_engine0 --limit $(POWER_LIMITS)
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # power_activity.py
-# Register and port activity from an RTL dump
+# Activity settings from an RTL or a netlist dump
 # ============================================================================
 """Turn an RTL value dump into activity settings for a layout netlist.
 
@@ -9,6 +9,10 @@ The layout netlist is flat, and a register there keeps the RTL name of the
 bit it holds with a suffix from synthesis (u_manager.state[2]$_DFF_PN0_).
 Only registers and input ports are set. The timer carries their activity
 through the logic between.
+
+With --gate-log the dump is one of the routed netlists themselves, which
+names every net, and the router reads it whole. Only its scopes, window and
+clock edges are checked and written down then.
 """
 
 import argparse
@@ -299,11 +303,136 @@ def write_scope(dump, scope, registers, ports, clocks, out):
     return matched, ports_set, clock_edges
 
 
+# ----------------------------------------------------------------------------
+# Netlist dump
+# ----------------------------------------------------------------------------
+
+WINDOW_LINE = re.compile(r"^POWER_WINDOW .* ns ([0-9.]+) to ([0-9.]+)\s*$")
+EDGES_LINE = re.compile(r"^POWER_EDGES (\S+) (\w+) (\d+)\s*$")
+TAIL_BYTES = 64 << 20
+
+
+def dump_header(path):
+    """Variables of each dotted scope, the timescale in ns and the header's end."""
+    scope = []
+    variables = {}
+    scale_ns = None
+    with open(path, "rb") as dump:
+        for raw in dump:
+            words = raw.decode("utf-8", "replace").split()
+            if not words:
+                continue
+            if words[0] == "$scope":
+                scope.append(words[2])
+                variables.setdefault(".".join(scope), 0)
+            elif words[0] == "$upscope":
+                scope.pop()
+            elif words[0] == "$var":
+                variables[".".join(scope)] = variables.get(".".join(scope), 0) + 1
+            elif words[0] == "$timescale":
+                text = " ".join(words[1:]) if len(words) > 2 else dump.readline().decode()
+                scale_ns = timescale_ns(text)
+            elif words[0] == "$enddefinitions":
+                return variables, scale_ns, dump.tell()
+    raise ValueError(f"no end of definitions in {path}")
+
+
+def dump_times(path, body):
+    """First time of the body, the time of $dumpoff, and the times before it."""
+    size = Path(path).stat().st_size
+    with open(path, "rb") as dump:
+        dump.seek(body)
+        first = None
+        for _ in range(1000):
+            line = dump.readline()
+            if not line:
+                break
+            if line.startswith(b"#"):
+                first = int(line[1:])
+                break
+        dump.seek(max(body, size - TAIL_BYTES))
+        tail = dump.read()
+    off = tail.rfind(b"\n$dumpoff")
+    if first is None:
+        raise ValueError(f"{path} holds no value changes")
+    if off < 0:
+        raise ValueError(f"{path} has no $dumpoff in its last {TAIL_BYTES >> 20} MB; the run did not close its window")
+    times = [int(line[1:]) for line in tail[:off].split(b"\n") if line.startswith(b"#")]
+    if not times:
+        raise ValueError(f"{path} has no time step before its $dumpoff")
+    return first, times[-1], times
+
+
+def gate_settings(args):
+    try:
+        log = Path(args.gate_log).read_text(errors="replace").splitlines()
+    except OSError as error:
+        sys.exit(f"power_activity: cannot read {args.gate_log}: {error}")
+    windows = [match.groups() for match in map(WINDOW_LINE.match, log) if match]
+    if len(windows) != 1:
+        sys.exit(f"power_activity: {len(windows)} POWER_WINDOW lines in {args.gate_log}, not one")
+    start_ns, end_ns = (float(value) for value in windows[0])
+    edges = {(match.group(1), match.group(2)): int(match.group(3)) for match in map(EDGES_LINE.match, log) if match}
+
+    path = Path(args.vcd)
+    if not path.is_file() or path.stat().st_size == 0:
+        sys.exit(f"power_activity: no dump {args.vcd}, or an empty one")
+    try:
+        variables, scale_ns, body = dump_header(args.vcd)
+        if scale_ns is None:
+            raise ValueError(f"no timescale in {args.vcd}")
+        first, off, times = dump_times(args.vcd, body)
+    except (OSError, ValueError) as error:
+        sys.exit(f"power_activity: cannot read {args.vcd}: {error}")
+    begin = round(start_ns / scale_ns)
+    end = round(end_ns / scale_ns)
+    if first > begin or off < end:
+        sys.exit(f"power_activity: {args.vcd} spans {first} to {off}, not the window {begin} to {end}")
+    if not any(begin < time < end for time in times):
+        sys.exit(f"power_activity: {args.vcd} has no value change within the window {begin} to {end}")
+
+    failed = False
+    for pair in args.scope:
+        scope, _, out = pair.partition("=")
+        if not out:
+            sys.exit(f"power_activity: --scope {pair} has no settings file")
+        count = variables.get(scope, 0)
+        if count < args.min_nets:
+            print(f"FAIL activity {scope}: {count} signals in {args.vcd}, below {args.min_nets}")
+            failed = True
+            continue
+        clock_edges = -1
+        if args.clock:
+            relative = scope.split(".u_bench.", 1)[-1]
+            if (relative, args.clock[0]) not in edges:
+                print(f"FAIL activity {scope}: no POWER_EDGES line for {args.clock[0]} in {args.gate_log}")
+                failed = True
+                continue
+            clock_edges = edges[(relative, args.clock[0])]
+        lines = [
+            "set activity_source gate",
+            f"set activity_vcd {tcl_name(str(path))}",
+            f"set activity_vcd_scope {tcl_name(scope.replace('.', '/'))}",
+            f"set activity_begin_time {begin}",
+            f"set activity_end_time {end}",
+            f"set activity_window_ns {(end - begin) * scale_ns:.3f}",
+            f"set activity_signals {count}",
+            f"set activity_clock_edges {clock_edges}",
+        ]
+        Path(out).write_text("\n".join(lines) + "\n")
+        edges_text = "" if clock_edges < 0 else f", {clock_edges} {args.clock[0]} edges"
+        print(f"activity {scope}: {count} signals of the netlist dump, window {(end - begin) * scale_ns:.1f} ns{edges_text}")
+    sys.exit(1 if failed else 0)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--vcd", required=True)
-    parser.add_argument("--netlist", required=True, help="layout netlist of the level")
-    parser.add_argument("--module", required=True)
+    parser.add_argument("--netlist", help="layout netlist of the level")
+    parser.add_argument("--module")
+    parser.add_argument("--gate-log", help="log of a netlist run; its dump is read by the router as it is")
+    parser.add_argument("--min-nets", type=int, default=1,
+                        help="least number of signals that each scope of a netlist dump must hold")
     parser.add_argument("--scope", action="append", required=True, metavar="DUMP_SCOPE=OUT.tcl",
                         help="instance of the module in the dump, dotted, and its settings file")
     parser.add_argument("--clock", action="append", default=[],
@@ -311,6 +440,10 @@ def main():
     parser.add_argument("--min-match", type=float, default=0.8,
                         help="least share of registers that must be found in the dump")
     args = parser.parse_args()
+    if args.gate_log:
+        gate_settings(args)
+    if not args.netlist or not args.module:
+        parser.error("--netlist and --module are needed without --gate-log")
 
     try:
         registers, ports = read_netlist(args.netlist, args.module)

@@ -83,7 +83,7 @@ module tf_power_bench;
   longint start_cycle;
   longint end_cycle;
   real    start_ns;
-
+@COUNTERS@
   function automatic logic any_hit();
     return (u_bench.hit_valid_0 | u_bench.hit_valid_1 | u_bench.hit_valid_2 | u_bench.hit_valid_3) === 1'b1;
   endfunction
@@ -116,14 +116,14 @@ module tf_power_bench;
       while (u_bench.main_count < start_cycle)
         @(posedge u_bench.clk_main);
       $dumpfile(vcd_file);
-      $dumpvars(0, u_bench.dut);
+@DUMP@
       start_ns = $realtime;
 
       while (u_bench.main_count < end_cycle)
         @(posedge u_bench.clk_main);
       $dumpoff;
       $dumpflush;
-      $display("POWER_WINDOW first_hit_window %0d windows %0d to %0d cycles %0d to %0d ns %0.3f to %0.3f",
+@EDGES@      $display("POWER_WINDOW first_hit_window %0d windows %0d to %0d cycles %0d to %0d ns %0.3f to %0.3f",
                first_window, first_window + from_window, first_window + from_window + windows,
                start_cycle, end_cycle, start_ns, $realtime);
     end
@@ -132,6 +132,26 @@ module tf_power_bench;
 endmodule
 """
 
+# The RTL dump holds every level under the DUT. A netlist dump holds the
+# nets of each netlist module alone (depth 1), not the insides of the kit's
+# cell models, and the bench counts the rising clock edges that reach each
+# scope within the window, which the power run takes for the gated clock.
+RTL_DUMP = "      $dumpvars(0, u_bench.dut);"
+
+
+def gate_sections(scopes):
+    dump = "\n".join(f"      $dumpvars(1, u_bench.{scope});" for scope in scopes)
+    counters = []
+    edges = []
+    for index, scope in enumerate(scopes):
+        counters.append(f"""  longint edges_{index} = 0;
+  always @(posedge u_bench.{scope}.clk_main)
+    if (start_ns > 0.0 && u_bench.main_count < end_cycle)
+      edges_{index}++;
+""")
+        edges.append(f'      $display("POWER_EDGES {scope} clk_main %0d", edges_{index});')
+    return dump, "\n".join(edges) + "\n", "\n" + "\n".join(counters)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -139,6 +159,10 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the bench and its file list")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                         help="compile COPY in place of the RTL file RTL")
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="routed netlist compiled in place of the RTL (repeated); gives the gate-level bench")
+    parser.add_argument("--dump-scope", action="append", default=[],
+                        help="DUT scope under u_bench whose own nets are dumped (dut, dut.u_engine0, ...)")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -151,6 +175,12 @@ def main():
             sys.exit(f"power_bench: no file {copy}")
         files[files.index(original)] = copy
 
+    if args.netlist:
+        for netlist in args.netlist:
+            if not Path(netlist).is_file() or Path(netlist).stat().st_size == 0:
+                sys.exit(f"power_bench: no netlist {netlist}")
+        files = list(args.netlist)
+
     bench_files = list(design["bench"]["files"])
     if "tb/tf_top_tb.sv" not in bench_files:
         sys.exit(f"power_bench: tb/tf_top_tb.sv is not in the bench of {args.design}")
@@ -158,7 +188,13 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     bench = out / "tf_power_bench.sv"
-    bench.write_text(BENCH)
+    if args.netlist:
+        if not args.dump_scope:
+            sys.exit("power_bench: a netlist bench needs its --dump-scope list")
+        dump, edges, counters = gate_sections(args.dump_scope)
+    else:
+        dump, edges, counters = RTL_DUMP, "", ""
+    bench.write_text(BENCH.replace("@DUMP@", dump).replace("@EDGES@", edges).replace("@COUNTERS@", counters))
     files += bench_files + ["tb/tf_sram_monitor.sv", str(bench)]
     (out / "files.f").write_text("\n".join(files) + "\n")
 

@@ -57,7 +57,34 @@ set dbu   [$block getDbUnitsPerMicron]
 # as the workload does. Without it the data activity is searched for, which
 # loads the macros far more than the workload does.
 if {[info exists ::env(IR_ACTIVITY)] && $::env(IR_ACTIVITY) ne ""} {
+  set activity_source rtl
   source $::env(IR_ACTIVITY)
+  # A dump of the routed netlist is read as the power run read it, and
+  # must cover as many pins.
+  if {$activity_source eq "gate"} {
+    set min_share [expr {[info exists ::env(IR_MIN_ANNOTATED)] ? $::env(IR_MIN_ANNOTATED) : 0.95}]
+    if {![file exists $activity_vcd] || [file size $activity_vcd] == 0} {
+      error "power: no dump $activity_vcd, or an empty one"
+    }
+    read_vcd -scope $activity_vcd_scope -begin_time $activity_begin_time -end_time $activity_end_time \
+      -nets $activity_vcd
+    tee -quiet -variable annotation report_activity_annotation
+    set pins_total 0
+    set pins_annotated 0
+    foreach line [split $annotation \n] {
+      if {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
+        incr pins_total $count
+        if {$source eq "vcd"} {
+          incr pins_annotated $count
+        }
+      }
+    }
+    if {$pins_total == 0 || $pins_annotated < $min_share * $pins_total} {
+      error [format "power: the dump %s gives %d of %d pins under %s, below %.0f %%" \
+        $activity_vcd $pins_annotated $pins_total $activity_vcd_scope [expr {100.0 * $min_share}]]
+    }
+    puts [format "power: the dump gives %d of %d pins under %s" $pins_annotated $pins_total $activity_vcd_scope]
+  }
   set gated_clock [expr {[info exists ::env(IR_GATED_CLOCK)] ? $::env(IR_GATED_CLOCK) : ""}]
   if {$gated_clock ne "" && $activity_clock_edges > 0} {
     set full_period [get_property [get_clocks $gated_clock] period]

@@ -95,10 +95,49 @@ if {$gated_clock ne ""} {
   set full_period [get_property [get_clocks $gated_clock] period]
 }
 
+# A dump of the routed netlist names every net of the level, and each pin
+# takes the activity of its net over the window. The pins that the last run
+# set are cleared first, so that a pin the dump misses is counted as such.
+# A run fails unless the dump covers the given share of the pins. Clock
+# pins still take their activity from the clock, whose period is set below.
+set min_annotated [expr {[info exists ::env(POWER_MIN_ANNOTATED)] ? $::env(POWER_MIN_ANNOTATED) : 0.95}]
+
+proc read_gate_activity {min_share} {
+  if {![file exists $::activity_vcd] || [file size $::activity_vcd] == 0} {
+    error "power: no dump $::activity_vcd, or an empty one"
+  }
+  unset_power_activity -pins [get_pins -hierarchical *]
+  unset_power_activity -input_ports [all_inputs]
+  read_vcd -scope $::activity_vcd_scope -begin_time $::activity_begin_time -end_time $::activity_end_time \
+    -nets $::activity_vcd
+  tee -quiet -variable annotation report_activity_annotation
+  set total 0
+  set annotated 0
+  foreach line [split $annotation \n] {
+    if {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
+      incr total $count
+      if {$source eq "vcd"} {
+        incr annotated $count
+      }
+    }
+  }
+  if {$total == 0 || $annotated < $min_share * $total} {
+    error [format "power: the dump %s gives %d of %d pins under %s, below %.0f %%" \
+      $::activity_vcd $annotated $total $::activity_vcd_scope [expr {100.0 * $min_share}]]
+  }
+  puts [format "power: the dump gives %d of %d pins (%.2f %%) under %s" \
+    $annotated $total [expr {100.0 * $annotated / $total}] $::activity_vcd_scope]
+  return [list $annotated $total]
+}
+
 foreach run $runs {
   foreach instance $instances {
     set base $activity_dir/$run.$instance
+    set activity_source rtl
     source $base.tcl
+    if {$activity_source eq "gate"} {
+      lassign [read_gate_activity $min_annotated] pins_annotated pins_counted
+    }
 
     if {$gated_clock ne ""} {
       if {$activity_clock_edges > 0} {
@@ -131,8 +170,15 @@ foreach run $runs {
     puts $summary [format "clock_period_ns %.4f" $period]
     puts $summary [format "clock_edges %d" $activity_clock_edges]
     puts $summary [format "window_ns %.3f" $activity_window_ns]
-    puts $summary [format "registers %d" $activity_registers]
-    puts $summary [format "registers_matched %d" $activity_registers_matched]
+    puts $summary "activity $activity_source"
+    if {$activity_source eq "gate"} {
+      puts $summary [format "signals %d" $activity_signals]
+      puts $summary [format "pins %d" $pins_counted]
+      puts $summary [format "pins_annotated %d" $pins_annotated]
+    } else {
+      puts $summary [format "registers %d" $activity_registers]
+      puts $summary [format "registers_matched %d" $activity_registers_matched]
+    }
     close $summary
     puts "power: $run $instance $corner done"
   }
