@@ -657,9 +657,15 @@ strap beneath each one there to carry the current past the other net's
 19 um wide with 5 um spacing and fills 47 um of the 50.4 um core margin.
 The north and south taps are centred on the two engine columns, at a
 quarter and three quarters of their span, and the east tap sits at the
-foot of the engines. The drop that remains is mostly in spreading each
-tap's current 823 um east and west along the strip bars and the ring (run
-record 2026-12-25-closure.rst).
+foot of the engines. The TopMetal1 beneath a strap ends 2.3 um from the
+engines, their obstruction plus the TopMetal1 space, with a row of TopVia2
+cuts at that end, so that the drop analysis feeds the straps over the south
+engines from the south strip too. The top's worst points are then its own
+cells in the west strip, the side without a tap (run record
+2026-12-25-top-drop.rst). The 761 mW that sized the grid came from register
+activity carried through the logic. With every net of the routed netlists
+annotated, full load is 321.6 mW at the typical corner (384 mW in sign-off),
+within the planned 250 to 400 mW (run record 2026-12-25-power-netlist.rst).
 
 Standard-cell power must stay at most 15% of full load when idle and at
 most 40% under partial load. Full load is the sustained workload at peak

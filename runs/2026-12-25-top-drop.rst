@@ -81,10 +81,12 @@ Stage      Layout of 842961f    Layout of 22f5b5a
 placement  +0.157               +0.161
 groute     +0.155, 1,053 ovfl.  +0.038, 249 overflow
 cts        +0.080               +0.136
-route      +0.101 / +0.117      +0.137 / +0.118
+route      +0.101 / +0.117      +0.209 / +0.116
 =========  ===================  ======================
 
-Routing ends with 0 violations and 0 antenna violations. A sign-off run of
+Routing ends with 0 violations and 0 antenna violations. (The message of
+commit 22f5b5a gives +0.137 / +0.118 ns for the routed stage, read from the
+previous trial's summary before this run's routing had ended.) A sign-off run of
 the ir check alone on this layout (``signoff run signoff/tf_top.toml --only
 ir``) passed both drop items at the top's 384 mW:
 

@@ -282,6 +282,7 @@ power-refusals:
 	$(call expect_refusal,netlist dump empty,$(call gate_case,empty,dut),no dump .*empty.vcd)
 	$(call expect_refusal,netlist dump not closed at the window's end,$(call gate_case,open,dut),has no .dumpoff)
 	$(call expect_refusal,scope missing from the netlist dump,$(call gate_case,closed,missing),^FAIL activity tf_power_bench.u_bench.missing: 0 signals)
+	$(call expect_refusal,netlist dump covering few pins,$(coverage_case),gives 4 of [0-9]+ pins .* below 95 %)
 	$(call expect_refusal,engine drop above its share,python3 scripts/power_check.py ir --level tf_engine:$(POWER_CASES)/drop_high.summary:$(IR_ENGINE_LIMIT),^FAIL drop: tf_engine worst 0.720 %)
 	$(call expect_refusal,top drop above its share,python3 scripts/power_check.py ir --level tf_top:$(POWER_CASES)/top_drop_high.summary:$(IR_TOP_LIMIT) --level tf_engine:$(POWER_CASES)/drop_low.summary:$(IR_ENGINE_LIMIT),^FAIL drop: tf_top worst 1.200 %)
 	$(call expect_refusal,top grid not analysed,python3 scripts/power_check.py ir --level tf_engine:$(POWER_CASES)/drop_low.summary:$(IR_ENGINE_LIMIT) --level tf_top:$(POWER_BAD_DIR)/missing.summary:$(IR_TOP_LIMIT),^FAIL drop: tf_top: no drop summary)
@@ -290,6 +291,16 @@ power-refusals:
 
 gate_case = python3 scripts/power_activity.py --gate-log $(POWER_CASES)/gate/run.log --vcd $(POWER_CASES)/gate/$(1).vcd \
   --clock clk_main --scope tf_power_bench.u_bench.$(2)=$(POWER_BAD_DIR)/gate_$(1).tcl
+# A dump that names two of the engine's nets, read by a whole power run of
+# the engine at one corner with the parasitics of the last power run
+coverage_case = { [ -s $(POWER_DIR)/tf_engine/tf_engine.spef ] || { echo "power: no engine parasitics, make power first"; exit 2; }; \
+  mkdir -p $(POWER_BAD_DIR)/coverage; \
+  THREADS=$(POWER_THREADS) LAYOUT_DIR=$(POWER_LAYOUT_DIR) SDC_FILE=constraints/tf_engine_func.sdc ENGINE_LEF=$(TOP_ENGINE_LEF) \
+  POWER_LEVEL=tf_engine POWER_DB=$(ENGINE_POWER_DB) POWER_DIR=$(POWER_CASES)/gate POWER_OUT=$(POWER_BAD_DIR)/coverage \
+  POWER_CORNER=typ POWER_RUNS=workload POWER_INSTANCES=u_engine0 POWER_PARASITICS=$(POWER_DIR)/tf_engine/tf_engine.spef \
+  POWER_GATED_CLOCK=clk_main POWER_CLOCK_TREE=1 POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
+  taskset -c $(POWER_CPUS) $(PNR) scripts/power_report.tcl < /dev/null > $(POWER_BAD_DIR)/coverage/report.log 2>&1; \
+  grep '^Error' $(POWER_BAD_DIR)/coverage/report.log; ! grep -q '^Error' $(POWER_BAD_DIR)/coverage/report.log; }
 power_case = python3 scripts/power_check.py power --engine-dir $(1)/tf_engine --top-dir $(1)/tf_top \
   --runs $(POWER_RUNS) --instances u_engine0 --limit $(POWER_LIMITS)
 
