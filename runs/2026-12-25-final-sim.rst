@@ -48,13 +48,27 @@ Some lines of the slow BIST and the fault run:
     u_engine2.u_store.g_sram[1]...: BIST read of word 0 gave ffffdfff, written ffffffff
     STATUS 0000040e, BIST_STATUS 01001110
 
+Scan shift with delays
+======================
+
+Scan shift of all 20 chains with SDF (``make final-scan-slow
+final-scan-fast``) was run later on the layouts of commit 22f5b5a (new top
+grid, same engine), in 2,710 s at the slow corner and 2,671 s at the fast
+one. Each run shifts a random pattern and then 0011 through every chain
+with ``test_mode`` and ``scan_en`` high, and checks every bit at the chain's
+output at the length that the chain trace gives. Both passed, 20 of 20
+chains, with no timing-check miss:
+
+::
+
+    chain 0 length 3097: pass
+    final sim: scan-slow 20 passed, 0 failed, exit 0 after 2710 s
+    final sim: scan-fast 20 passed, 0 failed, exit 0 after 2671 s
+
 Not checked
 ===========
 
-Scan shift of all 20 chains with SDF delays (``final-scan-slow`` and
-``final-scan-fast``) takes about half an hour a corner and was not run on
-these layouts; the shift is checked without delays on both final netlists
-(``make scan-engine scan-top``, 20 of 20 chains). The kit's SRAM Liberty
+The kit's SRAM Liberty
 has no arc from the BIST clock to the read data, so the macro model keeps
 its default output delay in BIST mode and static timing cannot time that
 path either. Both corners share one extraction. The fault runs are at zero
