@@ -48,8 +48,8 @@ R9     BIST entered in mid-traffic breaks     high      Entry stops intake, wait
        the BIST_EN rule; after BIST the                 engines, keeps enables low a cycle each     wrapper assertion on the enable rule.
        valid flags pass hits with a zero                side of BIST_EN; exit clears every valid
        offset.                                          state.
-R10    A closed branch gate stalls status     high      Gate open for reset and 16 cycles, hits     Power of the routed layouts: idle 2.8% and
-       reads, BIST and window ticks of an               waiting, busy engine, ticks, pending        partial load 27.3% of full load (make power);
+R10    A closed branch gate stalls status     high      Gate open for reset and 16 cycles, hits     Power of the routed layouts: idle 9.1% and
+       reads, BIST and window ticks of an               waiting, busy engine, ticks, pending        partial load 31.7% of full load (make power);
        idle engine.                                     accesses, BIST, test mode.                  bench runs idle, bist_reg and partial.
 R11    A 2.8 ns output budget seemed to       none      Port budgets count from the mean clock      Sign-off port budgets and clocks at both
        fail with 3.3 to 4.2 ns insertion.               arrival at the port registers.              corners.

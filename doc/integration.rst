@@ -327,9 +327,9 @@ straps reach it
 
 The items that affect integration are listed below.
 
-- The top is not signed off: its third whole run is OPEN on the drop above
-  and on mutants (24 of 30 caught against 26), both listed; the engine is
-  signed off.
+- The top is not signed off: its whole run of release 1.0 is OPEN on its
+  mutants alone (25 of 30 caught against 26), which are listed; the engine
+  is signed off.
 - The abstract's TopMetal2 blockage covers the tap shapes as well, so the
   chip's connection to the taps must be checked against it.
 - The SPEF comes from the nominal extraction only, while the sign-off's

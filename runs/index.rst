@@ -48,6 +48,10 @@ Date        Level       Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DR
 2026-12-25  tf_top      groute      +0.155     0          --         1,053     --     --          2026-12-25-closure.rst
 2026-12-25  tf_top      cts         +0.080     0          +0.100     --        --     --          2026-12-25-closure.rst
 2026-12-25  tf_top      route       +0.101     0          +0.117     7         0      --          2026-12-25-closure.rst
+2026-12-25  tf_top      place       +0.161     0          --         --        --     1.031       2026-12-25-top-drop.rst
+2026-12-25  tf_top      groute      +0.038     0          --         249       --     1.031       2026-12-25-top-drop.rst
+2026-12-25  tf_top      cts         +0.136     0          +0.100     --        --     1.124       2026-12-25-top-drop.rst
+2026-12-25  tf_top      route       +0.209     0          +0.116     2         0      1.142       2026-12-25-top-drop.rst
 ==========  ==========  ==========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Synthesis slack is the synthesis tool's own estimate with wires; placement
@@ -56,6 +60,8 @@ From the clock tree on, slack is on the propagated tree, and the top's is
 the worst of its four repair scenes (functional and shift, slow and fast)
 from its fifth route on. Cell area excludes fill. Rows 16 to 19 are the
 engine that the engine's first sign-off runs read, and rows 28 to 31 the top
-that the top's second sign-off run read. The last eight rows are the layouts
-of the window overlap that the engine's SIGNOFF PASS and the top's third whole
-sign-off run read; the engine's cell area is the sign-off's.
+that the top's second sign-off run read. The eight rows before the last
+four are the layouts of the window overlap that the engine's SIGNOFF PASS
+and the top's third whole sign-off run read; the engine's cell area is the
+sign-off's. The last four rows are the top of commit 22f5b5a, with its strip
+ends joined for the drop analysis, which the release's whole runs read.
