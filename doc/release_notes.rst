@@ -19,7 +19,7 @@ runs/signoff/).
 =========  ==========================================  ==========================================
 Level      Whole run of the release                    Open
 =========  ==========================================  ==========================================
-tf_engine  SIGNOFF PASS, 29 checks; setup +0.191 ns,   none
+tf_engine  SIGNOFF PASS, 30 checks; setup +0.191 ns,   none
            hold +0.133 ns, mutants 26 of 30, drop
            0.085%
 tf_top     SIGNOFF OPEN, 30 checks pass; setup         mutants 25 of 30 against 26

@@ -48,6 +48,14 @@ Some lines of the slow BIST and the fault run:
     u_engine2.u_store.g_sram[1]...: BIST read of word 0 gave ffffdfff, written ffffffff
     STATUS 0000040e, BIST_STATUS 01001110
 
+Runs on the layouts of 22f5b5a
+==============================
+
+``make final-sim-quick`` was run again on the layouts of commit 22f5b5a
+(new top grid, same engine), and every run passed as in the table above:
+bist-reg 10 of 10, bist-tap 32 of 32 and tap 25 of 25 at both corners,
+bist-fault 10 of 10, and the three refusals refused.
+
 Scan shift with delays
 ======================
 
