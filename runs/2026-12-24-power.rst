@@ -116,9 +116,10 @@ figures annotate only the register outputs and the ports from the RTL dump
 through the combinational logic, where sign-off annotates every pin from
 its run of the final netlist. Propagation through the multipliers' adder
 trees, which take most of the engine's logic, is therefore the likely
-cause of the factor of 5.8 in combinational power. It was not confirmed by
-an own run with every pin annotated. The own drop check inherits the high
-figure, so it overstates both levels' drop.
+cause of the factor of 5.8 in combinational power. Runs with every net of
+the routed netlists annotated confirmed it later (record
+2026-12-25-power-netlist.rst): the engine's combinational power fell to
+22.34 mW there.
 
 Not checked
 ===========
