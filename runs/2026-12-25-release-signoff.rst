@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 2026-12-25: make signoff of release 1.0 from a fresh clone
-=========================================================
+==========================================================
 
 Run
 ===

@@ -1,6 +1,6 @@
-=========================================================
+============================================================
 2026-12-25: the top's drop, fed from both ends of the straps
-=========================================================
+============================================================
 
 Cause
 =====
@@ -38,16 +38,16 @@ a scratch session, each engine drawing its 88.9 mW and the other cells
 their default activity, so only the engines' nodes are compared. The
 following table gives the drop at engine 0's node, in mV.
 
-==========================================================  =====  =====
-Variant                                                     VDD    VSS
-==========================================================  =====  =====
-layout of the third sign-off run                             15.4   16.0
-TopMetal2 patch over the strip to engine boundary            15.4   --
-each wide array split, with a centre column of its own       15.0   --
-bottom rows dropped, so that the array's top row has a node   8.1   16.0
-TopMetal1 pieces to 2.3 um from the engines, one row of      10.2    8.5
+=============================================================  =====  =====
+Variant                                                        VDD    VSS
+=============================================================  =====  =====
+layout of the third sign-off run                                15.4   16.0
+TopMetal2 patch over the strip to engine boundary               15.4   --
+each wide array split, with a centre column of its own          15.0   --
+bottom rows dropped, so that the array's top row has a node      8.1   16.0
+TopMetal1 pieces to 2.3 um from the engines, one row of         10.2    8.5
 cuts at their ends
-==========================================================  =====  =====
+=============================================================  =====  =====
 
 A single centre column of cuts that reached into the engine's own cuts (not
 a legal layout) also joined them, at 7.4 mV. Dropping rows helped only where
