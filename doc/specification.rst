@@ -578,8 +578,10 @@ The engine's four store macros (702.83 x 136.97 um) sit in two facing rows,
 the upper row placed R0 and the lower row MX, so that their pins face the
 lanes, manager and prune between the rows. The upper row leaves a passage at
 its middle for the nets to the pin edge. The two hit-buffer macros sit
-between the rows, and the read capture flops of every macro are held in the
-rows beside its pins, because the two-port macro's clock-to-output of
+between the rows at the west and east edges, pins up, so that the nets
+between the upper and lower halves cross the middle in one 813 um span. The
+read capture flops of every macro stand in the two rows next to the keep-out,
+each over its own pin, because the two-port macro's clock-to-output of
 5.59 ns at the slow corner leaves about 0.1 ns for wire. The engine routes on
 Metal1 to Metal5, with its grid on Metal5 and TopMetal1 and its supply pins
 on TopMetal1.

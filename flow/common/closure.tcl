@@ -178,3 +178,92 @@ proc collapse_constant_chains {tie_high tie_low separation} {
   repair_tie_fanout -separation $separation $tie_low
   repair_tie_fanout -separation $separation $tie_high
 }
+
+# ----------------------------------------------------------------------------
+# Early SRAM clocks
+# ----------------------------------------------------------------------------
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc tree_ancestors {net levels} {
+  set ancestors {}
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    lappend ancestors $net
+  }
+  return $ancestors
+}
+
+# A tree buffer left without loads goes, and so does its own driver if that
+# is left without loads in turn.
+proc remove_unloaded_tree {net} {
+  while {[input_loads $net] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {
+      return
+    }
+    set parent [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $parent
+  }
+}
+
+# Each clock pin group of an SRAM port moves from its leaf to the first
+# level of the given list, counted up the tree, that has room under the
+# fanout limit, which clocks the SRAM ahead of its capture flops. A port's
+# BIST clock moves with its functional clock, because the macro reads on
+# whichever of the two BIST selects.
+proc raise_sram_clocks {master levels cluster} {
+  foreach macro [instances_of $master] {
+    set ports [dict create]
+    foreach iterm [$macro getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[string match *_CLK $pin]} {
+        dict lappend ports [string index $pin 0] $iterm
+      }
+    }
+    dict for {port pins} $ports {
+      set leaf       [[lindex $pins 0] getNet]
+      set ancestors  [tree_ancestors $leaf [tcl::mathfunc::max {*}$levels]]
+      set target     $leaf
+      set raised     0
+      foreach step $levels {
+        set ancestor [lindex $ancestors [expr {$step - 1}]]
+        if {$ancestor ne "" && [input_loads $ancestor] + [llength $pins] <= $cluster} {
+          set target $ancestor
+          set raised $step
+          break
+        }
+      }
+      foreach iterm $pins {
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $target
+        remove_unloaded_tree $old
+      }
+      puts "cts: [$macro getName] port $port clocks raised $raised levels to [$target getName]"
+    }
+  }
+}

@@ -37,88 +37,9 @@ report_cts -out_file [stage_path cts tree.rpt]
 # clock pins are therefore hung two levels up the tree, which clocks the
 # store about 0.3 ns early, or on the nearest level above that with room
 # under the fanout limit, or else one level up. Its inputs have ns to spare,
-# and hold into it is repaired below. A port's BIST clock moves with its
-# functional clock, because the macro reads on whichever of the two BIST
-# selects.
+# and hold into it is repaired below.
 set store_clock_levels  {2 3 4 1}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc input_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
-}
-
-proc tree_ancestors {net levels} {
-  set ancestors {}
-  for {set level 0} {$level < $levels} {incr level} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-    lappend ancestors $net
-  }
-  return $ancestors
-}
-
-# A tree buffer left without loads goes, and so does its own driver if that
-# is left without loads in turn.
-proc remove_unloaded_tree {net} {
-  while {[input_loads $net] == 0} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {
-      return
-    }
-    set parent [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $parent
-  }
-}
-
-foreach store [instances_of $store_master] {
-  set ports [dict create]
-  foreach iterm [$store getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {[string match *_CLK $pin]} {
-      dict lappend ports [string index $pin 0] $iterm
-    }
-  }
-  dict for {port pins} $ports {
-    set leaf       [[lindex $pins 0] getNet]
-    set ancestors  [tree_ancestors $leaf [tcl::mathfunc::max {*}$store_clock_levels]]
-    set target     $leaf
-    set raised     0
-    foreach step $store_clock_levels {
-      set ancestor [lindex $ancestors [expr {$step - 1}]]
-      if {$ancestor ne "" && [input_loads $ancestor] + [llength $pins] <= $leaf_cluster} {
-        set target $ancestor
-        set raised $step
-        break
-      }
-    }
-    foreach iterm $pins {
-      set old [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $target
-      remove_unloaded_tree $old
-    }
-    puts "cts: [$store getName] port $port clocks raised $raised levels to [$target getName]"
-  }
-}
+raise_sram_clocks $store_master $store_clock_levels $leaf_cluster
 
 # ----------------------------------------------------------------------------
 # Constraints with the tree built

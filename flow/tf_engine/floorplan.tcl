@@ -85,14 +85,16 @@ if {$passage < $min_store_passage} {
   error "floorplan: store passage $passage um is below $min_store_passage um"
 }
 
-# Hit buffers side by side in the middle of the logic, pins up towards the
-# ingress at the pin edge.
+# Hit buffers at the west and east edges, halfway up, pins up towards the
+# ingress at the pin edge. Side by side in the middle with 100 um between
+# them, they left the north-south wires a quarter of the crossing, and global
+# routing overflowed by 469 tracks in that gap. At the edges the middle is
+# one 813 um crossing, and the overflow fell to 38 scattered tracks.
 set band_bottom [expr {$store_height + $macro_halo_y}]
 set band_top    [expr {$upper_y - $macro_halo_y}]
 set buffer_y    [snap_down [expr {($band_bottom + $band_top - $buffer_height) / 2}] $row_height]
-set buffer_x    [snap_down [expr {$core_width / 2 - $buffer_width - $buffer_gap / 2}] $site_width]
-place_macro_at [lindex $buffers 0] $buffer_x $buffer_y MX
-place_macro_at [lindex $buffers 1] [snap_up [expr {$core_width / 2 + $buffer_gap / 2}] $site_width] $buffer_y MX
+place_macro_at [lindex $buffers 0] 0 $buffer_y MX
+place_macro_at [lindex $buffers 1] [snap_down [expr {$core_width - $buffer_width}] $site_width] $buffer_y MX
 
 # ----------------------------------------------------------------------------
 # Rows

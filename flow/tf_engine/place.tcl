@@ -16,16 +16,24 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Store read capture
+# SRAM read capture
 # ----------------------------------------------------------------------------
 
-# The 2P SRAM's clock to output leaves about 0.1 ns for the wire to its
-# capture flops, so each store's flops are fenced into the first rows past
-# the keep-out at its pin edge. Capture flops that feed the lanes directly
-# would drag those paths across the engine instead, so a store is fenced
-# only when the netlist has its read stage, the registers behind the
-# capture flops. Bits that are always zero have no read stage, and the
-# memory BIST compare reads every capture flop.
+# An SRAM's clock to output leaves about 0.1 ns for the wire to its capture
+# flops: at the slow corner the store reads out at 5.55 ns with 0.01 pF on
+# the pin and at 5.61 ns with 0.04 pF. With the flops fenced into a band
+# along the macro's edge, the placer still pulled them up to 150 um along it
+# towards their loads, and repair then put a buffer in front of the flop
+# (-0.038 ns after placement). Each capture flop is therefore set in one of
+# the two rows next to the keep-out, over its own pin, and held there
+# through both global placements. The pins stand 17.68 um apart and a
+# capture flop is 17.28 um wide.
+#
+# Capture flops that feed the lanes directly would drag those paths across
+# the engine instead, so a store's flops are set only when the netlist has
+# its read stage, the registers behind the capture flops. Bits that are
+# always zero have no read stage, and the memory BIST compare reads every
+# capture flop.
 proc feeds_read_stage {inst} {
   foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"
@@ -36,46 +44,21 @@ proc feeds_read_stage {inst} {
   return 0
 }
 
-set row_height [microns [[find_site $site] getHeight]]
-set band_depth [expr {round(($macro_halo_y + $capture_band_rows * $row_height) * $dbu)}]
-set halo_depth [expr {round($macro_halo_y * $dbu)}]
+set ::capture_flops {}
 foreach store [instances_of $store_master] {
-  set prefix  [string range [$store getName] 0 end-[string length u_macro]]rdata
-  set flops   {}
-  set staged  0
-  foreach inst [$block getInsts] {
-    if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
-      lappend flops $inst
-      if {[feeds_read_stage $inst]} {
-        incr staged
-      }
-    }
-  }
-  if {[llength $flops] != 32} {
-    error "capture: expected 32 read capture flops at [$store getName], found [llength $flops]"
+  set flops  [capture_flops_of $store]
+  set staged 0
+  foreach inst $flops {
+    incr staged [feeds_read_stage $inst]
   }
   if {$staged == 0} {
-    puts "capture: [$store getName] not fenced, no read stage behind its capture flops"
+    puts "capture: [$store getName] left free, no read stage behind its capture flops"
     continue
   }
-
-  set box [$store getBBox]
-  if {[$store getOrient] eq "R0"} {
-    set y1 [expr {[$box yMin] - $band_depth}]
-    set y2 [expr {[$box yMin] - $halo_depth}]
-  } else {
-    set y1 [expr {[$box yMax] + $halo_depth}]
-    set y2 [expr {[$box yMax] + $band_depth}]
-  }
-  set region [odb::dbRegion_create $block "[$store getName]_capture"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
-  set group [odb::dbGroup_create $region "[$store getName]_capture"]
-  foreach inst $flops {
-    $group addInst $inst
-  }
-  puts "capture: [$store getName] fenced, 32 flops ($staged with a read stage) in\
-    [format %.1f [microns [expr {$y2 - $y1}]]] um at y [format %.1f [microns $y1]]"
+  place_capture_flops $store $flops
+}
+foreach buffer [instances_of $buffer_master] {
+  place_capture_flops $buffer [capture_flops_of $buffer]
 }
 
 # ----------------------------------------------------------------------------
@@ -100,6 +83,11 @@ global_placement -timing_driven -routability_driven -skip_initial_place -density
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# The capture flops are free again for repair and legalization.
+foreach inst $::capture_flops {
+  $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO

@@ -26,7 +26,6 @@ set frozen_outline       {1645.92 1806.84}
 set site                 CoreSite
 set store_passage        240.0
 set min_store_passage    200.0
-set buffer_gap           100.0
 
 # Macros face each other only across y, so the wide keep-out runs there.
 set macro_halo_x         10.0
@@ -89,7 +88,6 @@ set scan_band_height       37.8
 # ----------------------------------------------------------------------------
 
 set place_density        0.70
-set capture_band_rows    2
 set store_read_stage     {u_store.read_data*}
 set tie_separation       5.0
 

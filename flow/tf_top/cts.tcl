@@ -77,6 +77,16 @@ clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $leaf_cluster
 report_cts -out_file [stage_path cts tree.rpt]
 
 # ----------------------------------------------------------------------------
+# Early calibration SRAM clocks
+# ----------------------------------------------------------------------------
+
+# The tree clocked the west calibration SRAM 0.44 ns after its capture
+# flops, which took the read path to -0.03 ns after routing. Its clock pins
+# are raised up the tree as the engine's store clocks are.
+set calib_clock_levels  {2 3 4 1}
+raise_sram_clocks $calib_master $calib_clock_levels $leaf_cluster
+
+# ----------------------------------------------------------------------------
 # Constraints with the tree built
 # ----------------------------------------------------------------------------
 

@@ -15,6 +15,19 @@ load_stage floorplan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # ----------------------------------------------------------------------------
+# SRAM read capture
+# ----------------------------------------------------------------------------
+
+# Left to the placer, the read capture flops of the east calibration SRAM
+# ended up to 1 mm west of their pins and missed setup by 0.24 ns after
+# routing. Each is set over its own pin and held through both global
+# placements, as in the engine.
+set ::capture_flops {}
+foreach calib [instances_of $calib_master] {
+  place_capture_flops $calib [capture_flops_of $calib]
+}
+
+# ----------------------------------------------------------------------------
 # First placement and pins
 # ----------------------------------------------------------------------------
 
@@ -159,6 +172,35 @@ stitch_scan_chains $scan_in_ports $scan_out_ports $scan_band_height
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
+
+# Timing-driven placement left the BIST data net as a string of 26 buffers,
+# one behind the other with five or six SRAM pins on each, which missed
+# setup by 0.70 ns and which setup repair could not undo. The buffers behind
+# the centred registers are removed, so that repair_design builds their
+# fanout tree afresh.
+set chain_buffers {}
+foreach name $centred_registers {
+  set queue [list [single_output_net [$block findInst $name]]]
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend chain_buffers [$inst getName]
+        lappend queue [single_output_net $inst]
+      }
+    }
+  }
+}
+puts "place: [llength $chain_buffers] buffers removed behind the centred registers"
+if {[llength $chain_buffers] > 0} {
+  remove_buffers {*}$chain_buffers
+}
+
+foreach inst $::capture_flops {
+  $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Repair
