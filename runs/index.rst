@@ -52,6 +52,17 @@ Date        Level       Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DR
 2026-12-25  tf_top      groute      +0.038     0          --         249       --     1.031       2026-12-25-top-drop.rst
 2026-12-25  tf_top      cts         +0.136     0          +0.100     --        --     1.124       2026-12-25-top-drop.rst
 2026-12-25  tf_top      route       +0.209     0          +0.116     2         0      1.142       2026-12-25-top-drop.rst
+2026-12-25  tf_engine   place       +0.172    0          --         --        --     --          2026-12-25-capture.rst
+2026-12-25  tf_engine   groute      +0.137    0          --         38        --     --          2026-12-25-capture.rst
+2026-12-25  tf_engine   cts         +0.148    0          +0.100     --        --     --          2026-12-25-capture.rst
+2026-12-25  tf_engine   route       +0.209    0          +0.135     22        0      1.675       2026-12-25-capture.rst
+2026-12-25  tf_top      place       -0.602    -          --         --        --     --          2026-12-25-capture.rst
+2026-12-25  tf_top      groute      -0.066    -          --         400       --     --          2026-12-25-capture.rst
+2026-12-25  tf_top      route       -0.238    -          +0.102     --        0      --          2026-12-25-capture.rst
+2026-12-25  tf_top      place       +0.028    0          --         --        --     --          2026-12-25-capture.rst
+2026-12-25  tf_top      groute      +0.041    0          --         191       --     --          2026-12-25-capture.rst
+2026-12-25  tf_top      cts         +0.228    0          +0.100     --        --     1.128       2026-12-25-capture.rst
+2026-12-25  tf_top      route       +0.395    0          +0.116     0         0      1.146       2026-12-25-capture.rst
 ==========  ==========  ==========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Synthesis slack is the synthesis tool's own estimate with wires; placement
@@ -60,8 +71,12 @@ From the clock tree on, slack is on the propagated tree, and the top's is
 the worst of its four repair scenes (functional and shift, slow and fast)
 from its fifth route on. Cell area excludes fill. Rows 16 to 19 are the
 engine that the engine's first sign-off runs read, and rows 28 to 31 the top
-that the top's second sign-off run read. The eight rows before the last
-four are the layouts of the window overlap that the engine's SIGNOFF PASS
-and the top's third whole sign-off run read; the engine's cell area is the
-sign-off's. The last four rows are the top of commit 22f5b5a, with its strip
-ends joined for the drop analysis, which the release's whole runs read.
+that the top's second sign-off run read. Rows 29 to 36 are the
+layouts of the window overlap that the engine's SIGNOFF PASS and the top's
+third whole sign-off run read; the engine's cell area is the sign-off's.
+Rows 37 to 40 are the top of commit 22f5b5a, with its strip ends joined for
+the drop analysis, which the release's whole runs read. Rows 41 to 51 are the layouts of commit 0064365: the engine
+with its capture flops over their pins and its hit buffers at the edges,
+the top's first run on that engine's views with its old flow, and the top
+with the BIST data string removed, its calibration capture flops over their
+pins and its calibration SRAM clocks raised.
