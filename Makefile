@@ -42,7 +42,8 @@ CI_DIR   := build/ci
 CI_STEPS := ci-model ci-bench ci-bench-engine ci-synth-engine ci-synth-top ci-layout-engine ci-layout-top \
             ci-route-engine ci-route-top ci-stage-engine ci-stage-top ci-early-engine ci-early-top \
             ci-floorplan-engine ci-floorplan-top ci-equiv-engine ci-equiv-top \
-            ci-equiv-final-engine ci-equiv-final-top ci-checks ci-scan ci-power ci-ir-split ci-flat ci-final-sim
+            ci-equiv-final-engine ci-equiv-final-top ci-checks ci-scan ci-power ci-ir-split ci-flat ci-final-sim \
+            ci-survivors
 
 .PHONY: ci $(CI_STEPS)
 
@@ -110,6 +111,7 @@ ci-scan: scan-engine scan-top
 ci-power: power sram-enable power-refusals
 ci-final-sim: final-sim-quick
 ci-ir-split: ir-split
+ci-survivors: survivors survivors-refusal
 # CI has no sign-off run, so flat timing reads the flow's own netlists and
 # its one nominal extraction at both corners.
 CI_FLAT_INPUTS := FLAT_TOP_NETLIST=$(LAYOUT_DIR)/tf_top/final.v FLAT_ENGINE_NETLIST=$(LAYOUT_DIR)/tf_engine/final.v \
@@ -133,10 +135,11 @@ signoff: final-top handoff
 	signoff run signoff/tf_engine.toml
 	signoff run signoff/tf_top.toml
 	$(MAKE) --no-print-directory flat-timing flat-check
-	$(MAKE) --no-print-directory scan-engine scan-top power sram-enable ir-split checks
+	$(MAKE) --no-print-directory scan-engine scan-top power sram-enable ir-split checks survivors
 
 include scripts/checks.mk
 include scripts/pictures.mk
 include scripts/final_sim.mk
 include scripts/power.mk
 include scripts/flat.mk
+include scripts/survivors.mk
