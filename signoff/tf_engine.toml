@@ -51,11 +51,17 @@ to_ns    = "power_to_ns"
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The project's models of the SRAMs behave as the kit's, and also enforce
+# the datasheet's rule that no access may fall in the cycle before or after
+# a change of BIST_EN: such a read returns, and such a write stores, the
+# inverted word, which the kit's models do not model.
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 # ----------------------------------------------------------------------------
 # Port budgets
