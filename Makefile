@@ -136,6 +136,7 @@ signoff: final-top handoff
 	signoff run signoff/tf_top.toml
 	$(MAKE) --no-print-directory flat-timing flat-check
 	$(MAKE) --no-print-directory scan-engine scan-top power sram-enable ir-split checks survivors
+	$(MAKE) --no-print-directory antenna antenna-refusal
 
 include scripts/checks.mk
 include scripts/pictures.mk
@@ -143,3 +144,4 @@ include scripts/final_sim.mk
 include scripts/power.mk
 include scripts/flat.mk
 include scripts/survivors.mk
+include scripts/antenna.mk
