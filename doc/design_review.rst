@@ -41,15 +41,17 @@ R7     Macros and cells need about 7.8 mm2    high      Outline set at RTL freez
        the 7 mm2 estimate.                              reported with its cause (two-port macro     10.2); floorplan check on both placed levels.
                                                         0.096 mm2, not 0.07).
 R8     A two-port read of 5.3 ns leaves       medium    Every macro output captured in flops at     Engine sign-off setup and hold at both
-       about 0.25 ns; macro hold 0.85 to                the pins; hold cells budgeted.              corners in every mode, macro paths included
-       1.03 ns at the slow corner.                                                                  (run record 2026-12-24-engine-signoff); flat
-                                                                                                    timing of the top with its engines.
+       about 0.25 ns; macro hold 0.85 to                the pins, each placed over its own pin;     corners in every mode, macro paths included
+       1.03 ns at the slow corner.                      hold cells budgeted.                        (run records 2026-12-24-engine-signoff and
+                                                                                                    2026-12-25-capture); flat timing of the top
+                                                                                                    with its engines.
 R9     BIST entered in mid-traffic breaks     high      Entry stops intake, waits for idle          Bench runs ``bist_reg`` and ``bist_tap``;
-       the BIST_EN rule; after BIST the                 engines, keeps enables low a cycle each     wrapper assertion on the enable rule.
-       valid flags pass hits with a zero                side of BIST_EN; exit clears every valid
-       offset.                                          state.
-R10    A closed branch gate stalls status     high      Gate open for reset and 16 cycles, hits     Power of the routed layouts: idle 9.1% and
-       reads, BIST and window ticks of an               waiting, busy engine, ticks, pending        partial load 31.7% of full load (make power);
+       the BIST_EN rule; after BIST the                 engines, keeps enables low a cycle each     wrapper assertion on the enable rule; the
+       valid flags pass hits with a zero                side of BIST_EN; exit clears every valid    project's SRAM models invert an access next
+       offset.                                          state.                                      to a BIST_EN change in the sign-off's
+                                                                                                    bench runs (record 2026-12-25-sram-models).
+R10    A closed branch gate stalls status     high      Gate open for reset and 16 cycles, hits     Power of the routed layouts: idle 8.8% and
+       reads, BIST and window ticks of an               waiting, busy engine, ticks, pending        partial load 31.4% of full load (make power);
        idle engine.                                     accesses, BIST, test mode.                  bench runs idle, bist_reg and partial.
 R11    A 2.8 ns output budget seemed to       none      Port budgets count from the mean clock      Sign-off port budgets and clocks at both
        fail with 3.3 to 4.2 ns insertion.               arrival at the port registers.              corners.

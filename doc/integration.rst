@@ -194,15 +194,15 @@ the inner rail, so it is only 11.62 x 30 um.
 5.2 Current and drop
 --------------------
 
-Full load reads 384 mW at the typical corner in the top's sign-off run
-(four engines at 88.9 mW each and the top's own cells), and 321.6 mW at the
-typical and 258.8 mW at the slow corner in the project's own power tables,
-which annotate every net of the routed netlists (run record
-2026-12-25-power-netlist.rst). The grid is sized for 761 mW times
-1.25, about 0.79 A a rail at 1.2 V. The static drop budget is counted from
-the taps, so the chip's own network must deliver the supply there. The
-split is given in the following table (datasheet, section 10.3), and both
-shares are met (section 8).
+Full load reads 386.4 mW at the typical corner in the top's sign-off run
+(four engines at 89.8 mW each and the top's own cells), and 324.3 mW at the
+typical and 260.9 mW at the slow corner in the project's own power tables,
+which annotate every net of the routed netlists (run records
+2026-12-25-power-netlist.rst and 2026-12-25-second-signoff.rst). The grid is
+sized for 761 mW times 1.25, about 0.79 A a rail at 1.2 V. The static drop
+budget is counted from the taps, so the chip's own network must deliver the
+supply there. The split is given in the following table (datasheet, section
+10.3), and both shares are met (section 8).
 
 =========================  ==============  ================
 Part                       Share           At 1.2 V
@@ -314,22 +314,17 @@ table.
 =================================  ==========  ==========  =======  ==============================
 Analysis                           VDD         VSS         Limit    Source
 =================================  ==========  ==========  =======  ==============================
-Sign-off of the top, five          0.88%       0.94%       1.1%     run record
-TopMetal2 taps a rail, 384 mW                                       2026-12-25-top-drop.rst
-Sign-off of the engine, 88.9 mW    0.078%      0.085%      0.5%     run record
-                                                                    2026-12-25-closure.rst
-Own check of the top at 258.8 mW   0.649%      0.649%      1.1%     run record
-                                                                    2026-12-25-power-netlist.rst
-Own check of the engine at         0.090%      0.090%      0.5%     same record
-60.1 mW, fed where the top's
+Sign-off of the top, five          0.867%      0.924%      1.1%     run record
+TopMetal2 taps a rail, 386.4 mW                                     2026-12-25-second-signoff.rst
+Sign-off of the engine, 89.8 mW    0.070%      0.056%      0.5%     same record
+Own check of the top at 260.9 mW   0.658%      0.661%      1.1%     same record
+Own check of the engine at         0.061%      0.058%      0.5%     same record
+60.8 mW, fed where the top's
 straps reach it
 =================================  ==========  ==========  =======  ==============================
 
 The items that affect integration are listed below.
 
-- The top is not signed off: its whole run of release 1.0 is OPEN on its
-  mutants alone (25 of 30 caught against 26), which are listed; the engine
-  is signed off.
 - The abstract's TopMetal2 blockage covers the tap shapes as well, so the
   chip's connection to the taps must be checked against it.
 - The SPEF comes from the nominal extraction only, while the sign-off's

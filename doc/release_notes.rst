@@ -2,7 +2,76 @@
 Rakaposhi-TF: release notes
 ===============================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 is signed off at both levels. Its RTL is that of release 1.0.
+The layouts were changed at three faults' causes, the sign-off's bench runs
+use the project's own SRAM models, and two own checks were added. Its
+figures come from whole sign-off runs of both levels, one at a time, in the
+working tree of commit 0bee5c6 on the layouts of commit 0064365 (record
+2026-12-25-second-signoff.rst, excerpts in runs/signoff/).
+
+The sign-off results are given in the following table.
+
+=========  ==========================================  ====
+Level      Whole run                                   Open
+=========  ==========================================  ====
+tf_engine  SIGNOFF PASS, 29 checks and the record;     none
+           setup +0.220 ns, hold +0.138 ns, mutants
+           26 of 30, drop 0.070% at 89.8 mW
+tf_top     SIGNOFF PASS, 30 checks and the record;     none
+           setup +0.368 ns, hold +0.100 ns, mutants
+           26 of 30, drop 0.924% at 386.4 mW, DRC,
+           LVS, levels, goals (die 16.10 mm2)
+=========  ==========================================  ====
+
+The changes from release 1.0 are these:
+
+- The read capture flops of every SRAM stand over their own pins, at both
+  levels, and the engine's hit buffers sit at its west and east edges
+  (datasheet, section 10.1). The engine's placement slack went from
+  -0.038 ns to +0.172 ns and its global-route overflow from 469 to 38
+  tracks (record 2026-12-25-capture.rst).
+- The top rebuilds the fanout tree of the BIST data register after
+  placement and raises its calibration SRAMs' clocks up the tree, as the
+  engine does for its stores.
+- Both sign-off configurations name the project's SRAM models
+  (``models/``), which enforce the datasheet's rule that no access may fall
+  next to a change of BIST_EN. The top's mutation test then catches 26 of
+  30 (record 2026-12-25-sram-models.rst).
+- ``make survivors`` runs the top's remaining surviving mutants through
+  every bench run, and ``make antenna`` runs a strict antenna deck on both
+  GDS files (records 2026-12-25-survivors.rst and 2026-12-25-antenna.rst).
+
+1.1 Open items
+--------------
+
+Every open item is listed in ``signoff/pending``, with its figure. They are
+given in the following table.
+
+=============================  =================================================================
+Item                           Figure and cause
+=============================  =================================================================
+Global-route overflow          engine 38 tracks, scattered; top 191 tracks, 166 on Metal2 in the
+                               west strip; 0 violations after detailed routing
+Top's own rows                 43%, 43% and 5% full against 62%, strips sized by crossing nets
+=============================  =================================================================
+
+1.2 Known limits
+----------------
+
+Full load reads 386.4 mW at the typical corner in sign-off and 324.3 mW in
+the own tables, which annotate every net of the routed netlists; the
+difference lies in the flops' internal power, which the two tools price
+differently for the same pin activity. Fits within about 1 pu of a window
+boundary can be sent by both windows or by neither (datasheet, section 11).
+The kit's extra DRC rules and density rules were not run. The project's
+SRAM models have no timing, so the SDF runs use the kit's models. No fresh
+clone was built for this release, and the engine was given no run with
+``--release`` on its layouts.
+
+2 Release 1.0
 =============
 
 Release 1.0 of the track fitter holds the RTL with the window overlap for
@@ -27,8 +96,8 @@ tf_top     SIGNOFF OPEN, 30 checks pass; setup         mutants 25 of 30 against 
            DRC, LVS, levels, goals
 =========  ==========================================  ==========================================
 
-2 Open items
-============
+2.1 Open items of release 1.0
+-----------------------------
 
 Every open item is listed in ``signoff/pending``, with its figure. They are
 given in the following table.
@@ -44,8 +113,8 @@ Global-route overflow          engine 469 tracks, top 249; 0 violations after de
 Top's own rows                 43%, 44% and 5% full against 62%, strips sized by crossing nets
 =============================  =================================================================
 
-3 Known limits
-==============
+2.2 Known limits of release 1.0
+-------------------------------
 
 Full load reads 384 mW at the typical corner in sign-off and 321.6 mW in
 the own tables, which annotate every net of the routed netlists; the

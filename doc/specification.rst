@@ -666,8 +666,9 @@ engines from the south strip too. The top's worst points are then its own
 cells in the west strip, the side without a tap (run record
 2026-12-25-top-drop.rst). The 761 mW that sized the grid came from register
 activity carried through the logic. With every net of the routed netlists
-annotated, full load is 321.6 mW at the typical corner (384 mW in sign-off),
-within the planned 250 to 400 mW (run record 2026-12-25-power-netlist.rst).
+annotated, full load is 324.3 mW at the typical corner (386.4 mW in
+sign-off), within the planned 250 to 400 mW (run records
+2026-12-25-power-netlist.rst and 2026-12-25-second-signoff.rst).
 
 Standard-cell power must stay at most 15% of full load when idle and at
 most 40% under partial load. Full load is the sustained workload at peak

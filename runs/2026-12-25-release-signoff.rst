@@ -77,7 +77,9 @@ Some lines of the log:
     exit 0
 
 The drop maps in runs/ (``tf_top.VDD.drop.png`` and the others) were drawn
-from this run's sign-off voltage files with ``make drop-maps``.
+from this run's sign-off voltage files with ``make drop-maps``. They have
+since been replaced by the maps of the second pass (record
+2026-12-25-second-signoff.rst).
 
 After the run, on the same layouts in the working tree: ``make
 final-sim-quick`` passed every run (memory BIST from the register port and

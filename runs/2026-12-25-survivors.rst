@@ -5,10 +5,13 @@
 1 Check
 =======
 
-The sign-off's mutation test of the top catches 25 of the 30 mutants it
-draws, one short of the 26 needed, and its own analysis of survivors 8 and 21
-stops at its time limit. ``make survivors`` stands in for that analysis. It
-copies the RTL once unchanged and once for each survivor (8, 12, 17, 21 and
+With the kit's SRAM models, the sign-off's mutation test of the top caught
+25 of the 30 mutants it draws, one short of the 26 needed, and its own
+analysis of survivors 8 and 21 stopped at its time limit. ``make survivors``
+was written to stand in for that analysis. Since the sign-off configurations
+name the project's SRAM models (record 2026-12-25-sram-models.rst), the
+sign-off catches mutant 17 as well (26 of 30), and the check now shows what
+the remaining survivors 8, 12, 21 and 23 do. It copies the RTL once unchanged and once for each survivor (8, 12, 17, 21 and
 23) into ``build/survivors/check/``, applies each mutant to its copy and runs
 the twelve bench runs of ``design.json`` on every copy, with
 ``+period_ns=6.25`` appended as the sign-off does. Every run writes an output

@@ -5,35 +5,35 @@ tf_engine,bench_lane_update_interval,4
 tf_engine,bench_power_from_ns,45061
 tf_engine,bench_power_to_ns,57861
 tf_engine,bench_windows_late,0
-tf_engine,cell_area_um2,1.67456e+06
+tf_engine,cell_area_um2,1.67343e+06
 tf_engine,core_area_um2,2.97391e+06
 tf_engine,die_area_um2,2.97391e+06
 tf_engine,excepted_endpoints,4322
 tf_engine,exceptions,8
-tf_engine,hold_slack_ns,0.132625
+tf_engine,hold_slack_ns,0.137877
 tf_engine,max_delays_ns,22
 tf_engine,period_ns,6.25
-tf_engine,power_mw,88.9043
-tf_engine,setup_slack_ns,0.191421
+tf_engine,power_mw,89.7742
+tf_engine,setup_slack_ns,0.220108
 tf_engine,synth_cells,83528
 tf_engine,timed_endpoints,88559
-tf_engine,wire_length_um,4.9899e+06
+tf_engine,wire_length_um,5.06444e+06
 tf_top,bench_cycles,7596
 tf_top,bench_hits_dropped,0
 tf_top,bench_lane_update_interval,4
 tf_top,bench_power_from_ns,45061
 tf_top,bench_power_to_ns,57861
 tf_top,bench_windows_late,0
-tf_top,cell_area_um2,1.15009e+06
+tf_top,cell_area_um2,1.14583e+06
 tf_top,core_area_um2,1.52876e+07
 tf_top,die_area_um2,1.61033e+07
 tf_top,excepted_endpoints,5814
 tf_top,exceptions,24
-tf_top,hold_slack_ns,0.117827
+tf_top,hold_slack_ns,0.099944
 tf_top,max_delays_ns,112.5
 tf_top,period_ns,6.25
-tf_top,power_mw,384.029
-tf_top,setup_slack_ns,0.08397
-tf_top,synth_cells,32910
+tf_top,power_mw,386.435
+tf_top,setup_slack_ns,0.367873
+tf_top,synth_cells,32911
 tf_top,timed_endpoints,83205
-tf_top,wire_length_um,5.26693e+06
+tf_top,wire_length_um,5.26222e+06
