@@ -68,8 +68,8 @@ differently for the same pin activity. Fits within about 1 pu of a window
 boundary can be sent by both windows or by neither (datasheet, section 11).
 The kit's extra DRC rules and density rules were not run. The project's
 SRAM models have no timing, so the SDF runs use the kit's models. No fresh
-clone was built for this release, and the engine was given no run with
-``--release`` on its layouts.
+clone was built for this release. Both levels also passed a run with
+``--release`` (top 31 checks, engine 30).
 
 2 Release 1.0
 =============

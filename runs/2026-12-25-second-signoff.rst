@@ -47,6 +47,11 @@ the die's west edge, the side without a tap:
    drop/VDD 0.8665 % (at most 1.1), 10.4 mV at clkbuf_11_1_0__1363_ (220.08, 2075.73)
    drop/VSS 0.92383 % (at most 1.1), 11.1 mV at clkbuf_21_7__f__1363_ (226.32, 2275.95)
 
+After these runs, each level was run once more with ``--release``, the
+release bars under which nothing may be open: the top first, then the
+engine. Both ended SIGNOFF PASS, the top with 31 checks and the engine with
+30, the record among them (excerpts ``*-release-second-2026-12-25.txt``).
+
 The top's hold slack fell from +0.116 to +0.100 ns. The repair's hold
 margin is 0.10 ns, and the tree of the new layout leaves the fast corner's
 worst path at that margin.
@@ -72,8 +77,10 @@ SRAM enables
 Equivalence of the routed      both proved (engine in 375 s, top in 47 s)
 netlists
 Final-netlist runs with SDF    BIST from the register port and the TAP, TAP
-(make final-sim-quick)         instructions and resets at the slow and fast corners,
-                               the planted stuck bit and the three refusal cases pass
+(make final-sim-quick,         instructions and resets at the slow and fast corners,
+final-scan-slow,               the planted stuck bit and the three refusal cases pass;
+final-scan-fast)               scan shift of all 20 chains passes at both corners
+                               (1982 s and 1918 s), with no timing-check violation
 Strict antenna (make antenna)  0 markers at both levels
 Survivors (make survivors)     pass, record 2026-12-25-survivors.rst
 =============================  =====================================================
@@ -84,8 +91,5 @@ The drop maps and the layout pictures in runs/ were drawn from these runs
 3 Not done
 ==========
 
-No fresh clone was built for this pass, and no run with ``--release`` was
-made of the engine on these layouts. The scan shift of all 20 chains with
-SDF (about 45 minutes a corner) was started on these layouts and is
-reported in the README only if it ended before this record was committed.
-The kit's extra DRC rules and density rules were not run.
+No fresh clone was built for this pass. The kit's extra DRC rules and
+density rules were not run.
