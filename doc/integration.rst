@@ -330,7 +330,12 @@ The items that affect integration are listed below.
 - The SPEF comes from the nominal extraction only, while the sign-off's
   slow corner has 1.12 times the nominal capacitance (same record,
   section 5).
-- The kit's extra DRC rules are not run at this size, so the chip's own run
+- The sign-off leaves the kit's extra DRC rules out at this size. A trial
+  of each level with them passed, but three Metal2 pieces at via stacks in
+  the engines' outermost rows meet the minimum area (M2.d, 0.144 um2) by
+  only 0.0009 um2 (run record "2026-12-25: make signoff of release 1.1
+  from a clean checkout", section 4). The block carries no metal fill, and
+  the density rules were not run, so the chip's fill and its own DRC run
   must cover the block.
 - Only shift is timed among the test modes. Capture, with ``test_mode`` high
   and ``scan_en`` low, has no constraints of its own.

@@ -66,10 +66,22 @@ the own tables, which annotate every net of the routed netlists; the
 difference lies in the flops' internal power, which the two tools price
 differently for the same pin activity. Fits within about 1 pu of a window
 boundary can be sent by both windows or by neither (datasheet, section 11).
-The kit's extra DRC rules and density rules were not run. The project's
-SRAM models have no timing, so the SDF runs use the kit's models. No fresh
-clone was built for this release. Both levels also passed a run with
-``--release`` (top 31 checks, engine 30).
+The kit's extra DRC rules are not in the sign-off configurations; a trial
+with them passed at both levels, with three Metal2 pieces in the engines'
+outermost rows that meet the minimum area by only 0.0009 um2 (record
+2026-12-25-clean-signoff.rst). The density rules were not run. The
+project's SRAM models have no timing, so the SDF runs use the kit's models.
+Both levels also passed a run with ``--release`` (top 31 checks, engine
+30).
+
+1.3 Clean checkout
+------------------
+
+One ``make -k signoff`` from a clean checkout of commit 79d07bd, with an
+empty build folder, rebuilt both levels to GDS with the same DEF files and
+netlists as the runs above, ended SIGNOFF PASS for the engine (30 checks)
+and the top (31 checks), and passed every own script that it runs, the
+strict antenna check included (record 2026-12-25-clean-signoff.rst).
 
 2 Release 1.0
 =============

@@ -63,6 +63,8 @@ Date        Level       Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DR
 2026-12-25  tf_top      groute      +0.041    0          --         191       --     --          2026-12-25-capture.rst
 2026-12-25  tf_top      cts         +0.228    0          +0.100     --        --     1.128       2026-12-25-capture.rst
 2026-12-25  tf_top      route       +0.395    0          +0.116     0         0      1.146       2026-12-25-capture.rst
+2026-12-25  tf_engine   route       +0.209    0          +0.135     22        0      1.675       2026-12-25-clean-signoff.rst
+2026-12-25  tf_top      route       +0.395    0          +0.116     0         0      1.146       2026-12-25-clean-signoff.rst
 ==========  ==========  ==========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Synthesis slack is the synthesis tool's own estimate with wires; placement
@@ -79,4 +81,6 @@ the drop analysis, which the release's whole runs read. Rows 41 to 51 are the la
 with its capture flops over their pins and its hit buffers at the edges,
 the top's first run on that engine's views with its old flow, and the top
 with the BIST data string removed, its calibration capture flops over their
-pins and its calibration SRAM clocks raised.
+pins and its calibration SRAM clocks raised. Rows 52 and 53 are the routed
+layouts of the clean-checkout ``make signoff`` of commit 79d07bd, with the
+DEF files and netlists of rows 44 and 51 bit for bit.
