@@ -43,7 +43,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("stage")
     parser.add_argument("summary")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     figures = read_summary(args.summary)

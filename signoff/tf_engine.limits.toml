@@ -29,7 +29,9 @@ modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.19]
 
-# outline at RTL freeze: 1645.92 x 1806.84 um from 62% starting utilization
+# outline at 62% starting utilization (synthesized cells with scan and 1%
+# spare cells over the rows) for the netlist with the window overlap:
+# 1645.92 x 1893.78 um (3,117,000 um2), with two rows of margin
 [[goal]]
 figure = "die_area_um2"
-max    = 2975000
+max    = 3130000

@@ -96,7 +96,11 @@ max    = 0
 figure = "bench_windows_late"
 max    = 0
 
-# outline at RTL freeze: 3.661 x 4.399 mm from 62% starting utilization
+# outline at 62% starting utilization: the freeze die of 3.661 x 4.399 mm
+# grows by two engine heights of 86.9 um (16.74 mm2); the north strip
+# returns between nothing and about 140 um of that, as the top's units are
+# placed by strip, and the bound leaves about 60 um of die height above
+# the case in which it returns nothing
 [[goal]]
 figure = "die_area_um2"
-max    = 16110000
+max    = 17000000
