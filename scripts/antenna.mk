@@ -71,23 +71,33 @@ antenna-top: antenna-deck
 # ----------------------------------------------------------------------------
 # Refusal cases
 # ----------------------------------------------------------------------------
-# Two bad layouts must fail: a long Metal2 line on an inverter input with no
-# diode (bare), and the same line with a diode joined only at Metal3
-# (late_diode), which the kit deck passes. The same line with its diode
-# joined at Metal2 (clean) must pass. Missing, empty and cut reports, and
-# reports of another cell or of the kit deck, must fail as well.
-ANTENNA_BAD_CASES := bare late_diode
+# Three bad layouts must fail: a long Metal2 line on an inverter input with
+# no diode (bare), the same line with a diode joined only at Metal3
+# (late_diode), which the kit deck passes, and a shorter line with no diode
+# whose ratio lies just over the limit of 200 (over). The long line with its
+# diode joined at Metal2 (clean) and a line just under the limit (under)
+# must pass. Missing, empty and cut reports, and reports of another cell or
+# of the kit deck, must fail as well.
+ANTENNA_BAD_CASES   := bare late_diode over
+ANTENNA_CLEAN_CASES := clean under
 
 # $(1) case
 define antenna_bad_case
 if $(call antenna_run,$(ANTENNA_REFUSAL_DIR)/$(1),$(ANTENNA_REFUSAL_DIR)/antenna_$(1).gds,antenna_$(1)); then \
   echo "antenna: FAIL: bad case $(1) passed"; exit 1; \
 fi; \
-grep -qE '^Ant\.b_Metal2 +200 +[1-9]' $(ANTENNA_REFUSAL_DIR)/$(1).summary \
-  || { echo "antenna: FAIL: bad case $(1) has no Ant.b_Metal2 marker"; exit 1; }; \
+grep -qE '^Ant\.b_Metal2 +200 +[1-9][0-9]* +[0-9.]+ +[1-9]' $(ANTENNA_REFUSAL_DIR)/$(1).summary \
+  || { echo "antenna: FAIL: bad case $(1) has no Ant.b_Metal2 marker over the limit"; exit 1; }; \
 grep -qE '^RESULT +FAIL$$' $(ANTENNA_REFUSAL_DIR)/$(1).summary \
   || { echo "antenna: FAIL: bad case $(1) failed for another cause"; exit 1; }; \
 echo "antenna: bad case $(1) refused"
+endef
+
+# $(1) case
+define antenna_clean_case
+$(call antenna_run,$(ANTENNA_REFUSAL_DIR)/$(1),$(ANTENNA_REFUSAL_DIR)/antenna_$(1).gds,antenna_$(1)) \
+  || { echo "antenna: FAIL: clean case $(1) did not pass"; exit 1; }; \
+echo "antenna: clean case $(1) passed"
 endef
 
 antenna-refusal: antenna-deck
@@ -97,8 +107,13 @@ antenna-refusal: antenna-deck
 
 	@$(foreach case,$(ANTENNA_BAD_CASES),$(call antenna_bad_case,$(case));) true
 
-	@$(call antenna_run,$(ANTENNA_REFUSAL_DIR)/clean,$(ANTENNA_REFUSAL_DIR)/antenna_clean.gds,antenna_clean) \
-	  || { echo "antenna: FAIL: clean case did not pass"; exit 1; }
+# The over case must lie within 5% above the limit, or it no longer tests the
+# limit itself.
+	@awk '$$1 == "Ant.b_Metal2" { worst = $$4 } END { exit !(worst >= 200 && worst < 210) }' \
+	  $(ANTENNA_REFUSAL_DIR)/over.summary \
+	  || { echo "antenna: FAIL: over case is not just over the limit"; exit 1; }
+
+	@$(foreach case,$(ANTENNA_CLEAN_CASES),$(call antenna_clean_case,$(case));) true
 
 	@folder=$(ANTENNA_REFUSAL_DIR); \
 	  head -c 4000 $$folder/bare.lyrdb > $$folder/cut.lyrdb; \

@@ -42,9 +42,6 @@ RULES       = (*RATED_RULES, "Ant.g", "Ant.h", "Ant.i")
 
 STRICT_DECK_NAME = "antenna_strict.drc"
 
-# The ratio over the deck's limit that may stand (220 against 200)
-ALLOWED_FACTOR = 1.1
-
 
 class AntennaError(Exception):
     pass
@@ -129,7 +126,7 @@ def marker_values(item):
     return values
 
 
-def summarize(report, top, factor):
+def summarize(report, top):
     path = Path(report)
     if not path.is_file():
         raise AntennaError(f"no report {path}")
@@ -179,19 +176,21 @@ def summarize(report, top, factor):
             row["unrated"] += count
             continue
         row["worst"] = ratio if row["worst"] is None else max(row["worst"], ratio)
-        if ratio > limit * factor:
+
+        # A ratio equal to the limit fails, as it does in the deck.
+        if ratio >= limit:
             row["over"] += count
 
     return report_top, categories, rows
 
 
-def write_summary(report, top, factor, output, seconds):
-    report_top, categories, rows = summarize(report, top, factor)
+def write_summary(report, top, output, seconds):
+    report_top, categories, rows = summarize(report, top)
 
     lines = [f"report     {report}", f"top cell   {report_top}"]
     if seconds is not None:
         lines.append(f"run time   {seconds} s")
-    lines.append(f"allowed    {factor:g} times each rule's limit")
+    lines.append("fails at   each rule's limit")
     lines.append("")
     lines.append(f"{'rule':<18} {'limit':>8} {'markers':>8} {'worst':>10} {'over':>6} {'unrated':>8}")
 
@@ -232,11 +231,20 @@ INVERTER_PIN = (467, 1685)
 DIODE_PIN    = (505, 1790)
 
 # A Metal2 line of 0.3 um by 300 um on the 0.24 um2 gate of sg13g2_inv_1
-# gives a ratio near 370.
-WIRE_LENGTH = 300000
+# gives a ratio near 373. Lines of 165 um and 157 um give 205.7 and 195.8,
+# just over and just under the limit of 200 without a diode.
 WIRE_WIDTH  = 300
 VIA_SIZE    = 190
 PAD_SIZE    = 390
+
+# Line length (nm) and the layer that joins a diode to it, by case
+CASES = {
+    "bare":       (300000, None),
+    "late_diode": (300000, "Metal3"),
+    "clean":      (300000, "Metal2"),
+    "over":       (165000, None),
+    "under":      (157000, None),
+}
 
 
 def draw_layouts(cell_library, output_dir):
@@ -246,7 +254,7 @@ def draw_layouts(cell_library, output_dir):
     output_dir.mkdir(parents=True, exist_ok=True)
 
     # Each case gets a fresh copy of the kit's cells.
-    for case in ("bare", "late_diode", "clean"):
+    for case, (wire_length, diode_layer) in CASES.items():
         layout = db.Layout()
         layout.read(str(cell_library))
         top = layout.create_cell(f"antenna_{case}")
@@ -272,21 +280,21 @@ def draw_layouts(cell_library, output_dir):
         diode = cells["sg13g2_antennanp"].cell_index()
         top.insert(db.CellInstArray(inverter, db.Trans(0, 0)))
 
-        # Long Metal2 line on the inverter input
+        # Metal2 line on the inverter input
         pin_x, pin_y = INVERTER_PIN
-        end_x = pin_x + WIRE_LENGTH
+        end_x = pin_x + wire_length
         via_stack(pin_x, pin_y, False)
         top.shapes(layers[METAL2]).insert(db.Box(pin_x, pin_y - WIRE_WIDTH // 2, end_x, pin_y + WIRE_WIDTH // 2))
 
         # The late diode joins at Metal3, the clean one at Metal2 through its
         # own Metal1 pin.
-        if case != "bare":
+        if diode_layer:
             diode_x = end_x + 5000
             diode_y = 10000
             top.insert(db.CellInstArray(diode, db.Trans(diode_x, diode_y)))
             tap_x = diode_x + DIODE_PIN[0]
             tap_y = diode_y + DIODE_PIN[1]
-            if case == "late_diode":
+            if diode_layer == "Metal3":
                 via_stack(tap_x, tap_y, True)
                 square(VIA2, end_x, pin_y, VIA_SIZE)
                 square(METAL3, end_x, pin_y, PAD_SIZE)
@@ -322,7 +330,6 @@ def main():
     summary_command.add_argument("--top", help="cell the report must be for")
     summary_command.add_argument("--out", help="summary file")
     summary_command.add_argument("--seconds", type=int, help="run time to note")
-    summary_command.add_argument("--factor", type=float, default=ALLOWED_FACTOR)
 
     layouts_command = commands.add_parser("layouts", help="draw the bad and clean layouts")
     layouts_command.add_argument("cell_library")
@@ -334,7 +341,7 @@ def main():
             derive(args.kit_deck, args.output)
             return 0
         if args.command == "summary":
-            return 0 if write_summary(args.report, args.top, args.factor, args.out, args.seconds) else 1
+            return 0 if write_summary(args.report, args.top, args.out, args.seconds) else 1
         draw_layouts(args.cell_library, args.output_dir)
         return 0
     except (AntennaError, OSError, ValueError) as error:
