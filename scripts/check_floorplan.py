@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_floorplan.py
-# Placed DEF of a level against the floorplan targets
+# Floorplan and placed DEFs of a level against targets
 # ============================================================================
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import subprocess
@@ -37,8 +38,10 @@ TARGETS = {
 }
 
 SCAN_MEAN_LINK = 50.0
-UTILIZATION_BELOW = 0.05
-UTILIZATION_ABOVE = 0.10
+UTILIZATION_BAND = 0.02
+ISLAND_LIMIT = 0.80
+ROWS_KEY = "tf_top_rows_utilization"
+STANDARD_CLASSES = {"CORE", "CORE ANTENNACELL", "CORE TIEHIGH", "CORE TIELOW"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TWO_PORT_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 ONE_PORT_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -67,31 +70,55 @@ def read_settings(path):
     return settings
 
 
-def read_lef_sizes(paths):
+def read_lef(paths):
     sizes = {}
+    classes = {}
     for path in paths:
         macro = None
         with open(path) as lef:
             for line in lef:
-                words = line.split()
+                words = line.replace(";", " ").split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     macro = words[1]
+                elif macro and words[:2] == ["END", macro]:
+                    macro = None
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+                elif macro and words and words[0] == "CLASS" and macro not in classes:
+                    classes[macro] = " ".join(words[1:])
+    return sizes, classes
 
 
-def def_statements(text, section):
-    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+def read_pending(path):
+    keys = set()
+    try:
+        with open(path) as pending:
+            for line in pending:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    keys.add(words[0])
+    except OSError as error:
+        sys.exit(f"check_floorplan: cannot read the open items in {path}: {error.strerror}")
+    return keys
+
+
+def def_statements(text, section, path):
+    match = re.search(rf"^{section} (\d+) ;(.*?)^END {section}", text, re.S | re.M)
     if not match:
         return []
-    return [part.strip() for part in match.group(1).split(";") if part.strip().startswith("-")]
+    statements = [part.strip() for part in match.group(2).split(";") if part.strip()]
+    if len(statements) != int(match.group(1)) or not all(part.startswith("-") for part in statements):
+        sys.exit(f"check_floorplan: {path}: cannot read {section}, "
+                 f"{len(statements)} statements where {match.group(1)} are declared")
+    return statements
 
 
-def read_def(path):
+def read_def(path, wiring=True):
+    """Rows, cells, regions and groups, and with wiring the pins and nets."""
     with open(path) as handle:
         text = handle.read()
-    layout = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    layout = {"path": path, "rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(),
+              "regions": {}, "groups": {}}
     layout["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     dbu = layout["dbu"]
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -100,14 +127,34 @@ def read_def(path):
     for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = row.groups()
         layout["rows"].append((site, int(x) / dbu, int(y) / dbu, int(count_x), int(count_y), int(step_x) / dbu))
+    if len(layout["rows"]) != len(re.findall(r"^ROW ", text, re.M)):
+        sys.exit(f"check_floorplan: {path}: cannot read every ROW statement")
 
-    for statement in def_statements(text, "COMPONENTS"):
+    for statement in def_statements(text, "COMPONENTS", path):
         words = statement.split()
         placed = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", statement)
         location = (int(placed.group(1)) / dbu, int(placed.group(2)) / dbu, placed.group(3)) if placed else None
         layout["components"][words[1]] = {"master": words[2], "location": location}
 
-    for statement in def_statements(text, "PINS"):
+    for statement in def_statements(text, "REGIONS", path):
+        head = " ".join(re.split(r"\s\+\s", statement)[0].split())
+        if not re.fullmatch(r"- \S+( \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))+", head):
+            sys.exit(f"check_floorplan: {path}: cannot read region '{head[:80]}'")
+        corners = [(int(x) / dbu, int(y) / dbu) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", head)]
+        layout["regions"][head.split()[1]] = [
+            (min(first[0], second[0]), min(first[1], second[1]), max(first[0], second[0]), max(first[1], second[1]))
+            for first, second in zip(corners[::2], corners[1::2])]
+
+    for statement in def_statements(text, "GROUPS", path):
+        parts = re.split(r"\s\+\s", statement)
+        words = parts[0].split()
+        region = [part.split()[1] for part in parts[1:] if part.split()[0] == "REGION"]
+        layout["groups"][words[1]] = {"members": words[2:], "region": region[0] if region else None}
+
+    if not wiring:
+        return layout
+
+    for statement in def_statements(text, "PINS", path):
         name = statement.split()[1]
         use = re.search(r"\+ USE (\S+)", statement)
         ports = []
@@ -118,7 +165,7 @@ def read_def(path):
                     ports.append((layer, int(position.group(1)) / dbu, int(position.group(2)) / dbu))
         layout["pins"][name] = {"use": use.group(1) if use else "SIGNAL", "ports": ports}
 
-    for statement in def_statements(text, "NETS"):
+    for statement in def_statements(text, "NETS", path):
         name = statement.split()[1]
         head = statement.split("+")[0]
         layout["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", head)
@@ -149,9 +196,40 @@ def overlaps(first, second):
 def row_boxes(layout, sizes):
     boxes = []
     for site, x, y, count_x, count_y, step_x in layout["rows"]:
-        site_width, site_height = sizes.get(site, (step_x, 0.0))
-        boxes.append((x, y, x + count_x * step_x, y + count_y * site_height))
+        if site not in sizes:
+            sys.exit(f"check_floorplan: no LEF size for the site {site}")
+        site_width, site_height = sizes[site]
+        if count_x > 1 and abs(step_x - site_width) > 1e-6:
+            sys.exit(f"check_floorplan: {layout['path']}: a row of {site} steps {step_x} um, "
+                     f"not the site width of {site_width} um")
+        boxes.append((x, y, x + count_x * site_width, y + count_y * site_height))
     return boxes
+
+
+def covered_area(box, cover):
+    """Area of a box under the union of the rectangles in cover."""
+    pieces = []
+    for other in cover:
+        piece = (max(box[0], other[0]), max(box[1], other[1]), min(box[2], other[2]), min(box[3], other[3]))
+        if piece[0] < piece[2] and piece[1] < piece[3]:
+            pieces.append(piece)
+    edges = sorted({x for piece in pieces for x in (piece[0], piece[2])})
+    area = 0.0
+    for left, right in zip(edges, edges[1:]):
+        reach = -math.inf
+        height = 0.0
+        for low, high in sorted((piece[1], piece[3]) for piece in pieces if piece[0] <= left and piece[2] >= right):
+            height += max(0.0, high - max(low, reach))
+            reach = max(reach, high)
+        area += height * (right - left)
+    return area
+
+
+def origin_inside(component, boxes):
+    if not component["location"]:
+        return False
+    x, y, _ = component["location"]
+    return any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in boxes)
 
 
 def pin_edge(position, die):
@@ -183,68 +261,185 @@ class Report:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+
+    def line(self, tag, name, detail):
+        print(f"{tag}  {name:<22} {detail}")
 
     def check(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'}  {name:<22} {detail}")
+        self.line("PASS" if ok else "FAIL", name, detail)
         if ok:
             self.passed += 1
         else:
             self.failed += 1
 
+    def listed(self, name, detail):
+        self.line("OPEN", name, detail)
+        self.open += 1
 
-def check_utilization(report, layout, sizes, target):
-    cell_area = 0.0
-    for component in layout["components"].values():
-        width, height = sizes.get(component["master"], (0.0, 0.0))
-        if component["master"] not in BLOCKS:
-            cell_area += width * height
-    row_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in row_boxes(layout, sizes))
-    utilization = cell_area / row_area if row_area else 0.0
-    low, high = target - UTILIZATION_BELOW, target + UTILIZATION_ABOVE
-    report.check("utilization", low <= utilization <= high,
-                 f"{utilization:.3f} of the rows, target {target:.2f} (allowed {low:.2f} to {high:.2f})")
+    def figure(self, name, detail):
+        self.line("INFO", name, detail)
 
 
-def strip_of(x, y, engines):
-    """Strip of the top that a point lies in, from the engines' outline."""
-    west = min(box[0] for box in engines)
-    south = min(box[1] for box in engines)
-    north = max(box[3] for box in engines)
-    if y >= north:
-        return "north"
-    if y < south:
-        return "south"
-    if x < west:
-        return "west"
-    return "channel"
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+def standard_cells(layout, classes):
+    return {name: component for name, component in layout["components"].items()
+            if classes[component["master"]] in STANDARD_CLASSES}
 
 
-def check_strip_utilization(report, layout, sizes, target):
-    """The top's strips are sized for their crossing nets as well as their
-    cells, so each strip is held to the upper bound and not the whole core
-    to the target."""
-    engines = [box for _, box, _ in macros(layout, sizes, "tf_engine")]
-    if len(engines) != 4:
-        report.check("strip utilization", False, f"{len(engines)} engines placed, 4 expected")
-        return
-    cell_area = {}
-    row_area = {}
-    for component in layout["components"].values():
-        if component["master"] in BLOCKS or not component["location"]:
+def cell_area(cells, sizes):
+    return sum(sizes[cell["master"]][0] * sizes[cell["master"]][1] for cell in cells)
+
+
+def level_figure(layout, sizes, classes):
+    rows = sum((box[2] - box[0]) * (box[3] - box[1]) for box in row_boxes(layout, sizes))
+    return cell_area(standard_cells(layout, classes).values(), sizes), rows
+
+
+def region_figure(layout, sizes, classes, boxes):
+    """Cells by placement origin over the rows inside the boxes."""
+    cells = [cell for cell in standard_cells(layout, classes).values() if origin_inside(cell, boxes)]
+    rows = sum(covered_area(row, boxes) for row in row_boxes(layout, sizes))
+    return cell_area(cells, sizes), rows
+
+
+def within(value, low, high):
+    return low - 1e-9 <= value <= high + 1e-9
+
+
+def share(figure):
+    cells, rows = figure
+    return f"{cells / rows:.3f}" if rows else "no rows"
+
+
+def later_figures(layouts, measure):
+    """Utilization after placement repair, and after routing where given."""
+    return ", ".join(f"{share(measure(layouts[stage]))} in {os.path.basename(layouts[stage]['path'])}"
+                     for stage in ("placed", "after") if layouts.get(stage))
+
+
+def start_cells(layout, name, classes, boxes):
+    """Standard cells of a region at the floorplan: its group's members and
+    the cells already placed inside it, or the reason they cannot be counted."""
+    source = os.path.basename(layout["path"])
+    components = layout["components"]
+    cells = {cell: component for cell, component in standard_cells(layout, classes).items()
+             if origin_inside(component, boxes)}
+    group = layout["groups"].get(name)
+    if group is None:
+        return cells, 0, None
+    if group["region"] not in (None, name):
+        return None, 0, f"group {name} is assigned to region {group['region']}"
+    members = 0
+    unmatched = []
+    for member in group["members"]:
+        if "*" in member:
+            pattern = re.compile("".join(".*" if char == "*" else re.escape(char) for char in member))
+            names = [cell for cell in components if pattern.fullmatch(cell)]
+        else:
+            names = [member] if member in components else []
+        if not names:
+            unmatched.append(member)
+        for cell in names:
+            if classes[components[cell]["master"]] in STANDARD_CLASSES and cell not in cells:
+                cells[cell] = components[cell]
+                members += 1
+    if unmatched:
+        return None, 0, f"no cell in {source} for {len(unmatched)} of the group's members: {', '.join(unmatched[:3])}"
+    return cells, members, None
+
+
+def check_level_utilization(report, level, layouts, sizes, classes, target, pending):
+    start = layouts["floorplan"]
+    cells, rows = level_figure(start, sizes, classes)
+    value = cells / rows if rows else 0.0
+    low, high = target - UTILIZATION_BAND, target + UTILIZATION_BAND
+    detail = (f"{value:.3f} of {rows:.0f} um2 of rows in {os.path.basename(start['path'])}, "
+              f"target {target:.2f} ({low:.2f} to {high:.2f})")
+    met = within(value, low, high)
+    if met or level != "tf_top":
+        report.check("utilization", met, detail)
+    elif ROWS_KEY in pending[1]:
+        report.listed("utilization", f"{detail}, listed as {ROWS_KEY}")
+    else:
+        report.check("utilization", False, f"{detail}, {ROWS_KEY} not listed in {pending[0]}")
+    report.figure("after repair", later_figures(layouts, lambda layout: level_figure(layout, sizes, classes)))
+
+
+def check_regions(report, layouts, sizes, classes, target):
+    start = layouts["floorplan"]
+    after = layouts.get("after")
+    source = os.path.basename(start["path"])
+    regions = start["regions"]
+    low, high = target - UTILIZATION_BAND, target + UTILIZATION_BAND
+    mains = sorted(name for name in regions if name.startswith("main_"))
+    islands = sorted(name for name in regions if name.startswith("island_"))
+
+    def later(boxes):
+        return later_figures(layouts, lambda layout: region_figure(layout, sizes, classes, boxes))
+
+    # Main regions, counted by group since little is placed yet
+    if not mains:
+        report.check("main regions", False,
+                     f"no main_* region in {source}, so the top's own logic is held to no band")
+    for name in mains:
+        boxes = regions[name]
+        cells, members, fault = start_cells(start, name, classes, boxes)
+        _, rows = region_figure(start, sizes, classes, boxes)
+        if not fault and name not in start["groups"]:
+            fault = f"no group {name} in {source}"
+        if fault or not rows:
+            report.check(name, False, fault or f"no rows inside its boxes in {source}")
             continue
-        width, height = sizes.get(component["master"], (0.0, 0.0))
-        x, y, _ = component["location"]
-        strip = strip_of(x + width / 2, y + height / 2, engines)
-        cell_area[strip] = cell_area.get(strip, 0.0) + width * height
-    for box in row_boxes(layout, sizes):
-        strip = strip_of((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, engines)
-        row_area[strip] = row_area.get(strip, 0.0) + (box[2] - box[0]) * (box[3] - box[1])
-    high = target + UTILIZATION_ABOVE
-    figures = {strip: cell_area.get(strip, 0.0) / row_area[strip] for strip in row_area if row_area[strip] > 0}
-    report.check("strip utilization", figures and max(figures.values()) <= high,
-                 ", ".join(f"{strip} {value:.3f}" for strip, value in sorted(figures.items()))
-                 + f" of the rows, at most {high:.2f}")
+        value = cell_area(cells.values(), sizes) / rows
+        report.check(name, within(value, low, high),
+                     f"{value:.3f} of {rows:.0f} um2 of rows ({members} group cells, {len(cells) - members} more placed inside), "
+                     f"target {target:.2f} ({low:.2f} to {high:.2f}); after repair {later(boxes)}")
 
+    # Islands, held to a reserve after hold repair
+    if not islands:
+        report.check("island regions", False,
+                     f"no island_* region in {source}, so no reserve can be measured after hold repair")
+    for name in islands:
+        boxes = regions[name]
+        cells, _, fault = start_cells(start, name, classes, boxes)
+        _, rows = region_figure(start, sizes, classes, boxes)
+        cells_after, rows_after = region_figure(after, sizes, classes, boxes) if after else (0.0, 0.0)
+        if not after:
+            fault = fault or "no routed DEF given (--after) to measure the reserve after hold repair"
+        if fault or not rows or not rows_after:
+            report.check(name, False, fault or "no rows inside its boxes")
+            continue
+        value = cells_after / rows_after
+        placed = region_figure(layouts["placed"], sizes, classes, boxes)
+        report.check(name, within(value, 0.0, ISLAND_LIMIT),
+                     f"{value:.3f} of {rows_after:.0f} um2 of rows in {os.path.basename(after['path'])}, "
+                     f"at most {ISLAND_LIMIT:.2f}, reserve {1 - value:.1%} of the sites; "
+                     f"{cell_area(cells.values(), sizes) / rows:.3f} in {source}, {share(placed)} in "
+                     f"{os.path.basename(layouts['placed']['path'])}")
+
+    for name in sorted(set(regions) - set(mains) - set(islands)):
+        report.figure(name, f"neither main_* nor island_*, no target; after repair {later(regions[name])}")
+
+    cover = [box for boxes in regions.values() for box in boxes]
+    rows = row_boxes(start, sizes)
+    total = sum((box[2] - box[0]) * (box[3] - box[1]) for box in rows)
+    outside = total - sum(covered_area(row, cover) for row in rows)
+    report.figure("rows outside regions",
+                  f"{outside:.0f} of {total:.0f} um2 of rows ({outside / total if total else 0.0:.1%}) in {source}")
+
+    added = sorted(set(layouts["placed"]["regions"]) - set(regions))
+    if added:
+        report.figure("later regions", f"{len(added)} regions first in {os.path.basename(layouts['placed']['path'])}: "
+                      + ", ".join(added[:4]) + (", ..." if len(added) > 4 else ""))
+
+
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
 
 def check_keepouts(report, layout, sizes, settings, facing_halo):
     halo_x = float(settings["macro_halo_x"])
@@ -299,7 +494,7 @@ def check_layers(report, layout, settings, target):
     supply_pins = {layer for name, pin in layout["pins"].items() if pin["use"] in ("POWER", "GROUND")
                    for layer, x, y in pin["ports"]}
     report.check("supply layers", not above and supply_pins and supply_pins <= target["supply_pins"],
-                 f"grid up to {max(layout['special_layers'], key=lambda layer: LAYER_ORDER.index(layer) if layer in LAYER_ORDER else -1)}, "
+                 f"grid up to {max(layout['special_layers'], key=lambda layer: LAYER_ORDER.index(layer) if layer in LAYER_ORDER else -1, default='nothing')}, "
                  f"supply pins on {', '.join(sorted(supply_pins)) or 'nothing'}")
 
 
@@ -491,11 +686,14 @@ BLOCKS = {TWO_PORT_MASTER, ONE_PORT_MASTER, "tf_engine"}
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan targets.")
+    parser = argparse.ArgumentParser(description="Check a level's floorplan and placed DEFs against the floorplan targets.")
     parser.add_argument("level", choices=sorted(TARGETS))
-    parser.add_argument("def_file")
+    parser.add_argument("floorplan_def", help="the floorplan stage's DEF, for the starting utilization")
+    parser.add_argument("--placed", required=True, help="the placement stage's DEF, for the layout checks")
+    parser.add_argument("--after", help="the routed DEF, for the islands' reserve after hold repair")
     parser.add_argument("--settings", help="the flow's settings (default flow/LEVEL/settings.tcl)")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the engine's abstract")
+    parser.add_argument("--pending", default="tb/pending", help="the open items (default tb/pending)")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -503,23 +701,27 @@ def main():
             os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
             os.path.join(kit, "sg13g2_sram", "lef", TWO_PORT_MASTER + ".lef"),
             os.path.join(kit, "sg13g2_sram", "lef", ONE_PORT_MASTER + ".lef")] + args.lef
-    sizes = read_lef_sizes(lefs)
+    sizes, classes = read_lef(lefs)
     with open(lefs[1]) as lef:
         site = re.search(r"SITE\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read(), re.S)
     sizes[site.group(1)] = (float(site.group(2)), float(site.group(3)))
 
     settings = read_settings(args.settings or os.path.join("flow", args.level, "settings.tcl"))
-    layout = read_def(args.def_file)
+    pending = (args.pending, read_pending(args.pending)) if args.level == "tf_top" else None
+    layouts = {"floorplan": read_def(args.floorplan_def, wiring=False), "placed": read_def(args.placed)}
+    if args.after:
+        layouts["after"] = read_def(args.after, wiring=False)
+    layout = layouts["placed"]
     target = TARGETS[args.level]
-    missing = sorted({component["master"] for component in layout["components"].values()} - set(sizes))
+    masters = {component["master"] for stage in layouts.values() for component in stage["components"].values()}
+    missing = sorted(masters - (set(sizes) & set(classes)))
     if missing:
-        sys.exit(f"check_floorplan: no LEF size for {', '.join(missing[:4])}")
+        sys.exit(f"check_floorplan: no LEF size or class for {', '.join(missing[:4])}")
 
     report = Report()
-    if args.level == "tf_engine":
-        check_utilization(report, layout, sizes, target["utilization"])
-    else:
-        check_strip_utilization(report, layout, sizes, target["utilization"])
+    check_level_utilization(report, args.level, layouts, sizes, classes, target["utilization"], pending)
+    if args.level == "tf_top":
+        check_regions(report, layouts, sizes, classes, target["utilization"])
     check_keepouts(report, layout, sizes, settings, target["facing_halo"])
     if args.level == "tf_engine":
         check_engine(report, layout, sizes, settings, target)
@@ -528,7 +730,7 @@ def main():
     check_scan(report, layout, settings, target)
     check_layers(report, layout, settings, target)
 
-    print(f"{report.passed} passed, {report.failed} failed")
+    print(f"{report.passed} passed, {report.failed} failed" + (f", {report.open} open" if report.open else ""))
     return 1 if report.failed else 0
 
 

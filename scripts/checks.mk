@@ -128,6 +128,18 @@ check-refusals:
 	$(call expect_refusal,gating on a missing netlist,python3 scripts/check_clock_gating.py $(CHECKS_DIR)/missing.v --min $(GATING_MIN),No such file)
 	$(call expect_refusal,TopMetal2 straps too close,python3 scripts/check_tm2_spacing.py $(CHECK_CASES)/tm2_close_straps.def,^FAIL TopMetal2 spacing: 2 places)
 	$(call expect_refusal,TopMetal2 on a missing layout,python3 scripts/check_tm2_spacing.py $(CHECKS_DIR)/missing.def,No such file)
+	@mkdir -p $(CHECKS_DIR) && printf '%s\n' 'VERSION 5.8 ;' 'DESIGN tf_top ;' 'UNITS DISTANCE MICRONS 1000 ;' \
+	  'DIEAREA ( 0 0 ) ( 24000 11340 ) ;' \
+	  'ROW ROW_0 CoreSite 0 0 N DO 50 BY 1 STEP 480 0 ;' 'ROW ROW_1 CoreSite 0 3780 FS DO 50 BY 1 STEP 480 0 ;' \
+	  'ROW ROW_2 CoreSite 0 7560 N DO 50 BY 1 STEP 480 0 ;' \
+	  'REGIONS 1 ;' '- main_north ( 0 3780 ) ( 24000 11340 ) ;' 'END REGIONS' \
+	  'COMPONENTS 7 ;' '- u_main_0 sg13g2_sdfrbpq_1 ;' '- u_main_1 sg13g2_nand2_1 ;' '- u_main_2 sg13g2_nand2_1 ;' \
+	  '- u_main_3 sg13g2_nand2_1 ;' '- u_main_4 sg13g2_nand2_1 ;' '- u_main_5 sg13g2_nand2_1 ;' \
+	  '- u_other sg13g2_inv_1 ;' 'END COMPONENTS' \
+	  'GROUPS 1 ;' '- main_north u_main_* + REGION main_north ;' 'END GROUPS' 'END DESIGN' \
+	  > $(CHECKS_DIR)/floorplan_main_under.def
+	$(call expect_refusal,main region under 60%,python3 scripts/check_floorplan.py tf_top $(CHECKS_DIR)/floorplan_main_under.def --placed $(CHECKS_DIR)/floorplan_main_under.def --pending /dev/null,^FAIL  main_north +0\.550 of 181 um2)
+	$(call expect_refusal,floorplan on a missing layout,python3 scripts/check_floorplan.py tf_engine $(CHECKS_DIR)/missing.def --placed $(CHECKS_DIR)/missing.def,No such file)
 	$(call expect_refusal,broken scan chain,python3 scripts/trace_scan.py $(SCAN_CASES)/broken_chain.v,^FAIL broken chain 1 )
 	$(call expect_refusal,scan chain ending on a synchronizer first stage,python3 scripts/trace_scan.py $(SCAN_CASES)/sync_end.v,^FAIL chain 0 ends on synchronizer first stage u_cfg_port.u_ack_sync.stage1)
 	$(call expect_refusal,four-state bench without reset,$(MAKE) --no-print-directory -f scripts/checks.mk xcheck-unreset,xcheck: [0-9]+ passed$(comma) [1-9][0-9]* failed)
