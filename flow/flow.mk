@@ -9,9 +9,9 @@ PNR_THREADS    ?= 4
 PNR_CPUS       ?= 0-3
 OPENROAD       ?= openroad
 
-ENGINE_NETLIST ?= $(SYNTH_DIR)/tf_engine/synth.v
+ENGINE_NETLIST ?= $(SYNTH_DIR)/tf_engine/spare.v
 ENGINE_SDC     ?= constraints/tf_engine_func.sdc
-TOP_NETLIST    ?= $(SYNTH_DIR)/tf_top/synth.v
+TOP_NETLIST    ?= $(SYNTH_DIR)/tf_top/spare.v
 TOP_SDC        ?= constraints/tf_top_func.sdc
 SIGNOFF_HELPER ?= /opt/signoff/sdc.tcl
 
@@ -36,6 +36,16 @@ ir-engine:        $(ENGINE_DIR)/ir.summary
 floorplan-top:    $(TOP_DIR)/floorplan.odb
 place-top:        $(TOP_DIR)/place.odb
 groute-top:       $(TOP_DIR)/groute.odb
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Layout starts from the synthesized netlist with about 1% of spare cells,
+# which sign-off takes as the synthesized netlist too.
+$(SYNTH_DIR)/%/spare.v: $(SYNTH_DIR)/%/synth.v scripts/spare_cells.py
+	@rm -f $@
+	@python3 scripts/spare_cells.py $< $@
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -64,7 +74,7 @@ $(eval $(call content_stamp,$(ENGINE_DIR)/groute.sha256,$(ENGINE_DIR)/place.odb 
 $(eval $(call content_stamp,$(ENGINE_DIR)/ir.sha256,$(ENGINE_DIR)/place.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/common/power.tcl flow/tf_engine/ir.tcl))
 $(eval $(call content_stamp,$(ENGINE_DIR)/abstract.sha256,$(ENGINE_DIR)/final.odb $(ENGINE_SETTINGS) flow/tf_engine/abstract.tcl flow/common/abstract_edge.py))
 $(eval $(call content_stamp,$(ENGINE_DIR)/views.sha256,$(ENGINE_DIR)/final.odb $(ENGINE_CONSTRAINTS) $(ENGINE_SETTINGS) flow/tf_engine/views.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/floorplan.sha256,$(TOP_NETLIST) $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/tf_top/floorplan.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/floorplan.sha256,$(TOP_NETLIST) $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/tf_top/floorplan.tcl flow/tf_top/links.tcl flow/tf_top/regions.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/place.sha256,$(TOP_DIR)/floorplan.odb $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/tf_top/place.tcl flow/tf_top/links.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/groute.sha256,$(TOP_DIR)/place.odb $(TOP_CONSTRAINTS) $(TOP_BLOCK) $(TOP_SETTINGS) flow/tf_top/groute.tcl))
 

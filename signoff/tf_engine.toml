@@ -10,7 +10,7 @@ design  = "designs/tf_engine.json"
 # Files
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/synth/tf_engine/synth.v"
+synth = "build/synth/tf_engine/spare.v"
 def   = "build/layout/tf_engine/final.def"
 gds   = "build/layout/tf_engine/final.gds"
 

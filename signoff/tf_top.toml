@@ -10,7 +10,7 @@ design  = "design.json"
 # Files
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/synth/tf_top/synth.v"
+synth = "build/synth/tf_top/spare.v"
 def   = "build/layout/tf_top/final.def"
 gds   = "build/layout/tf_top/final.gds"
 

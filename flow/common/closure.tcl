@@ -105,7 +105,7 @@ proc collapse_constant_chains {tie_high tie_low separation} {
   set queue  {}
   foreach inst [$block getInsts] {
     set value [tie_cell_value [[$inst getMaster] getName]]
-    if {$value eq ""} {
+    if {$value eq "" || [$inst isDoNotTouch]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -265,5 +265,34 @@ proc raise_sram_clocks {master levels cluster} {
       }
       puts "cts: [$macro getName] port $port clocks raised $raised levels to [$target getName]"
     }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Minimum area with margin
+# ----------------------------------------------------------------------------
+
+# The router patches a via's landing to the layer's minimum area and no
+# more: the kit's extra DRC rules found Metal2 pieces at engine via stacks
+# that met the 0.144 um2 rule by 0.0009 um2. While routing, the routing
+# layers ask for a margin over their minimum area, and the kit's figures
+# are put back before the database is saved.
+proc raise_min_areas {layers margin} {
+  set tech [[ord::get_db] getTech]
+  set ::kit_min_areas [dict create]
+  foreach name $layers {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || ![$layer hasArea]} {
+      error "closure: no minimum area on $name"
+    }
+    dict set ::kit_min_areas $name [$layer getArea]
+    $layer setArea [expr {round([$layer getArea] * (1.0 + $margin))}]
+  }
+}
+
+proc restore_min_areas {} {
+  set tech [[ord::get_db] getTech]
+  dict for {name area} $::kit_min_areas {
+    [$tech findLayer $name] setArea $area
   }
 }

@@ -182,3 +182,153 @@ proc place_capture_flops {macro flops} {
   puts "capture: [$macro getName], 32 flops over their pins, at most\
     [format %.2f [microns $worst]] um aside"
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+proc spare_clusters {} {
+  set clusters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> index]} {
+      dict lappend clusters $index $inst
+    }
+  }
+  return $clusters
+}
+
+proc box_overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+# Each cluster goes into one row at a point of an even grid over the given
+# boxes, clear of the macros by their keep-out and two rows more, where the
+# read capture flops and pin buffers stand. The cells are fixed and keep
+# their tie nets whole, so that placement and repair leave them as drawn.
+proc place_spare_clusters {boxes} {
+  set block    [ord::get_db_block]
+  set dbu      [$block getDbUnitsPerMicron]
+  set clusters [spare_clusters]
+  set count    [dict size $clusters]
+  if {$count == 0} {
+    error "spare: the netlist holds no spare clusters"
+  }
+  set site_width [[find_site $::site] getWidth]
+  set row_height [[find_site $::site] getHeight]
+
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set dx [expr {round($::macro_halo_x * $dbu)}]
+      set dy [expr {round($::macro_halo_y * $dbu) + 2 * $row_height}]
+      lappend blocked [list [expr {[$box xMin] - $dx}] [expr {[$box yMin] - $dy}] \
+        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    }
+  }
+
+  set width 0
+  foreach inst [lindex [dict values $clusters] 0] {
+    incr width [[$inst getMaster] getWidth]
+  }
+
+  set box_area 0.0
+  set boxes_dbu {}
+  foreach box $boxes {
+    set box [lmap value $box {expr {round($value * $dbu)}}]
+    lappend boxes_dbu $box
+    lassign $box x1 y1 x2 y2
+    set box_area [expr {$box_area + double($x2 - $x1) * ($y2 - $y1)}]
+  }
+
+  # Candidate points on a grid that is refined until it holds every cluster
+  set pitch [expr {sqrt($box_area / $count)}]
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    set points {}
+    set taken  $blocked
+    foreach box $boxes_dbu {
+      lassign $box bx1 by1 bx2 by2
+      for {set y [expr {$by1 + $pitch / 2}]} {$y < $by2} {set y [expr {$y + $pitch}]} {
+        for {set x [expr {$bx1 + $pitch / 2}]} {$x < $bx2} {set x [expr {$x + $pitch}]} {
+          set spot [spare_spot $block $x $y $width $taken $boxes_dbu $site_width $row_height]
+          if {$spot ne ""} {
+            lappend points $spot
+            lassign $spot sx sy
+            lappend taken [list [expr {$sx - $site_width}] $sy [expr {$sx + $width + $site_width}] [expr {$sy + $row_height}]]
+          }
+        }
+      }
+    }
+    if {[llength $points] >= $count} {
+      break
+    }
+    set pitch [expr {$pitch * 0.85}]
+  }
+  if {[llength $points] < $count} {
+    error "spare: room for [llength $points] of $count clusters"
+  }
+
+  set step [expr {double([llength $points]) / $count}]
+  set index 0
+  foreach key [lsort -integer [dict keys $clusters]] {
+    lassign [lindex $points [expr {int($index * $step)}]] x y orient
+    foreach inst [dict get $clusters $key] {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      $inst setDoNotTouch 1
+      incr x [[$inst getMaster] getWidth]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          $net setDoNotTouch 1
+        }
+      }
+    }
+    incr index
+  }
+  puts [format "spare: %d clusters of %d cells, %.1f um wide, on a %.0f um grid" $count \
+    [llength [lindex [dict values $clusters] 0]] [microns $width] [microns $pitch]]
+}
+
+# The row origin nearest to a point where a cluster fits, as {x y orient}
+proc spare_spot {block x y width blocked boxes site_width row_height} {
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $y) > 4 * $row_height} {
+      continue
+    }
+    set origin [lindex [$row getOrigin] 0]
+    set cx [expr {$origin + round(double($x - $width / 2 - $origin) / $site_width) * $site_width}]
+    set cx [expr {max($cx, [$box xMin])}]
+    if {$cx + $width > [$box xMax]} {
+      continue
+    }
+    set cluster [list $cx [$box yMin] [expr {$cx + $width}] [$box yMax]]
+    set inside 0
+    foreach area $boxes {
+      lassign $area ax1 ay1 ax2 ay2
+      if {$cx >= $ax1 && $cx + $width <= $ax2 && [$box yMin] >= $ay1 && [$box yMax] <= $ay2} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      continue
+    }
+    set clear 1
+    foreach keepout $blocked {
+      if {[box_overlaps $cluster $keepout]} {
+        set clear 0
+        break
+      }
+    }
+    set distance [expr {abs([$box yMin] - $y) + abs($cx + $width / 2 - $x)}]
+    if {$clear && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $cx [$box yMin] [$row getOrient]]
+    }
+  }
+  return [lrange $best 1 end]
+}

@@ -41,6 +41,12 @@ report_cts -out_file [stage_path cts tree.rpt]
 set store_clock_levels  {2 3 4 1}
 raise_sram_clocks $store_master $store_clock_levels $leaf_cluster
 
+# The hit buffers' 5.46 ns clock to output missed its capture flops by
+# 5 ps at this stage with the 1890 um outline, so their clocks go one level
+# up as well.
+set buffer_clock_levels {1 2}
+raise_sram_clocks $buffer_master $buffer_clock_levels $leaf_cluster
+
 # ----------------------------------------------------------------------------
 # Constraints with the tree built
 # ----------------------------------------------------------------------------

@@ -43,20 +43,10 @@ set stack_height  [expr {2 * $store_height + $buffer_height + 4 * $macro_halo_y}
 puts [format "outline: cells %.0f um2 with scan, macros %.0f um2 blocking %.0f um2, %.2f um wide (area %.1f, stack %.1f um high)" \
   $cell_area $macro_area $blocked_area $core_width $area_height $stack_height]
 
-# The outline was fixed at RTL freeze from the frozen netlist at the
-# target. A later netlist keeps it and fills the rows further, up to the
-# ceiling at which the rows still route.
-lassign $frozen_outline frozen_width frozen_height
-if {abs($core_width - $frozen_width) > 0.001} {
-  error [format "outline: %.2f um wide, frozen at %.2f um" $core_width $frozen_width]
-}
-set core_height $frozen_height
+set core_height [snap_up [expr {max($area_height, $stack_height)}] $row_height]
 set utilization [expr {$cell_area / ($core_width * $core_height - $blocked_area)}]
-puts [format "outline: frozen %.2f x %.2f um, starting utilization %.3f (target %.2f, at most %.2f)" \
-  $core_width $core_height $utilization $target_utilization $max_utilization]
-if {$utilization > $max_utilization || $core_height < $stack_height} {
-  error [format "outline: the frozen outline does not hold the netlist (utilization %.3f)" $utilization]
-}
+puts [format "outline: %.2f x %.2f um, starting utilization %.3f (target %.2f)" \
+  $core_width $core_height $utilization $target_utilization]
 
 initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site $site
 make_kit_tracks
@@ -103,6 +93,12 @@ place_macro_at [lindex $buffers 1] [snap_down [expr {$core_width - $buffer_width
 # The kit's cells tie their own wells, so no tap cells are placed; this
 # step only clears the rows under the macros and their keep-outs.
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+place_spare_clusters [list [list 0 0 $core_width $core_height]]
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -15,6 +15,11 @@ source flow/tf_engine/settings.tcl
 set started [clock seconds]
 set ::clock_tree_built 1
 load_stage cts
+
+# Routing layers ask for 15% over their minimum area while this stage routes
+set min_area_layers {Metal2 Metal3 Metal4 Metal5}
+set min_area_margin 0.15
+raise_min_areas $min_area_layers $min_area_margin
 add_scenes
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -94,6 +99,7 @@ set wiring_faults  [wiring_fault_count]
 # ----------------------------------------------------------------------------
 
 # Extraction drops the router's patches, so the database is written first.
+restore_min_areas
 save_stage route
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_stage route

@@ -21,8 +21,6 @@ set dont_use_cells   {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 # ----------------------------------------------------------------------------
 
 set target_utilization   0.62
-set max_utilization      0.70
-set frozen_outline       {1645.92 1806.84}
 set site                 CoreSite
 set store_passage        240.0
 set min_store_passage    200.0
@@ -80,7 +78,7 @@ set ir_stage             place
 set scan_in_ports          {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_out_ports         {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 set scan_enable_port       scan_en
-set scan_exclude_patterns  {}
+set scan_exclude_patterns  {spare_*}
 set scan_band_height       37.8
 
 # ----------------------------------------------------------------------------

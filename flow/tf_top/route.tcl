@@ -15,6 +15,11 @@ source flow/common/scenes.tcl
 set started [clock seconds]
 set ::clock_tree_built 1
 load_stage cts
+
+# Routing layers ask for 15% over their minimum area while this stage routes
+set min_area_layers {Metal2 Metal3 Metal4 Metal5}
+set min_area_margin 0.15
+raise_min_areas $min_area_layers $min_area_margin
 add_scenes
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -166,6 +171,9 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   detailed_route -droute_time_limit $route_time_limit -verbose 1
 }
 
+# The router's check counts against the kit's own minimum areas, under
+# which the pins' own shapes (0.144 um2) are legal.
+restore_min_areas
 set drc_count      [router_violations [stage_path route drc.rpt]]
 set antenna_count  [check_antennas -report_file [stage_path route antenna.rpt]]
 set wiring_faults  [wiring_fault_count]
