@@ -9,6 +9,8 @@ source flow/common/reports.tcl
 source flow/common/floorplan.tcl
 source flow/tf_top/settings.tcl
 source flow/tf_top/pins.tcl
+source flow/tf_top/links.tcl
+source flow/tf_top/regions.tcl
 
 read_physical_libraries
 read_slow_libraries
@@ -100,42 +102,136 @@ foreach name $south_ports {
 }
 
 # ----------------------------------------------------------------------------
+# Units by strip
+# ----------------------------------------------------------------------------
+
+# The TAP and the clock and reset roots sit by their pins at the southwest
+# corner, and the links of E0 and E3 run along the south and west strips.
+# Every other unit, the links of E1 and E2 among them, is north-strip logic.
+proc unit_strip {inst} {
+  set name [$inst getName]
+  if {[regexp $::link_pattern $name -> index] && $index in {0 3}} {
+    return link
+  }
+  foreach pattern $::south_units {
+    if {[string match $pattern $name]} {
+      return south
+    }
+  }
+  foreach pattern $::free_units {
+    if {[string match $pattern $name]} {
+      return free
+    }
+  }
+  if {[string first . $name] < 0 && [feeds_corner $inst]} {
+    return free
+  }
+  return north
+}
+
+# The top's own glue belongs to the north strip, but for the gates behind
+# the south reset, which move with its synchronizer. Glue that the rows of the
+# south and west strips would hold lay in islands hundreds of microns from
+# the logic on either side, and the paths through it went down the west
+# strip and back.
+proc feeds_corner {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} {
+        continue
+      }
+      foreach pattern $::free_units {
+        if {[string match $pattern [[$other getInst] getName]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set db [ord::get_db]
+set strip_area [dict create north 0.0 south 0.0 link 0.0 free 0.0]
+set strip_members [dict create north {} south {} link {} free {}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[dict exists $::scan_equivalents [$master getName]] && ![scan_excluded $inst]} {
+    set master [$db findMaster [dict get $::scan_equivalents [$master getName]]]
+  }
+  set strip [unit_strip $inst]
+  dict set strip_area $strip [expr {[dict get $strip_area $strip] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  dict lappend strip_members $strip $inst
+}
+
+# Nets between the TAP at the corner and the north strip's units run up the
+# west strip as well.
+set north_cells [dict create]
+foreach inst [dict get $strip_members north] {
+  dict set north_cells $inst 1
+}
+foreach inst [dict get $strip_members south] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[dict exists $north_cells [$other getInst]]} {
+        dict set down_west [$net getName] 1
+        break
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Strip sizes
 # ----------------------------------------------------------------------------
 
 # Crossing nets may take half of the tracks left by the layer adjustments
 # on the layers that run along a strip, and Metal2 stays with the pins of
 # the strip's own cells. Along the west strip that is Metal4 (0.48 um
-# pitch, 85% left) and TopMetal1 (3.28 um, 85%), 1.0 net per um. Along the
+# pitch, 85% left) and TopMetal1 (3.28 um, 85%, less the tracks under its
+# 2.2 um straps), 0.98 nets per um. Along the
 # south strip it is Metal3 (0.42 um, 50% left) and Metal5 (0.42 um, 85%),
 # 1.6 nets per um.
 #
-# The TAP, the clock and reset roots and the link registers of E0 and E3 go
-# to the south and west strips, by the shares in the settings; every other
-# cell goes north beside the calibration SRAMs. Each strip holds its cells
-# at the target utilization on top of its crossing width and keep-out. With
-# 195 nets down the west strip and 183 along the south strip, the first top
-# netlist with the smaller engine came out at 222, 147 and 495 um.
-set logic_area    [expr {$cell_area / $target_utilization}]
+# The west and south strips are as wide as their crossing nets. The north
+# strip holds its units' rows at the target beside the calibration SRAMs,
+# and the south units fill a corner region of their own at the target.
+# The links and the cells that repair adds go to islands of rows along the
+# west and south strips; the rest of those strips has no rows.
 set west_cross    [expr {[dict size $down_west] / $west_tracks_per_um}]
 set south_cross   [expr {[dict size $along_south] / $south_tracks_per_um}]
-set west_width    [snap_up [expr {$macro_halo_x + $west_cross + $west_share * $logic_area / $block_height}] $site_width]
+set west_width    [snap_up [expr {$macro_halo_x + $west_cross}] $site_width]
 set core_width    [expr {$west_width + $block_width}]
-set south_height  [snap_up [expr {$macro_halo_y + $south_cross + $south_share * $logic_area / $core_width}] $row_height]
+set south_height  [snap_up [expr {$macro_halo_y + $south_cross}] $row_height]
+set north_rows    [expr {[dict get $strip_area north] / $target_utilization}]
 set calib_blocked [expr {4 * ($calib_width + 2 * $macro_halo_x) * ($calib_height + $macro_halo_y)}]
-set north_area    [expr {(1.0 - $west_share - $south_share) * $logic_area + $calib_blocked}]
 set north_height  [snap_up [expr {max($calib_height + $macro_halo_y + $min_strip_height,
-                                      $macro_halo_y + $north_area / $core_width)}] $row_height]
+                                      $macro_halo_y + ($north_rows + $calib_blocked) / $core_width)}] $row_height]
 set core_height   [snap_up [expr {$south_height + $block_height + $north_height}] $row_height]
+set corner_rows   [expr {[dict get $strip_area south] / $target_utilization}]
+set corner_height [snap_down [expr {$corner_rows / ($west_width - $macro_halo_x)}] $row_height]
+set corner_width  [snap_up [expr {$corner_rows / $corner_height}] $site_width]
 
 puts [format "strips: %d nets down the west strip (%.1f um), %d along the south strip (%.1f um)" \
   [dict size $down_west] $west_cross [dict size $along_south] $south_cross]
-puts [format "strips: cells %.0f um2 with scan, %.0f um2 of rows at %.2f" $cell_area $logic_area $target_utilization]
+dict for {strip area} $strip_area {
+  puts [format "strips: %s units %.0f um2 with scan, %d cells" $strip $area [llength [dict get $strip_members $strip]]]
+}
 
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: core %.2f x %.2f um, west strip %.2f, south strip %.2f, north strip %.2f" \
-  $core_width $core_height $west_width $south_height $north_height]
+puts [format "outline: core %.2f x %.2f um, west strip %.2f, south strip %.2f, north strip %.2f, corner region %.2f x %.2f" \
+  $core_width $core_height $west_width $south_height $north_height $corner_width $corner_height]
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -core_area "$core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]" \
@@ -171,31 +267,133 @@ foreach inst $engines {
 # A row at the west end of the north strip, beside the hit pins, with the
 # pins down towards the dispatcher.
 set calib_x [expr {$core_margin}]
-set calib_y [expr {$core_margin + $core_height - $calib_height}]
+set calib_y [expr {[microns [[$block getCoreArea] yMax]] - $calib_height}]
 foreach inst $calibs {
   place_macro_at $inst [snap_up $calib_x $site_width] $calib_y R0
   set calib_x [expr {$calib_x + $calib_width + $calib_gap}]
 }
 
 # ----------------------------------------------------------------------------
-# Rows
+# Scan flops
 # ----------------------------------------------------------------------------
+
+# The swap makes new instances, so it comes before the groups are filled.
+swap_scan_flops
+
+# ----------------------------------------------------------------------------
+# Regions of rows
+# ----------------------------------------------------------------------------
+
+set dbu       [$block getDbUnitsPerMicron]
+set core      [$block getCoreArea]
+set core_x1   [microns [$core xMin]]
+set core_y1   [microns [$core yMin]]
+set core_x2   [microns [$core xMax]]
+set core_y2   [microns [$core yMax]]
+set north_y1  [expr {$north_y + $engine_height}]
+set west_x2   [expr {$west_x - $macro_halo_x}]
+set south_y2  [expr {$south_y - $macro_halo_y}]
+
+# Main regions
+set north_box  [list $core_x1 $north_y1 $core_x2 $core_y2]
+set corner_box [list $core_x1 $core_y1 [expr {$core_x1 + $corner_width}] [expr {$core_y1 + $corner_height}]]
+# The clock gates of E0 and E3 and the flops of their enables stand in the
+# clock islands at the engines' clock pins, where the trees are built from.
+proc net_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "floorplan: net [$net getName] has no driver"
+}
+set clock_cells [dict create]
+foreach inst $south_engines {
+  set gate [net_driver_of [[$inst findITerm clk_main] getNet]]
+  set enable_flop [net_driver_of [[$gate findITerm GATE] getNet]]
+  dict set clock_cells $inst [list $gate $enable_flop]
+}
+set island_cells [concat {*}[dict values $clock_cells]]
+
+set strip_members [dict create north {} south {} link {} free {}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && $inst ni $island_cells} {
+    dict lappend strip_members [unit_strip $inst] $inst
+  }
+}
+make_region main_north [list $north_box] [dict get $strip_members north]
+make_region main_south [list $corner_box] [dict get $strip_members south]
+
+# Link islands, one a stage of E0's and E3's links, each in its own lane
+set strips [lmap strip [list \
+  [list $core_x1 $south_y $west_x2 $north_y1] \
+  [list [expr {$core_x1 + $corner_width}] $core_y1 $core_x2 $south_y2]] {lmap value $strip {expr {round($value * $dbu)}}}]
+set least [expr {round($link_box_side * $dbu)}]
+set link_boxes {}
+lappend link_boxes {*}[spread_links 0 $strips 0 2 $link_density $least]
+lappend link_boxes {*}[spread_links 3 $strips 1 2 $link_density $least]
+
+# Repeater islands across the west and south strips at a fixed pitch, for
+# the buffers of the crossing nets, the clock trunk and hold repair
+set island_boxes {}
+set index 0
+for {set y [expr {$south_y + $island_pitch / 2}]} {$y < $north_y1 - $island_pitch / 4} {set y [expr {$y + $island_pitch}]} {
+  set y1 [snap_down [expr {$y - $core_y1}] $row_height]
+  set box [list $core_x1 [expr {$core_y1 + $y1}] $west_x2 [expr {$core_y1 + $y1 + $west_island_height}]]
+  if {[lsearch -exact [lmap link $link_boxes {box_overlaps $box $link}] 1] >= 0} {
+    continue
+  }
+  make_region island_west_$index [list $box] {}
+  lappend island_boxes $box
+  incr index
+}
+set index 0
+for {set x [expr {$west_x + $island_pitch / 2}]} {$x < $core_x2 - $island_pitch / 4} {set x [expr {$x + $island_pitch}]} {
+  set x1 [snap_down [expr {$x - $core_x1 - $south_island_width / 2}] $site_width]
+  set box [list [expr {$core_x1 + $x1}] $core_y1 [expr {$core_x1 + $x1 + $south_island_width}] $south_y2]
+  if {[lsearch -exact [lmap link [concat $link_boxes [list $corner_box]] {box_overlaps $box $link}] 1] >= 0} {
+    continue
+  }
+  make_region island_south_$index [list $box] {}
+  lappend island_boxes $box
+  incr index
+}
+
+# Clock islands below the clock pins of E0 and E3, where the engines'
+# clock gates are placed before the trees are built
+foreach inst $south_engines {
+  set pin_box [[$inst findITerm clk_main] getBBox]
+  set pin_x   [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set x1      [expr {$core_x1 + [snap_down [expr {$pin_x - $core_x1 - $south_island_width / 2}] $site_width]}]
+  set y1      [expr {$core_y1 + [snap_down [expr {$south_y2 - $clock_island_height - $core_y1}] $row_height]}]
+  set box     [list $x1 $y1 [expr {$x1 + $south_island_width}] $south_y2]
+  if {[lsearch -exact [lmap other [concat $link_boxes $island_boxes] {box_overlaps $box $other}] 1] >= 0} {
+    error "floorplan: the clock island of [$inst getName] overlaps another island"
+  }
+  make_region island_clock_[$inst getName] [list $box] [dict get $clock_cells $inst]
+  lappend island_boxes $box
+}
+
+keep_rows_in [concat [list $north_box $corner_box] $link_boxes $island_boxes]
 
 # The kit's cells tie their own wells, so no tap cells are placed. Rows stop
 # short of the engines, which leaves the channels to the supply straps.
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spare clusters belong to the north strip's units, whose group already
+# holds them.
+place_spare_clusters [list $north_box]
+report_rows_by_region
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
 place_top_pins
-
-# ----------------------------------------------------------------------------
-# Scan flops
-# ----------------------------------------------------------------------------
-
-swap_scan_flops
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -221,9 +221,11 @@ proc link_box {point area least slice} {
 
 # Each rank of a south engine's link registers goes into one region at its
 # share of the way from the engine's pins, along the south strip and up the
-# west strip, to the north strip where the units are. The two south engines
-# take separate lanes of these strips, so that their regions never meet,
-# and other cells may share a region, so that repair buffers still fit.
+# west strip, to the north strip where the units are. The last rank stands
+# at the top of the west strip, so that its hop into the north strip's
+# units is no longer than the others. The two south engines
+# take separate lanes of these strips, so that their regions never meet.
+# The link's clock gates and ties join the rank whose registers they feed.
 # The north engines' links run straight along the north strip, where the
 # placer spreads them well.
 proc spread_links {engine_index strips lane lanes density least} {
@@ -233,6 +235,34 @@ proc spread_links {engine_index strips lane lanes density least} {
     return
   }
   set block [ord::get_db_block]
+  set boxes {}
+
+  set rank_of [dict create]
+  dict for {rank members} $ranks {
+    foreach inst $members {
+      dict set rank_of $inst $rank
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![regexp $::link_pattern [$inst getName] -> index] || $index != $engine_index || [dict exists $rank_of $inst]} {
+      continue
+    }
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[dict exists $rank_of [$load getInst]]} {
+          dict incr votes [dict get $rank_of [$load getInst]]
+        }
+      }
+    }
+    if {[dict size $votes] > 0} {
+      set rank [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+      dict lappend ranks $rank $inst
+    }
+  }
 
   set engine_box [$engine getBBox]
   set pin_x [expr {([$engine_box xMin] + [$engine_box xMax]) / 2}]
@@ -251,10 +281,10 @@ proc spread_links {engine_index strips lane lanes density least} {
       set master [$inst getMaster]
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set point [point_along $points [expr {$length * ($rank + 0.5) / $count}]]
+    set point [point_along $points [expr {$length * ($rank + 1.0) / $count}]]
     set slice [lane_slice $point $strips $lane $lanes]
     set box   [lmap value [link_box $point [expr {$area / $density}] $least $slice] {expr {round($value)}}]
-    set name  "[$engine getName]_link_$rank"
+    set name  "island_[$engine getName]_link_$rank"
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}$box
@@ -265,8 +295,10 @@ proc spread_links {engine_index strips lane lanes density least} {
       $group addInst $inst
       $inst setLocation $box_x $box_y
     }
-    puts [format "links: %s rank %d, %d registers in %.0f x %.0f um at (%.0f, %.0f)" [$engine getName] $rank \
+    puts [format "links: %s rank %d, %d cells in %.0f x %.0f um at (%.0f, %.0f)" [$engine getName] $rank \
       [llength $members] [microns [expr {[lindex $box 2] - [lindex $box 0]}]] [microns [expr {[lindex $box 3] - [lindex $box 1]}]] \
       [microns $box_x] [microns $box_y]]
+    lappend boxes [lmap value $box {microns $value}]
   }
+  return $boxes
 }

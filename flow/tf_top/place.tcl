@@ -12,6 +12,7 @@ source flow/tf_top/pins.tcl
 source flow/tf_top/links.tcl
 
 load_stage floorplan
+set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # ----------------------------------------------------------------------------
@@ -70,6 +71,27 @@ proc reset_release_net {stage2 moved_name} {
   return $net
 }
 
+# The middle of the loads may lie over an engine or in a channel without
+# rows, where global placement drifted the synchronizer's cells apart, so
+# they are fixed at the nearest row.
+proc nearest_row_site {x y width} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    if {[$box xMax] - [$box xMin] < $width} {
+      continue
+    }
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set row_x [expr {[$box xMin] + (($row_x - [$box xMin]) / $site_width) * $site_width}]
+    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row_x [$box yMin] [$row getOrient]]
+    }
+  }
+  return [lrange $best 1 3]
+}
+
 foreach synchronizer $centred_resets {
   set first  [[ord::get_db_block] findInst "$synchronizer.stage1\$_DFF_PN0_"]
   set second [[ord::get_db_block] findInst "$synchronizer.stage2\$_DFF_PN0_"]
@@ -89,10 +111,16 @@ foreach synchronizer $centred_resets {
       incr count
     }
   }
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
+  set width 0
   foreach inst $moved {
+    incr width [[$inst getMaster] getWidth]
+  }
+  lassign [nearest_row_site [expr {$sum_x / $count}] [expr {$sum_y / $count}] $width] x y orient
+  foreach inst $moved {
+    $inst setOrient $orient
     $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getMaster] getWidth]
   }
   puts [format "place: %s and %d cells to (%.1f, %.1f), the middle of %d loads of %s" [$first getName] \
     [expr {[llength $moved] - 1}] [microns $x] [microns $y] $count [$net getName]]
@@ -134,44 +162,31 @@ foreach name $centred_registers {
 }
 
 # ----------------------------------------------------------------------------
-# Engine links
+# Placement
 # ----------------------------------------------------------------------------
 
-# The link registers move to their regions before the chains are stitched,
-# so that the scan order follows where they will stay.
-set block  [ord::get_db_block]
-set core   [$block getCoreArea]
-set halo_x [expr {round($macro_halo_x * [$block getDbUnitsPerMicron])}]
-set halo_y [expr {round($macro_halo_y * [$block getDbUnitsPerMicron])}]
-set engine_x1 [$core xMax]
-set engine_y1 [$core yMax]
-set engine_y2 [$core yMin]
-foreach engine [instances_of $engine_master] {
-  set box [$engine getBBox]
-  set engine_x1 [expr {min($engine_x1, [$box xMin])}]
-  set engine_y1 [expr {min($engine_y1, [$box yMin])}]
-  set engine_y2 [expr {max($engine_y2, [$box yMax])}]
-}
-set strips [list \
-  [list [$core xMin] $engine_y1 [expr {$engine_x1 - $halo_x}] $engine_y2] \
-  [list [$core xMin] [$core yMin] [$core xMax] [expr {$engine_y1 - $halo_y}]]]
-set least [expr {$link_box_side * [$block getDbUnitsPerMicron]}]
+global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 
-# E0 takes the lane nearer the engines
-spread_links 0 $strips 0 2 $link_density $least
-spread_links 3 $strips 1 2 $link_density $least
+# The regions hold the units and link stages through global placement only.
+# The legalizer keeps every cell outside a group out of the group's region,
+# so with the groups in place the repair and port buffers and the clock tree
+# would find no rows in the north strip or beside the link stages.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
+# Stitched before the timing-driven placement, the chains of the north strip
+# came out at 57.7 um a link (654 mm in all), because that placement moved
+# the flops far from where the first one had put them. They are stitched
+# by where the flops stand now.
 stitch_scan_chains $scan_in_ports $scan_out_ports $scan_band_height
-
-# ----------------------------------------------------------------------------
-# Placement
-# ----------------------------------------------------------------------------
-
-global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 
 # Timing-driven placement left the BIST data net as a string of 26 buffers,
 # one behind the other with five or six SRAM pins on each, which missed
@@ -210,6 +225,94 @@ estimate_parasitics -placement
 repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
 repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
 buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
+# Scan enable trunk
+# ----------------------------------------------------------------------------
+
+# Repair buffered scan_en from the south pins towards the north strip at
+# points over the engines, which legalized into the south strip, and about
+# 900 nets then ran from there straight to the north strip's scan flops. A
+# trunk of buffers up the west strip's rows carries the enable to the north
+# strip first, and repair then builds each side's tree from its own end.
+proc net_from_port {name} {
+  set net   [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  return $net
+}
+
+set trunk_net   [net_from_port $scan_enable_port]
+set dbu         [$block getDbUnitsPerMicron]
+set engine_top  0
+set engine_west [[$block getCoreArea] xMax]
+foreach engine [instances_of $engine_master] {
+  set engine_top  [expr {max($engine_top, [[$engine getBBox] yMax])}]
+  set engine_west [expr {min($engine_west, [[$engine getBBox] xMin])}]
+}
+# The timing-driven placement has already buffered the enable; that tree is
+# taken out first.
+set tree_buffers {}
+set queue [list $trunk_net]
+while {[llength $queue] > 0} {
+  set net   [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend tree_buffers [$inst getName]
+      lappend queue [[$inst findITerm X] getNet]
+    }
+  }
+}
+if {[llength $tree_buffers] > 0} {
+  remove_buffers {*}$tree_buffers
+}
+set trunk_net [net_from_port $scan_enable_port]
+
+set north_loads {}
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getBBox] yMax] >= $engine_top} {
+    lappend north_loads $iterm
+  }
+}
+
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+set trunk_x      [expr {([[$block getCoreArea] xMin] + $engine_west - round($macro_halo_x * $dbu)) / 2}]
+set trunk_step   [expr {round($trunk_step * $dbu)}]
+set trunk_points {}
+for {set y [expr {[[$block getCoreArea] yMin] + $trunk_step}]} {$y < $engine_top} {incr y $trunk_step} {
+  lappend trunk_points [list $trunk_x $y]
+}
+lappend trunk_points [list $trunk_x [expr {$engine_top + round($macro_halo_y * $dbu) + 4 * [[find_site $site] getHeight]}]]
+
+set driver_net $trunk_net
+set index 0
+foreach point $trunk_points {
+  set buffer [odb::dbInst_create $block $trunk_master scan_en_trunk_$index]
+  set out    [odb::dbNet_create $block scan_en_trunk_$index]
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm X] connect $out
+  lassign [nearest_row_site {*}$point [$trunk_master getWidth]] x y orient
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set driver_net $out
+  incr index
+}
+foreach iterm $north_loads {
+  $iterm disconnect
+  $iterm connect $driver_net
+}
+global_connect
+puts [format "place: scan_en tree of %d buffers replaced by a trunk of %d up the west strip, %d loads in the north strip" \
+  [llength $tree_buffers] $index [llength $north_loads]]
 
 # scan_en stands under case analysis in every mode's constraints, and the
 # timer gives a constant net no slew, so repair left its tree to the scan

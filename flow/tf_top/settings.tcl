@@ -30,15 +30,23 @@ set calib_gap            20.16
 set macro_halo_x         10.0
 set macro_halo_y         20.0
 
-# Shares of the rows outside the north strip. The link registers of E0 and
-# E3 (some 30,000 um2 an engine with their hold gates) run two thirds of
-# their way down the west strip and one third along the south strip, beside
-# the TAP and the clock and reset roots.
-set west_share           0.04
-set south_share          0.03
+# Units by strip. The TAP, the clock multiplexers and the reset
+# synchronizers of the configuration and test clocks stay at the southwest
+# corner by their pins. The south reset synchronizer and the warm-up counter
+# behind it serve the links of E0 and E3 along the south and west strips,
+# so they belong to no region and move to their loads. The rest of the
+# clock and reset unit serves the north strip.
+set south_units          {u_tap.* u_clk_rst.u_main_mux.* u_clk_rst.u_cfg_mux.* u_clk_rst.u_cfg_reset.* u_clk_rst.u_test_reset.*}
+set free_units           {u_clk_rst.u_south_reset.* u_clk_rst.south_warmup_count*}
+
+# Islands of rows outside the main regions
+set island_pitch         400.0
+set west_island_height   22.68
+set south_island_width   60.48
+set clock_island_height  22.68
 
 # Crossing nets a micron of strip, derived in the floorplan script
-set west_tracks_per_um   1.0
+set west_tracks_per_um   0.98
 set south_tracks_per_um  1.6
 
 # ----------------------------------------------------------------------------
@@ -98,19 +106,24 @@ set sram_strap_offset    3.0
 set scan_in_ports          {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
 set scan_out_ports         {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
 set scan_enable_port       scan_en
-set scan_exclude_patterns  {u_tap.* u_tap/*}
+set scan_exclude_patterns  {u_tap.* u_tap/* spare_*}
 set scan_band_height       37.8
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density        0.70
+# The north strip's rows start at 61%, and at a density target of 0.70
+# the merge logic at its east end packed tight enough to overflow 274
+# horizontal tracks there after global routing.
+set place_density        0.66
 set link_density         0.5
-set link_box_side        40.0
+set link_box_side        60.0
 set engine_name          u_engine%d
 set link_pattern         {^g_link\\\[(\d+)\\\]\.(u_\w+_link)\.}
 set tie_separation       5.0
+set trunk_buffer         sg13g2_buf_8
+set trunk_step           600.0
 set centred_resets       {u_clk_rst.u_north_reset u_clk_rst.u_south_reset}
 set centred_registers    {u_mbist.bist_data$_DFFE_PP_}
 
