@@ -5,19 +5,19 @@ tf_engine,bench_lane_update_interval,4
 tf_engine,bench_power_from_ns,45061
 tf_engine,bench_power_to_ns,57861
 tf_engine,bench_windows_late,0
-tf_engine,cell_area_um2,1.67343e+06
-tf_engine,core_area_um2,2.97391e+06
-tf_engine,die_area_um2,2.97391e+06
+tf_engine,cell_area_um2,1.68777e+06
+tf_engine,core_area_um2,3.11079e+06
+tf_engine,die_area_um2,3.11079e+06
 tf_engine,excepted_endpoints,4322
 tf_engine,exceptions,8
-tf_engine,hold_slack_ns,0.137877
+tf_engine,hold_slack_ns,0.129126
 tf_engine,max_delays_ns,22
 tf_engine,period_ns,6.25
-tf_engine,power_mw,89.7742
-tf_engine,setup_slack_ns,0.220108
-tf_engine,synth_cells,83528
+tf_engine,power_mw,89.6204
+tf_engine,setup_slack_ns,0.235149
+tf_engine,synth_cells,84347
 tf_engine,timed_endpoints,88559
-tf_engine,wire_length_um,5.06444e+06
+tf_engine,wire_length_um,5.15664e+06
 tf_top,bench_cycles,7596
 tf_top,bench_hits_dropped,0
 tf_top,bench_lane_update_interval,4
