@@ -295,7 +295,7 @@ lappend trunk_points [list $trunk_x [expr {$engine_top + round($macro_halo_y * $
 set driver_net $trunk_net
 set index 0
 foreach point $trunk_points {
-  set buffer [odb::dbInst_create $block $trunk_master scan_en_trunk_$index]
+  set buffer [odb::dbInst_create $block $trunk_master scan_en_trunk_buf_$index]
   set out    [odb::dbNet_create $block scan_en_trunk_$index]
   [$buffer findITerm A] connect $driver_net
   [$buffer findITerm X] connect $out
