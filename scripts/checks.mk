@@ -141,6 +141,9 @@ check-refusals:
 	$(call expect_refusal,main region under 60%,python3 scripts/check_floorplan.py tf_top $(CHECKS_DIR)/floorplan_main_under.def --placed $(CHECKS_DIR)/floorplan_main_under.def --pending /dev/null,^FAIL  main_north +0\.550 of 181 um2)
 	$(call expect_refusal,floorplan on a missing layout,python3 scripts/check_floorplan.py tf_engine $(CHECKS_DIR)/missing.def --placed $(CHECKS_DIR)/missing.def,No such file)
 	$(call expect_refusal,broken scan chain,python3 scripts/trace_scan.py $(SCAN_CASES)/broken_chain.v,^FAIL broken chain 1 )
+	@sed 's/^endmodule/  sg13g2_dfrbp_1 spare_0_flop1 (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(), .Q_N());\nendmodule/' \
+	  $(SCAN_CASES)/sync_end.v > $(CHECKS_DIR)/spare_clocked.v
+	$(call expect_refusal,clocked spare flop out of the chains,python3 scripts/trace_scan.py $(CHECKS_DIR)/spare_clocked.v,^FAIL flop spare_0_flop1 \(sg13g2_dfrbp_1\) is not a scan flop)
 	$(call expect_refusal,scan chain ending on a synchronizer first stage,python3 scripts/trace_scan.py $(SCAN_CASES)/sync_end.v,^FAIL chain 0 ends on synchronizer first stage u_cfg_port.u_ack_sync.stage1)
 	$(call expect_refusal,four-state bench without reset,$(MAKE) --no-print-directory -f scripts/checks.mk xcheck-unreset,xcheck: [0-9]+ passed$(comma) [1-9][0-9]* failed)
 

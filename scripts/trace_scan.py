@@ -659,6 +659,14 @@ class Design:
             return False
         return self.buffered_source(module, clear)[0] == "port"
 
+    # A spare flop of the layout stands outside the chains only while its
+    # clock is tied off, so that it never holds state the chains would miss.
+    def spare_flop(self, module, instance):
+        if not re.fullmatch(r"\\?spare_\d+_flop\d+", instance.name):
+            return False
+        clock = (instance.pins.get("CLK") or [None])[0]
+        return self.buffered_source(module, clock)[0] == "constant"
+
     def flops(self, module, prefix=""):
         scan, other = [], []
         for instance in module.instances:
@@ -792,8 +800,11 @@ def main():
         owner, instance = places[name]
         return first_stage_of(name, names["tf_reset_sync"]) or design.reset_first_stage(owner, instance)
 
-    for name, _, instance in other_flops:
-        if not (under_instance(name, names["tf_tap"]) or reset_first_stage(name)):
+    spares = 0
+    for name, owner, instance in other_flops:
+        if design.spare_flop(owner, instance):
+            spares += 1
+        elif not (under_instance(name, names["tf_tap"]) or reset_first_stage(name)):
             failures.append(f"flop {name} ({instance.cell}) is not a scan flop")
 
     for chain in chains:
@@ -822,7 +833,7 @@ def main():
         status = "broken" if chain.error else f"{len(chain.flops)} flops, inversion {parity}, ends on {ends}"
         print(f"chain {chain.index} {chain.source or '?'} -> {scan_outputs[chain.index]}: {status}")
     print(f"{top}: {len(chains)} chains, {len(chained)} of {len(scan_flops)} scan flops chained, "
-          f"{len(other_flops)} flops kept out")
+          f"{len(other_flops)} flops kept out, {spares} of them spare flops with their clocks tied off")
 
     # The bench needs only complete chains, so that a shift can still show
     # what another fault does.
