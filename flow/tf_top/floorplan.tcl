@@ -828,6 +828,14 @@ foreach net_name {VDD VSS} {
         }
       }
 
+      # The drop analysis joins the strip's last row of cuts to the strap
+      # over the engine only through a cut within about 4.5 um of it. The
+      # engine's cuts lie on the 1.96 um grid from the die origin, so their
+      # first row fell 5.94 um from it with the 1890 um engine, and the south
+      # engines were fed from the north alone (1.18% against 1.1%). A row of
+      # cuts at each end of the column keeps that gap at 4.2 um.
+      link_row $swire $centre [expr {$x + $pin_x1}] [expr {$x + $pin_x2}] [expr {$y1 + $cut_enclosure}]
+      link_row $swire $centre [expr {$x + $pin_x1}] [expr {$x + $pin_x2}] [expr {$y2 - $cut_enclosure - $cut_size}]
       foreach inst $members {
         set bounds [$inst getBBox]
         via_array $swire $centre [expr {$x + $pin_x1}] [$bounds yMin] [expr {$x + $pin_x2}] [$bounds yMax]
