@@ -124,3 +124,77 @@ W9     No drift-velocity range for the        medium    The condition is stated 
        overlap.                                         latency; a latency of 19 cycles needs
                                                         VDRIFT of at least 13,300.
 =====  =====================================  ========  ==========================================  =============================================
+
+4 Outline review
+================
+
+The floorplan arithmetic of release 1.2 (datasheet section 10) was reviewed
+before the top's layout runs, from the layout scripts, a trial floorplan and
+the routed top of release 1.1, by working cases through it. The findings,
+what was done with each and the run that covers it are given in the
+following table. The runs are recorded in runs/2026-12-26-outline.rst.
+
+=====  =====================================  ========  ==========================================  =============================================
+No.    Failing case                           Severity  Fix or status                               Test or run
+=====  =====================================  ========  ==========================================  =============================================
+O1     The scan swap after the regions were   high      The swap comes before the regions are       Floorplan check on the floorplan database:
+       made left every scan flop outside its            made, and the groups are filled from the    main_north 61.3%, main_south 61.9% (record
+       group: main_north read 16%.                      swapped netlist.                            2026-12-26-outline).
+O2     The clock and reset unit in the        high      Split by its parts: the clock multiplexers  Top stages place to route all at or above
+       corner group held the engines' clock             and the configuration and test              zero slack (run I); sign-off slack with
+       gates and the reset synchronizers at             synchronizers in the corner region, the     recovery; flat timing.
+       the corner, away from the places the             clock gates of E0 and E3 in clock islands
+       flow moves them to.                              at their pins, the south reset in no
+                                                        region, the rest north. Layout runs A to F
+                                                        showed each step.
+O3     The legalizer keeps cells outside a    high      The regions hold their cells through        Top place and clock tree stages (run I);
+       group out of its region, so with 89%             global placement only and are removed       floorplan check of the islands after hold
+       of the rows in main_north the tree               before repair.                              repair.
+       and port buffers had no rows in the
+       north strip.
+O4     With the taller engine the corner      medium    The link lanes of the south strip start     Floorplan log: 0 um2 of rows outside the
+       region and E3's second link stage                east of the corner region.                  regions, no overlap.
+       overlapped by 2,751 um2.
+O5     The west strip's crossing count left   medium    The corner region's nets to the north       Floorplan log: 236 nets, 251.04 um; global
+       out the corner's nets to the north,              strip are counted, and TopMetal1 is         route of the top: 3 tracks of overflow, at
+       and TopMetal1 was counted without its            derated by its straps: 0.98 nets per um.    the strip corners.
+       straps.
+O6     The last link hop, from the fourth     medium    The last stage stands at the top of the     Sign-off setup slack of the link paths; flat
+       stage to the units it serves, is 2.4             west strip, and the stages are spread at    timing.
+       to 4.3 mm.                                       (k + 1) / 4 of the path, so that the last
+                                                        hop is as long as the others.
+O7     The clock entry to E2 is 6.6 mm from   medium    Kept. Run F showed the real risk: with the  Flat timing: insertion delay and skew over
+       the corner; with the engines' own                clock multiplexers in the north strip, the  all clk_main flops at both corners.
+       trees that may pass 5.1 ns.                      top's flops reached 5.21 ns. With them in
+                                                        the corner region the top's clock arrives
+                                                        from 1.42 to 4.19 ns after routing.
+O8     The links' clock gates and ties        low       They join the link stage whose registers    Floorplan log: cells that a link island
+       belonged to no island, up to 400 um              they feed.                                  holds.
+       from the registers they clock.
+O9     The core is snapped to the row grid,   low       The calibration SRAMs are placed against    Sign-off macros check.
+       and the calibration SRAMs ended 1.26             the snapped core.
+       um above it.
+O10    The hit pins ran beside calibration    low       The hit pins end below the SRAMs'           Sign-off placement check; floorplan check of
+       SRAM 0.                                          keep-out.                                   pin sides.
+O11    Starting utilization and utilization   medium    One definition (datasheet section 10), on   Floorplan check: starting figure on the
+       after placement repair differ by 3 to            the floorplan with the synthesized          floorplan database, figures after repair
+       5 points, and release 1.1 quoted the             netlist; the figure after repair is         beside it. Run on release 1.1 first (engine
+       second against the target.                       reported beside it, not against the         65.2%, failing).
+                                                        target.
+O12    The top's die ceiling depends on       medium    Only the corner's units and the south       Sign-off goals (die area); floorplan log.
+       where its units sit: north logic in a            links sit outside the north strip. The die
+       west band costs 1.93 um2 of die a um2            is 16.70 mm2 against 17.0.
+       against 1.66 in the north strip.
+O13    The north strip's height sets the hit  medium    The hit pins lie beside the north strip,    Floorplan log: crossing nets without hits.
+       pins' span, the span the west strip's            so no hit net counts in the west strip and
+       nets, these the core width, and the              the loop is broken.
+       width the north strip.
+O14    A two-point band cannot hold a link    low       Islands are held to 80% after hold repair   Floorplan check: islands after hold repair,
+       stage of about 110 cells, whose                  only, which keeps 20% of their sites free.  at most 73.8% (run I).
+       island also takes repair cells.                  A link island at 55% reached 81.6% in run
+                                                        H, so they start at 50%.
+O15    With a north strip near 377 um, 61 of  medium    The hit pins begin above the engine row's   Floorplan log; global route of the top.
+       the 132 hit nets would run in the                keep-out, so none runs in the west strip.
+       west strip and need 282 tracks
+       against 238.
+=====  =====================================  ========  ==========================================  =============================================

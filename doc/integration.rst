@@ -8,7 +8,8 @@ Rakaposhi-TF: integration notes
 ``tf_top`` is a hard block for the chamber ASIC, built in IHP SG13G2 for
 160 MHz. It contains four engine partitions (``u_engine0`` to ``u_engine3``)
 in a 2x2 block, the four calibration SRAMs at the west end of the north strip
-and the top's own logic in strips on the west, south and north sides. The
+and the top's own logic in the north strip, a corner region and islands of
+rows along the west and south strips (datasheet, section 10.2). The
 time-to-digital front end, the serializer and the pad ring lie outside it.
 Ports and registers are given in the interface specification, and figures
 taken from a run name its record in runs/.
@@ -19,8 +20,9 @@ current layout scripts and the datasheet, section 10).
 ==============  ===================================================================================
 Item            Value
 ==============  ===================================================================================
-Outline         3660.96 x 4398.66 um (16.1 mm2), origin at the southwest corner
-Core            3560.16 x 4297.86 um, 50.4 um from every edge
+Outline         3663.84 x 4557.42 um (16.70 mm2), origin at the southwest corner
+Core            3563.04 x 4452.84 um, from (50.40, 52.92) to (3613.44, 4505.76) um on the
+                row grid
 Signal routing  Metal2 to TopMetal1, Metal1 inside the cells
 Supply grid     Metal1 rails, TopMetal1 and TopMetal2 straps, Metal5 over the SRAMs
 Core ring       inside the margin, TopMetal2 on the north and south sides, TopMetal1 on the others
@@ -52,8 +54,8 @@ Pins                                                  Edge    Layer  Region (um)
 ``clk_test``, ``rst_test_n``, ``tap_*``,              south   M4     110.4 to 510.4
 ``test_mode``, ``scan_en``, ``scan_in``,
 ``scan_out``
-``hit_valid_0`` to ``_3``, ``hit_data_0`` to ``_3``   west    M3     3648.26 to 4348.26
-``seg_*``, ``cfg_*``                                  north   M4     1777.44 to 3610.56
+``hit_valid_0`` to ``_3``, ``hit_data_0`` to ``_3``   west    M3     4021.76 to 4366.98
+``seg_*``, ``cfg_*``                                  north   M4     1777.44 to 3613.44
 ====================================================  ======  =====  ======================
 
 2.2 Timing budgets
@@ -175,16 +177,16 @@ and three quarters along the engine columns, which draw nearly all of the
 current. The east side of the ring is TopMetal1, so its tap is a TopMetal2
 pad on vias over it, level with the foot of the engines. The taps are given
 in the following table, as the final layout of run record
-2026-12-25-closure.rst draws them.
+2026-12-26-outline.rst draws them.
 
 =================  ======================================  ======================================
 Tap                VDD, corners (um)                       VSS, corners (um)
 =================  ======================================  ======================================
-North, west        (1111.56, 4375.00) (1141.56, 4394.00)   (1111.56, 4351.00) (1141.56, 4370.00)
-North, east        (2767.56, 4375.00) (2797.56, 4394.00)   (2767.56, 4351.00) (2797.56, 4370.00)
-South, west        (1111.56, 5.92) (1141.56, 24.92)        (1111.56, 29.92) (1141.56, 48.92)
-South, east        (2767.56, 5.92) (2797.56, 24.92)        (2767.56, 29.92) (2797.56, 48.92)
-East               (3638.56, 176.72) (3657.56, 206.72)     (3621.94, 176.72) (3633.56, 206.72)
+North, west        (1114.44, 4533.76) (1144.44, 4552.76)   (1114.44, 4509.76) (1144.44, 4528.76)
+North, east        (2770.44, 4533.76) (2800.44, 4552.76)   (2770.44, 4509.76) (2800.44, 4528.76)
+South, west        (1114.44, 5.92) (1144.44, 24.92)        (1114.44, 29.92) (1144.44, 48.92)
+South, east        (2770.44, 5.92) (2800.44, 24.92)        (2770.44, 29.92) (2800.44, 48.92)
+East               (3641.44, 161.60) (3660.44, 191.60)     (3624.82, 161.60) (3636.44, 191.60)
 =================  ======================================  ======================================
 
 The north and south taps are 30 x 19 um and the VDD east tap 19 x 30 um.
@@ -194,15 +196,15 @@ the inner rail, so it is only 11.62 x 30 um.
 5.2 Current and drop
 --------------------
 
-Full load reads 386.4 mW at the typical corner in the top's sign-off run
-(four engines at 89.8 mW each and the top's own cells), and 324.3 mW at the
-typical and 260.9 mW at the slow corner in the project's own power tables,
-which annotate every net of the routed netlists (run records
-2026-12-25-power-netlist.rst and 2026-12-25-second-signoff.rst). The grid is
+Full load reads 385.6 mW at the typical corner in the top's sign-off run
+(four engines at 89.6 mW each and the top's own cells), and 323.7 mW at the
+typical and 260.4 mW at the slow corner in the project's own power tables,
+which annotate every net of the routed netlists (run record
+2026-12-26-outline.rst). The grid is
 sized for 761 mW times 1.25, about 0.79 A a rail at 1.2 V. The static drop
 budget is counted from the taps, so the chip's own network must deliver the
 supply there. The split is given in the following table (datasheet, section
-10.3), and both shares are met (section 8).
+10.3), and both shares are met (section 9).
 
 =========================  ==============  ================
 Part                       Share           At 1.2 V
@@ -305,7 +307,50 @@ for the scan arcs. Flat timing also needs ``tf_engine.v`` and
 ``tf_engine.spef`` from the engine's folder. The layout's rules have one
 nominal extraction corner, so there is one SPEF per level.
 
-8 Known limits and open items
+8 Spare cells
+=============
+
+Each level carries spare cells for metal-only changes, at about 1% of its
+standard cells (datasheet, section 10). A cluster holds 13 cells, given in
+the following table, with every input tied low through the cluster's own
+tie cell and every output open. The flops are held in reset and never
+clocked. The outputs of the buffer, the multiplexer and the flops' Q are
+constant low, and those of the inverters, the NAND, NOR, AOI and OAI gates
+and the flops' Q_N constant high.
+The clusters lie outside the scan chains and the clock gating, and they are
+fixed in place and kept out of repair.
+
+=======  ==============  =======================================
+Count    Cell            Use
+=======  ==============  =======================================
+2        sg13g2_inv_2    inverter
+2        sg13g2_nand2_2  NAND2
+2        sg13g2_nor2_2   NOR2
+1        sg13g2_a21oi_1  AOI21
+1        sg13g2_o21ai_1  OAI21
+1        sg13g2_mux2_1   MUX2
+1        sg13g2_buf_4    buffer
+2        sg13g2_dfrbp_1  flop with reset (D, CLK, RESET_B, Q, Q_N)
+1        sg13g2_tielo    tie of the cluster's inputs
+=======  ==============  =======================================
+
+The engine carries 63 clusters (819 cells) on an even grid over its rows,
+and the top 25 clusters (325 cells) in the north strip, which holds 89% of
+its rows. The clusters are named ``spare_N_KIND`` (``spare_12_nand2``,
+``spare_12_flop1``). Their positions are listed in doc/spare/tf_engine.csv
+and doc/spare/tf_top.csv, and drawn in the following maps, both written by
+scripts/spare_map.py from the routed layouts of run record
+2026-12-26-outline.rst. A cluster whose grid point falls on a macro's
+keep-out stands in the nearest free row, so a few stand side by side in the
+engine's passage and beside its hit buffers.
+
+.. image:: spare/tf_engine.png
+   :width: 300
+
+.. image:: spare/tf_top.png
+   :width: 300
+
+9 Known limits and open items
 =============================
 
 The supply drop meets both shares. The figures are given in the following
@@ -314,11 +359,11 @@ table.
 =================================  ==========  ==========  =======  ==============================
 Analysis                           VDD         VSS         Limit    Source
 =================================  ==========  ==========  =======  ==============================
-Sign-off of the top, five          0.867%      0.924%      1.1%     run record
-TopMetal2 taps a rail, 386.4 mW                                     2026-12-25-second-signoff.rst
-Sign-off of the engine, 89.8 mW    0.070%      0.056%      0.5%     same record
-Own check of the top at 260.9 mW   0.658%      0.661%      1.1%     same record
-Own check of the engine at         0.061%      0.058%      0.5%     same record
+Sign-off of the top, five          0.74%       0.83%       1.1%     run record
+TopMetal2 taps a rail, 385.6 mW                                     2026-12-26-outline.rst
+Sign-off of the engine, 89.6 mW    0.06%       0.07%       0.5%     same record
+Own check of the top at 260.4 mW   0.445%      0.540%      1.1%     same record
+Own check of the engine at         0.054%      0.059%      0.5%     same record
 60.8 mW, fed where the top's
 straps reach it
 =================================  ==========  ==========  =======  ==============================
@@ -331,12 +376,12 @@ The items that affect integration are listed below.
   slow corner has 1.12 times the nominal capacitance (same record,
   section 5).
 - The sign-off leaves the kit's extra DRC rules out at this size. A trial
-  of each level with them passed, but three Metal2 pieces at via stacks in
-  the engines' outermost rows meet the minimum area (M2.d, 0.144 um2) by
-  only 0.0009 um2 (run record "2026-12-25: make signoff of release 1.1
-  from a clean checkout", section 4). The block carries no metal fill, and
-  the density rules were not run, so the chip's fill and its own DRC run
-  must cover the block.
+  with them on the engine's GDS of this release passed with no marker. The
+  engine still holds 16,832 Metal2 landings of stacked vias at exactly the
+  minimum area (M2.d, 0.144 um2), which a trial of release 1.1's top marked
+  three times (run record 2026-12-26-outline.rst, section 7). The block
+  carries no metal fill, and the density rules were not run, so the chip's
+  fill and its own DRC run must cover the block.
 - Only shift is timed among the test modes. Capture, with ``test_mode`` high
   and ``scan_en`` low, has no constraints of its own.
 - The IDCODE carries manufacturer code 0 (section 6.3).

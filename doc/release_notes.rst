@@ -2,7 +2,84 @@
 Rakaposhi-TF: release notes
 ===============================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 moves both levels to the starting utilization of 62% that the
+specification sets, with spare cells, and signs them off again. The RTL
+and the testbench are those of release 1.1. Release 1.1 stays buildable
+from its commit, 51e3332. The figures come from whole sign-off runs with
+``--record``, one level at a time, in the working tree on the layouts of
+commit 40ea3fd (record 2026-12-26-outline.rst, excerpts in runs/signoff/).
+
+The sign-off results are given in the following table.
+
+=========  ==========================================  ====
+Level      Whole run                                   Open
+=========  ==========================================  ====
+tf_engine  SIGNOFF PASS, 29 checks, the record         none
+           written; setup +0.235 ns, hold +0.129 ns,
+           mutants 26 of 30, drop 0.066% at 89.6 mW,
+           die 3.111 mm2
+tf_top     SIGNOFF PASS, 30 checks, the record         none
+           written; setup +0.074 ns, hold +0.108 ns,
+           mutants 26 of 30, drop 0.74% VDD and 0.83%
+           VSS at 385.6 mW, die 16.70 mm2
+=========  ==========================================  ====
+
+The changes from release 1.1 are these:
+
+- Starting utilization has one definition, the synthesized cells with scan
+  and spare cells over the rows of the floorplan before any placement
+  repair (datasheet, section 10). The floorplan check measures it on the
+  floorplan database and holds the engine's rows and each main region of
+  the top to 60% to 64%, and the islands to 80% after hold repair. It
+  failed on the layouts of release 1.1 (engine 65.2%, top without main
+  regions) before the outlines changed.
+- The engine's outline follows from 62%: 1645.92 x 1890.00 um (3.111 mm2),
+  rows at 62.1%. Its hit buffers' clocks hang one tree level up.
+- The top's units are assigned to strips by hierarchy. The north strip's
+  main region holds the north units at 61.3% and a corner region the TAP,
+  the clock multiplexers and two reset synchronizers at 61.9%. The links of
+  E0 and E3 stand in islands, one a stage, with islands for repeaters and
+  the clock gates of E0 and E3, and the rest of the west and south strips
+  has no rows. The regions hold through global placement only. The scan
+  enable runs up the west strip on a trunk of buffers, and the chains are
+  stitched after timing-driven placement. The hit pins lie beside the north
+  strip. The die is 3663.84 x 4557.42 um (16.70 mm2).
+- Spare cells at 1% of each level's cells, in clusters of 13 gates and
+  flops with their inputs tied low (integration notes, section 8).
+- The routing stage asks for 15% over each thin layer's minimum area.
+- Every engine strap column of the top carries a row of cuts at each end,
+  which sign-off's drop analysis needs to feed the south engines from the
+  south.
+- The strict antenna check holds each rule's own limit, without the 1.1
+  allowance.
+- CI runs its steps side by side on their own CPU sets and prints the time
+  of each, and the open items move to ``tb/pending``.
+
+1.1 Open items
+--------------
+
+Every open item is listed in ``tb/pending``, with its figure. They are
+given in the following table.
+
+=============================  =================================================================
+Item                           Figure and cause
+=============================  =================================================================
+Global-route overflow          engine 112 tracks at single gcell edges; top 3 tracks at the
+                               strip corners; 0 violations after detailed routing
+Top's rows as a whole          57.4% against 62%; the islands hold the reserve for repair, the
+                               clock trunk and hold repair
+Metal2 minimum area at via     16,832 stacked-via landings of the engine at exactly 0.144 um2,
+stacks                         after one attempt
+Flat timing margins            setup +0.022 ns (slow), hold +0.056 ns (fast), below release
+                               1.1's +0.055 and +0.066 ns; not attempted
+Release runs and clean         the engine's release run and a clean-checkout make signoff were
+checkout                       not made in this release's work
+=============================  =================================================================
+
+2 Release 1.1
 =============
 
 Release 1.1 is signed off at both levels. Its RTL is that of release 1.0.
@@ -44,7 +121,7 @@ The changes from release 1.0 are these:
   every bench run, and ``make antenna`` runs a strict antenna deck on both
   GDS files (records 2026-12-25-survivors.rst and 2026-12-25-antenna.rst).
 
-1.1 Open items
+2.1 Open items
 --------------
 
 Every open item is listed in ``signoff/pending``, with its figure. They are
@@ -58,7 +135,7 @@ Global-route overflow          engine 38 tracks, scattered; top 191 tracks, 166 
 Top's own rows                 43%, 43% and 5% full against 62%, strips sized by crossing nets
 =============================  =================================================================
 
-1.2 Known limits
+2.2 Known limits
 ----------------
 
 Full load reads 386.4 mW at the typical corner in sign-off and 324.3 mW in
@@ -74,7 +151,7 @@ project's SRAM models have no timing, so the SDF runs use the kit's models.
 Both levels also passed a run with ``--release`` (top 31 checks, engine
 30).
 
-1.3 Clean checkout
+2.3 Clean checkout
 ------------------
 
 One ``make -k signoff`` from a clean checkout of commit 79d07bd, with an
@@ -83,7 +160,7 @@ netlists as the runs above, ended SIGNOFF PASS for the engine (30 checks)
 and the top (31 checks), and passed every own script that it runs, the
 strict antenna check included (record 2026-12-25-clean-signoff.rst).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 of the track fitter holds the RTL with the window overlap for
@@ -108,7 +185,7 @@ tf_top     SIGNOFF OPEN, 30 checks pass; setup         mutants 25 of 30 against 
            DRC, LVS, levels, goals
 =========  ==========================================  ==========================================
 
-2.1 Open items of release 1.0
+3.1 Open items of release 1.0
 -----------------------------
 
 Every open item is listed in ``signoff/pending``, with its figure. They are
@@ -125,7 +202,7 @@ Global-route overflow          engine 469 tracks, top 249; 0 violations after de
 Top's own rows                 43%, 44% and 5% full against 62%, strips sized by crossing nets
 =============================  =================================================================
 
-2.2 Known limits of release 1.0
+3.2 Known limits of release 1.0
 -------------------------------
 
 Full load reads 384 mW at the typical corner in sign-off and 321.6 mW in

@@ -571,6 +571,25 @@ Its instructions are given in the interface specification.
 10 Floorplan and budgets
 ========================
 
+Starting utilization is the area of the synthesized standard cells, with
+the scan flops as swapped and with the spare cells, over the area of the
+rows of the floorplan, before any placement repair. It is measured on the
+floorplan database with the synthesized netlist. Every engine's rows and
+each main region of the top's rows are held to 62% within two points (60%
+to 64%). The utilization after placement repair, with the buffers, clock
+tree and hold cells that repair adds, is reported beside it as a figure
+only. Islands of rows for link stages and repeaters are held to at most
+80% after hold repair, which keeps at least 20% of their sites free.
+
+Each level carries spare cells at about 1% of its standard cells, in
+clusters of 13 cells spread on an even grid over its rows. A cluster holds
+two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, a BUF4 and
+two reset flops, with all inputs tied low through the cluster's own tie
+cell. The flops are held in reset and never clocked, and they lie outside
+the scan chains and the clock gating. The clusters are fixed in place
+before placement, so that a later metal-only change finds them where the
+integration notes list them.
+
 10.1 Engine
 -----------
 
@@ -587,23 +606,27 @@ Metal1 to Metal5, with its grid on Metal5 and TopMetal1 and its supply pins
 on TopMetal1.
 
 The outline follows from the measured area at 62% of the rows. The figures
-of the netlist at RTL freeze are given in the following table (run records
-of 2026-12-24 in runs/).
+are given in the following table (run records of 2026-12-24 and 2026-12-26
+in runs/).
 
-===========================  ==================  ==========================
-Figure                       Plan                At RTL freeze
-===========================  ==================  ==========================
-Logic cells                  28,000              76,995 (LANES = 2)
-Cell area with scan          0.56 mm2            1.420 mm2
-Macro area                   0.484 mm2           0.484 mm2 (0.678 mm2 with
-                                                 keep-outs)
-Outline                      1.65 x 1.02 mm      1.646 x 1.807 mm
-===========================  ==================  ==========================
+===========================  ==================  ===================  ==========================
+Figure                       Plan                At RTL freeze        Release 1.2
+===========================  ==================  ===================  ==========================
+Logic cells                  28,000              76,995 (LANES = 2)   81,683 with 819 spare
+                                                                      cells (63 clusters)
+Cell area with scan          0.56 mm2            1.420 mm2            1.508 mm2
+Macro area                   0.484 mm2           0.484 mm2 (0.678     0.484 mm2 (0.678 mm2
+                                                 mm2 with keep-outs)  with keep-outs)
+Outline                      1.65 x 1.02 mm      1.646 x 1.807 mm     1.646 x 1.890 mm
+===========================  ==================  ===================  ==========================
 
-The cell area at 62% needs 2.291 mm2 of rows, and the macros with their
-keep-outs block 0.678 mm2 more. The width of 1645.92 um is set by the two
-store macros of a row and the 240 um passage between them, so the height
-comes out at 1803.7 um, rounded up to the row grid as 1806.84 um.
+The width of 1645.92 um is set by the two store macros of a row and the
+240 um passage between them. The cell area of 1,507,746 um2 at 62% needs
+2.432 mm2 of rows, and the macros with their keep-outs block 0.678 mm2
+more, so the height comes out at 1889.5 um, rounded up to the row grid as
+1890.00 um. The rows then start at 62.1%. Release 1.1 kept the outline of
+RTL freeze (1806.84 um) after the window overlap of section 5.1 had added
+about 5% to the cells, and its rows started at 65.2%.
 
 A lane holds eleven two-stage multipliers, because one update needs about
 44 16x16 products in its four-cycle frame. That makes a lane about 24,000
@@ -614,25 +637,92 @@ cells and the engine 2.7 times the plan.
 
 The top's own logic lies in three strips around the 2x2 block of engines
 (E0 southwest, E1 northwest, E2 northeast, E3 southeast; the north row R0,
-the south row MX, all engine pins facing a strip). The north strip holds the
-calibration SRAMs beside the hit pins, the dispatcher, merge, register port
-and registers. The west and south strips carry the links to E0 and E3. Each
-link to an engine has four register stages each way, at most about 2 mm a
-hop. A strip's width is the larger of its crossing nets at half the tracks
-left on the layers along it (1.0 net per um down the west strip on Metal4
-and TopMetal1, 1.6 per um along the south strip on Metal3 and Metal5) and its
-own cells at 62%. The channels between engines are 20 um and carry power
-only. The top routes to TopMetal1, with its ring and grid on TopMetal1 and
-TopMetal2 and five supply taps per rail (two north, two south, one east).
+the south row MX, all engine pins facing a strip). The top's units are
+assigned to the strips by hierarchy, as given in the following table. The
+main regions of rows are sized from their own units' synthesized area with
+scan at 62%.
 
-At RTL freeze the west strip carries 221 crossing nets and the south strip
-209, which need 221 um and 131 um. With the top's own cells (0.963 mm2 with
-scan, 1.552 mm2 of rows at 62%) the strips come out at 248 um (west), 166 um
-(south) and 495 um (north). The core is 3560 x 4298 um and the die
-3.661 x 4.399 mm (16.1 mm2), 2.3 times the 7 mm2 estimate. The causes are
-the engine's arithmetic (above), the kit's two-port macro of 0.096 mm2
-against the 0.07 mm2 estimated, and the top's own 31,000 cells against
-24,000. This outline is fixed at RTL freeze.
+================================  =============================  ================  ==========
+Units                             Place                          Area with scan    Cells
+================================  =============================  ================  ==========
+Dispatcher, merge, calibration,   North strip, main region       910,450 um2       32,103
+register port and registers,
+BIST, hit ports, links of E1
+and E2, north reset and warm-up,
+glue, spare cells
+TAP, clock multiplexers, reset    Corner region at the           4,630 um2         201
+synchronizers of the              southwest corner
+configuration and test clocks
+Links of E0 and E3                One island per link stage      52,378 um2        912
+                                  along the south and west
+                                  strips
+Clock gates of E0 and E3 with     Clock island at the engine's   36 um2 each       2 each
+their enable flops                clock pin
+South reset synchronizer, its     No region: fixed at the        559 um2           18
+warm-up counter and the gates     middle of the link registers
+behind it                         that it clears
+================================  =============================  ================  ==========
+
+Each strip is as wide as the larger of its crossing nets at half the tracks
+left on the layers along it, or its main region of rows. Down the west strip
+that is Metal4 (0.48 um pitch, 85% left) and TopMetal1 (3.28 um, 85% left,
+less the tracks under its 2.2 um straps), 0.98 nets per um. Along the south
+strip it is Metal3 (0.42 um, 50% left) and Metal5 (0.42 um, 85% left), 1.6
+nets per um. The west strip carries 236 crossing nets (the nets of E0 and
+E3 that reach the north, the south pins, the north engines' scan pins and
+the corner region's nets to the north strip), and the south strip 209. The
+hit pins lie beside the north strip below the calibration SRAMs, so no hit
+net runs down the west strip. This also breaks the loop in which the north
+strip's height would set the hit pins' span, the span the west strip's
+nets, and these the core width and the north strip's height.
+
+Outside the main regions the strips hold islands of rows, and the rest of
+them is a routing channel without rows. There is an island for each of the
+four stages of E0's and E3's links, sized for twice its cells with scan
+and placed along the path from the engine's pin edge through the south
+strip and up the west strip, in two lanes, the last stage at the top of the
+west strip. The link's clock gates and ties stand with the stage whose
+registers they feed. Repeater islands for the crossing nets' buffers, the
+clock trunk and hold repair lie across the strips every 400 um (22.68 um
+high in the west strip, 60.48 um wide in the south strip) where no link
+island stands, and a clock island lies under the clock pin of E0 and of
+E3. An island is at least 60 um wide, so that it meets a power and a ground
+strap of the 50.4 um TopMetal1 grid. The regions hold their cells through
+global placement and are then removed, because the legalizer keeps every
+cell outside a region's group out of its rows, and repair, the clock tree
+and the port buffers need rows there. The scan enable runs up the west
+strip on a trunk of buffers to the north strip, where its tree starts.
+
+The outline is derived in the following table.
+
+=========================  ==========================================================
+Figure                     Derivation
+=========================  ==========================================================
+West strip                 236 nets at 0.98 per um and the 10 um keep-out: 251.04 um
+South strip                209 nets at 1.6 per um and the 20 um keep-out: 151.20 um
+North strip                910,450 um2 at 62% (1.468 mm2) and the calibration SRAMs
+                           with keep-outs (0.242 mm2) over the core width, with the
+                           20 um keep-out: 502.74 um
+Corner region              4,630 um2 at 62%: 247.20 x 30.24 um
+Engine block               2 x 1645.92 + 20.16 = 3312.00 um wide, 2 x 1890.00 + 20.16
+                           = 3800.16 um high
+Core                       3563.04 x 4456.62 um, on the row grid 3563.04 x 4452.84 um
+Die                        core and 50.4 um margins: 3.664 x 4.557 mm (16.70 mm2)
+=========================  ==========================================================
+
+The die grows from the 16.10 mm2 of release 1.1 because the engines grew by
+83.16 um each and the west strip by 3 um. The north strip comes out at
+503 um against 495 um in release 1.1, because its units now hold all the
+north logic at 62% where release 1.1 had rows in the west strip that north
+logic filled. The die ceiling of 17.0 mm2 depends on where the units sit:
+north logic costs about 1.66 um2 of die for each um2 of cells in the north
+or south strip and 1.93 um2 in the west strip. With every unit but the
+corner's and the links in the north strip, as here, the ceiling leaves
+82 um of die height.
+
+The channels between engines are 20 um and carry power only. The top routes
+to TopMetal1, with its ring and grid on TopMetal1 and TopMetal2 and five
+supply taps per rail (two north, two south, one east).
 
 10.3 Clock and power budgets
 ----------------------------
@@ -661,14 +751,14 @@ The north and south taps are centred on the two engine columns, at a
 quarter and three quarters of their span, and the east tap sits at the
 foot of the engines. The TopMetal1 beneath a strap ends 2.3 um from the
 engines, their obstruction plus the TopMetal1 space, with a row of TopVia2
-cuts at that end, so that the drop analysis feeds the straps over the south
-engines from the south strip too. The top's worst points are then its own
-cells in the west strip, the side without a tap (run record
-2026-12-25-top-drop.rst). The 761 mW that sized the grid came from register
-activity carried through the logic. With every net of the routed netlists
-annotated, full load is 324.3 mW at the typical corner (386.4 mW in
-sign-off), within the planned 250 to 400 mW (run records
-2026-12-25-power-netlist.rst and 2026-12-25-second-signoff.rst).
+cuts at that end, and every strap column over the engines carries a row of
+cuts at each end, 4.2 um from it, so that the drop analysis feeds the straps
+over the south engines from the south strip too (run records
+2026-12-25-top-drop.rst and 2026-12-26-outline.rst). The 761 mW that sized
+the grid came from register activity carried through the logic. With every
+net of the routed netlists annotated, full load is 323.7 mW at the typical
+corner (385.6 mW in sign-off), within the planned 250 to 400 mW (run record
+2026-12-26-outline.rst).
 
 Standard-cell power must stay at most 15% of full load when idle and at
 most 40% under partial load. Full load is the sustained workload at peak
@@ -681,8 +771,9 @@ over four whole windows of its steady part.
 ---------------
 
 The RTL was frozen as of commit 55f9420, whose last change is the reset
-synchronizer's test bypass. The outlines of section 10.1 and 10.2 are fixed
-with it. A later RTL change needs its reason from a report, review or test,
+synchronizer's test bypass. The outlines of section 10.1 and 10.2 were fixed
+with it, and were derived again for release 1.2 from the measured areas at
+62% with the spare cells. A later RTL change needs its reason from a report, review or test,
 and a new run of every level. One change followed: the window overlap of
 section 5.1 and the event-time rule of section 5.5, whose reason is case S2
 of the design review (a muon that straddles a tick is split). It adds 622

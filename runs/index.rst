@@ -65,6 +65,18 @@ Date        Level       Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DR
 2026-12-25  tf_top      route       +0.395    0          +0.116     0         0      1.146       2026-12-25-capture.rst
 2026-12-25  tf_engine   route       +0.209    0          +0.135     22        0      1.675       2026-12-25-clean-signoff.rst
 2026-12-25  tf_top      route       +0.395    0          +0.116     0         0      1.146       2026-12-25-clean-signoff.rst
+2026-12-26  tf_engine   place       +0.172    0          --         --        --     --          2026-12-26-outline.rst
+2026-12-26  tf_engine   groute      +0.179    0          --         112       --     --          2026-12-26-outline.rst
+2026-12-26  tf_engine   cts         +0.039    0          +0.100     --        --     --          2026-12-26-outline.rst
+2026-12-26  tf_engine   route       +0.232    0          +0.135     43        0      1.689       2026-12-26-outline.rst
+2026-12-26  tf_top      place       -4.142    -874.9     --         --        --     --          2026-12-26-outline.rst
+2026-12-26  tf_top      place       -0.473    -1.51      --         --        --     --          2026-12-26-outline.rst
+2026-12-26  tf_top      groute      +0.318    0          --         130       --     --          2026-12-26-outline.rst
+2026-12-26  tf_top      groute      -0.346    --         --         361       --     --          2026-12-26-outline.rst
+2026-12-26  tf_top      place       +0.149    0          --         --        --     --          2026-12-26-outline.rst
+2026-12-26  tf_top      groute      +0.315    0          --         3         --     --          2026-12-26-outline.rst
+2026-12-26  tf_top      cts         +0.267    0          +0.100     --        --     --          2026-12-26-outline.rst
+2026-12-26  tf_top      route       +0.167    0          +0.103     0         0      1.151       2026-12-26-outline.rst
 ==========  ==========  ==========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Synthesis slack is the synthesis tool's own estimate with wires; placement
@@ -83,4 +95,8 @@ the top's first run on that engine's views with its old flow, and the top
 with the BIST data string removed, its calibration capture flops over their
 pins and its calibration SRAM clocks raised. Rows 52 and 53 are the routed
 layouts of the clean-checkout ``make signoff`` of commit 79d07bd, with the
-DEF files and netlists of rows 44 and 51 bit for bit.
+DEF files and netlists of rows 44 and 51 bit for bit. Rows 54 to 65 are
+release 1.2: the engine at its 62% outline with spare cells, and the top's
+runs A, D, F, G and I of its new floorplan by units (record
+2026-12-26-outline.rst); rows 57 and 65 are the layouts that the whole
+sign-off runs of that record read.
