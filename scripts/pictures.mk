@@ -16,7 +16,7 @@ DROP_SUPPLY_VSS   ?= 0
 
 DROP_FILES := $(foreach level,$(DROP_LEVELS),$(foreach net,$(DROP_NETS),$(DROP_SIGNOFF_DIR)/$(level)/ir/$(net).voltage.csv))
 
-.PHONY: drop-maps drop-map-refusals
+.PHONY: drop-maps drop-map-refusals spare-maps
 
 # ----------------------------------------------------------------------------
 # Drop maps
@@ -44,3 +44,20 @@ drop-map-refusals:
 	$(call expect_refusal,voltage file missing,$(MAKE) --no-print-directory -f scripts/pictures.mk drop-maps DROP_SIGNOFF_DIR=$(PICTURE_CASES)/signoff PICTURES_DIR=$(PICTURES_DIR)/bad,^FAIL drop map: no voltage file $(PICTURE_CASES)/signoff/tf_engine/ir/VSS.voltage.csv)
 	$(call expect_refusal,voltage column missing,python3 scripts/drop_map.py $(PICTURE_CASES)/no_voltage.csv --supply $(DROP_SUPPLY_VDD) --out $(PICTURES_DIR)/bad/no_voltage.png,^FAIL drop map: .* no voltage column)
 	@[ ! -e $(PICTURES_DIR)/bad ] || { echo "NOT refused: a refused case wrote into $(PICTURES_DIR)/bad"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Spare cell maps
+# ----------------------------------------------------------------------------
+# The tables and maps in doc/spare come from here, on the routed layouts.
+
+SPARE_LAYOUT_DIR  ?= $(or $(LAYOUT_DIR),build/layout)
+SPARE_SRAM_LEFS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+spare-maps:
+	@mkdir -p $(PICTURES_DIR)
+	@python3 scripts/spare_map.py tf_engine $(SPARE_LAYOUT_DIR)/tf_engine/final.def $(SPARE_SRAM_LEFS:%=--lef %) \
+	  --table $(PICTURES_DIR)/tf_engine.spare.csv --picture $(PICTURES_DIR)/tf_engine.spare.png
+	@python3 scripts/spare_map.py tf_top $(SPARE_LAYOUT_DIR)/tf_top/final.def $(SPARE_SRAM_LEFS:%=--lef %) \
+	  --lef $(SPARE_LAYOUT_DIR)/tf_engine/tf_engine.lef \
+	  --table $(PICTURES_DIR)/tf_top.spare.csv --picture $(PICTURES_DIR)/tf_top.spare.png
