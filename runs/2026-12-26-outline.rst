@@ -252,6 +252,11 @@ TopMetal2 spacing          pass
 four-state reset           1,112 passed, 0 failed
 survivors                  pass, refusal case pass
 strict antenna             engine: 0 markers at the rule's own limit (2,458 s)
+final-netlist runs with    BIST from the register port and the TAP, TAP instructions and
+SDF (slow and fast)        resets, scan shift of all 20 chains (3,931 s and 3,879 s): all
+                           pass; the planted stuck bit and the scan refusal are caught
+equivalence of the         both proved, spare cells included (engine 280 s, top 174 s)
+routed netlists
 floorplan                  engine 14 of 14; top 39 of 39 and the whole top listed
 =========================  ==============================================================
 
@@ -266,6 +271,6 @@ they are listed as open.
 The following were not run or had not ended when this record was written:
 the runs with ``--release`` of the engine, a ``make signoff`` from a clean
 checkout at the release commit, the whole CI with its new parallel steps,
-the strict antenna check of the top's final GDS, the top's extra-rules DRC
-trial, and the final-netlist scan shift with SDF at both corners. The
+the strict antenna check of the top's final GDS and the top's extra-rules
+DRC trial. The
 README gives the state of each at the commit that it cites.
