@@ -22,9 +22,10 @@ tf_engine  SIGNOFF PASS, 29 checks, the record         none
            mutants 26 of 30, drop 0.066% at 89.6 mW,
            die 3.111 mm2
 tf_top     SIGNOFF PASS, 30 checks, the record         none
-           written; setup +0.074 ns, hold +0.108 ns,
-           mutants 26 of 30, drop 0.74% VDD and 0.83%
-           VSS at 385.6 mW, die 16.70 mm2
+           written, and 31 in a run with --release;
+           setup +0.074 ns, hold +0.108 ns, mutants
+           26 of 30, drop 0.74% VDD and 0.83% VSS at
+           385.6 mW, die 16.70 mm2
 =========  ==========================================  ====
 
 The changes from release 1.1 are these:

@@ -231,6 +231,10 @@ tf_top     SIGNOFF PASS, 30 checks; setup +0.074 ns,     33 min
            0.83% VSS, mutants 26 of 30, die 16.70 mm2
 =========  ============================================  =========
 
+A later run of the top with ``--release`` on the same layout passed 31
+checks, its figures within 2% of the record (21 of 21); the excerpt is
+runs/signoff/tf_top-outline-release-2026-12-26.txt.
+
 The project's own checks on the same layouts are given in the following
 table.
 
@@ -251,7 +255,8 @@ clock gating               87.1% of 60,975 flops
 TopMetal2 spacing          pass
 four-state reset           1,112 passed, 0 failed
 survivors                  pass, refusal case pass
-strict antenna             engine: 0 markers at the rule's own limit (2,458 s)
+strict antenna             0 markers at the rule's own limit on both GDS files (engine
+                           2,458 s, top 5,462 s); the refusal cases fail as they must
 final-netlist runs with    BIST from the register port and the TAP, TAP instructions and
 SDF (slow and fast)        resets, scan shift of all 20 chains (3,931 s and 3,879 s): all
                            pass; the planted stuck bit and the scan refusal are caught
@@ -269,8 +274,7 @@ they are listed as open.
 =========
 
 The following were not run or had not ended when this record was written:
-the runs with ``--release`` of the engine, a ``make signoff`` from a clean
+the run with ``--release`` of the engine, a ``make signoff`` from a clean
 checkout at the release commit, the whole CI with its new parallel steps,
-the strict antenna check of the top's final GDS and the top's extra-rules
-DRC trial. The
-README gives the state of each at the commit that it cites.
+and the top's extra-rules DRC trial. The README gives the state of each at
+the commit that it cites.
