@@ -18,7 +18,8 @@ The sign-off results are given in the following table.
 Level      Whole run                                   Open
 =========  ==========================================  ====
 tf_engine  SIGNOFF PASS, 29 checks, the record         none
-           written; setup +0.235 ns, hold +0.129 ns,
+           written, and 30 in a run with --release;
+           setup +0.235 ns, hold +0.129 ns,
            mutants 26 of 30, drop 0.066% at 89.6 mW,
            die 3.111 mm2
 tf_top     SIGNOFF PASS, 30 checks, the record         none
@@ -76,8 +77,8 @@ Metal2 minimum area at via     16,832 stacked-via landings of the engine at exac
 stacks                         after one attempt
 Flat timing margins            setup +0.022 ns (slow), hold +0.056 ns (fast), below release
                                1.1's +0.055 and +0.066 ns; not attempted
-Release runs and clean         the engine's release run and a clean-checkout make signoff were
-checkout                       not made in this release's work
+Clean checkout                 a make signoff from a clean checkout was not made in this
+                               release's work
 =============================  =================================================================
 
 2 Release 1.1

@@ -231,9 +231,9 @@ tf_top     SIGNOFF PASS, 30 checks; setup +0.074 ns,     33 min
            0.83% VSS, mutants 26 of 30, die 16.70 mm2
 =========  ============================================  =========
 
-A later run of the top with ``--release`` on the same layout passed 31
-checks, its figures within 2% of the record (21 of 21); the excerpt is
-runs/signoff/tf_top-outline-release-2026-12-26.txt.
+Later runs with ``--release`` on the same layouts passed, the top with 31
+checks and the engine with 30, each with its figures within 2% of the
+record (21 of 21); the excerpts are ``*-outline-release-2026-12-26.txt``.
 
 The project's own checks on the same layouts are given in the following
 table.
@@ -274,7 +274,7 @@ they are listed as open.
 =========
 
 The following were not run or had not ended when this record was written:
-the run with ``--release`` of the engine, a ``make signoff`` from a clean
+a ``make signoff`` from a clean
 checkout at the release commit, the whole CI with its new parallel steps,
 and the top's extra-rules DRC trial. The README gives the state of each at
 the commit that it cites.
