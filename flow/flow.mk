@@ -61,7 +61,7 @@ $(1): $(2) FORCE
 endef
 
 ENGINE_SETTINGS := flow/tf_engine/settings.tcl flow/tf_engine/pins.tcl $(COMMON_TCL)
-TOP_SETTINGS    := flow/tf_top/settings.tcl flow/tf_top/pins.tcl flow/tf_top/channel.tcl $(COMMON_TCL)
+TOP_SETTINGS    := flow/tf_top/settings.tcl flow/tf_top/pins.tcl flow/tf_top/channel.tcl flow/tf_top/port_hold.tcl $(COMMON_TCL)
 
 # The functional constraints source their level's shared file and the
 # sign-off helper, so both count as inputs.

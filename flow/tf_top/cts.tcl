@@ -9,6 +9,7 @@ source flow/common/closure.tcl
 source flow/common/floorplan.tcl
 source flow/tf_top/settings.tcl
 source flow/common/scenes.tcl
+source flow/tf_top/port_hold.tcl
 
 set started [clock seconds]
 load_stage groute
@@ -82,8 +83,11 @@ report_cts -out_file [stage_path cts tree.rpt]
 
 # The tree clocked the west calibration SRAM 0.44 ns after its capture
 # flops, which took the read path to -0.03 ns after routing. Its clock pins
-# are raised up the tree as the engine's store clocks are.
-set calib_clock_levels  {2 3 4 1}
+# are raised up the tree as the engine's store clocks are. Raised two
+# levels, SRAM 0 was still clocked 0.31 ns after its capture flops, which
+# sit behind a clock gate, and its read path kept +0.022 ns in flat timing
+# at the slow corner: three levels come first.
+set calib_clock_levels  {3 4 2 1}
 raise_sram_clocks $calib_master $calib_clock_levels $leaf_cluster
 
 # ----------------------------------------------------------------------------
@@ -91,6 +95,7 @@ raise_sram_clocks $calib_master $calib_clock_levels $leaf_cluster
 # ----------------------------------------------------------------------------
 
 add_scenes
+tighten_port_hold
 estimate_parasitics -placement
 report_scenes "cts: before repair"
 

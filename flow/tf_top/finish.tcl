@@ -9,11 +9,13 @@ source flow/common/closure.tcl
 source $::env(PNR_HOOKS)
 source flow/tf_top/settings.tcl
 source flow/common/scenes.tcl
+source flow/tf_top/port_hold.tcl
 
 set started [clock seconds]
 set ::clock_tree_built 1
 load_stage route
 add_scenes
+tighten_port_hold
 
 # ----------------------------------------------------------------------------
 # Fill

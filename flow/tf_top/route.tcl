@@ -11,6 +11,7 @@ source flow/common/floorplan.tcl
 source flow/tf_top/settings.tcl
 source flow/tf_top/channel.tcl
 source flow/common/scenes.tcl
+source flow/tf_top/port_hold.tcl
 
 set started [clock seconds]
 set ::clock_tree_built 1
@@ -21,6 +22,7 @@ set min_area_layers {Metal2 Metal3 Metal4 Metal5}
 set min_area_margin 0.15
 raise_min_areas $min_area_layers $min_area_margin
 add_scenes
+tighten_port_hold
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # ----------------------------------------------------------------------------
