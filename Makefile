@@ -192,20 +192,45 @@ ci-flat: handoff
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Outside CI: both levels to GDS and the hand-off views, a whole sign-off run
-# of the engine and then of the top, one at a time, and the project's own
-# checks on the signed-off layouts. The final-netlist simulations run at both
-# corners here, with the scan shift through every chain, which takes about 45
-# minutes a corner.
-.PHONY: signoff
+# Outside CI: both levels to GDS and the hand-off views, then four chains
+# side by side, each on its own cores:
+# - the whole sign-off runs of the engine and then of the top, one at a
+#   time, on SIGNOFF_JOBS cores, then flat timing on the sign-off netlists
+#   and parasitics, and the project's own checks of the signed-off layouts;
+# - the final-netlist simulations at both corners, with the scan shift
+#   through every chain, which takes about 45 minutes a corner;
+# - the strict antenna check of the top's GDS, the longest of the four, and
+#   the minimum-area margin of the top's own metal;
+# - the strict antenna check of the engine's GDS, the engine's minimum-area
+#   margin, and the refusal cases of both checks.
+# SIGNOFF_RUN_FLAGS passes --record or --release to both sign-off runs.
+SIGNOFF_JOBS          ?= 8
+SIGNOFF_RUN_FLAGS     ?=
+SIGNOFF_FLAT_CPUS     ?= 0-1
+SIGNOFF_ANTENNA_CPUS  ?= 4-5
+SIGNOFF_CHAINS        := signoff-levels signoff-final-sim signoff-antenna-top signoff-antenna-engine
+
+.PHONY: signoff $(SIGNOFF_CHAINS)
 
 signoff: final-top handoff
-	signoff run signoff/tf_engine.toml
-	signoff run signoff/tf_top.toml
-	$(MAKE) --no-print-directory flat-timing flat-check
-	$(MAKE) --no-print-directory scan-engine scan-top power sram-enable ir-split checks survivors
-	$(MAKE) --no-print-directory final-sim
-	$(MAKE) --no-print-directory antenna antenna-refusal
+	$(MAKE) --no-print-directory antenna-deck
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_CHAINS)) $(SIGNOFF_CHAINS)
+
+signoff-levels:
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) signoff/tf_engine.toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) signoff/tf_top.toml
+	$(MAKE) --no-print-directory -j 1 flat-timing flat-check FLAT_CPUS=$(SIGNOFF_FLAT_CPUS)
+	$(MAKE) --no-print-directory -j 1 scan-engine scan-top power sram-enable ir-split checks survivors
+
+signoff-final-sim:
+	$(MAKE) --no-print-directory -j 1 final-sim
+
+signoff-antenna-top:
+	$(MAKE) --no-print-directory -j 1 antenna-top min-area-top
+
+signoff-antenna-engine:
+	$(MAKE) --no-print-directory -j 1 antenna-engine antenna-refusal min-area-engine min-area-refusal \
+	  ANTENNA_CPUS=$(SIGNOFF_ANTENNA_CPUS)
 
 include scripts/checks.mk
 include scripts/pictures.mk
@@ -214,3 +239,4 @@ include scripts/power.mk
 include scripts/flat.mk
 include scripts/survivors.mk
 include scripts/antenna.mk
+include scripts/min_area.mk
