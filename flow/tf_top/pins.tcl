@@ -36,5 +36,9 @@ proc place_top_pins {} {
   set_io_pin_constraint -pin_names [signal_pins $::south_pins]  -region bottom:$corner_end-$south_end
   set_io_pin_constraint -pin_names [signal_pins $::west_pins]   -region left:$west_start-$west_end
   set_io_pin_constraint -pin_names [signal_pins $::north_pins]  -region top:$calib_end-$north_end
+  # A pin's shape is its layer's minimum area by default, so a pin without a
+  # wire (hit_data bits 24 to 31, which the calibration never reads) met the
+  # rule with nothing to spare: the shapes are drawn 0.84 um long, 17% over.
+  set_pin_length -hor_length $::pin_length -ver_length $::pin_length
   place_pins -hor_layers $::pin_hor_layer -ver_layers $::pin_ver_layer
 }

@@ -73,6 +73,7 @@ set port_hold_extra [dict create \
 
 set pin_hor_layer        Metal3
 set pin_ver_layer        Metal4
+set pin_length           0.84
 set corner_pins          {clk_main clk_cfg rst_main_n rst_cfg_n}
 set corner_pin_span      60.0
 set south_pins           {clk_test rst_test_n tap_* test_mode scan_en scan_in* scan_out*}
