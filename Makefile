@@ -225,11 +225,13 @@ signoff-levels:
 signoff-final-sim:
 	$(MAKE) --no-print-directory -j 1 final-sim
 
+# The deck is derived once, before the chains, so that the two antenna
+# chains don't write it at the same time.
 signoff-antenna-top:
-	$(MAKE) --no-print-directory -j 1 antenna-top min-area-top
+	$(MAKE) --no-print-directory -j 1 -o antenna-deck antenna-top min-area-top
 
 signoff-antenna-engine:
-	$(MAKE) --no-print-directory -j 1 antenna-engine antenna-refusal min-area-engine min-area-refusal \
+	$(MAKE) --no-print-directory -j 1 -o antenna-deck antenna-engine antenna-refusal min-area-engine min-area-refusal \
 	  ANTENNA_CPUS=$(SIGNOFF_ANTENNA_CPUS)
 
 include scripts/checks.mk
