@@ -53,19 +53,22 @@ set south_tracks_per_um  1.6
 # Port hold in repair
 # ----------------------------------------------------------------------------
 
-# The segment link's outputs are budgeted against the register nearest the
-# mean clock arrival. Flat timing finds that register inside an engine,
-# whose clock path leaves the seg_data flops' at the tree's root, so the
-# common-path credit is about 0.04 ns; the top alone finds one in the merge
-# unit, which shares the tree down to its last levels (0.10 to 0.15 ns), and
-# whose clock comes about 0.07 ns earlier. On the first routed 1.2 top,
-# seg_data[8] kept +0.23 ns of hold in the top and +0.047 ns in flat timing
-# at the fast corner. Repair holds these outputs 0.20 ns beyond their
-# minimum output delay, so that flat timing keeps about 0.1 ns.
-set port_hold_extra [dict create \
-  ports  {seg_valid seg_data*} \
-  extra  0.20 \
-  clocks {func clk_main shift clk_test}]
+# Output budgets are set against the register nearest the mean clock
+# arrival. Flat timing finds that register inside an engine, whose clock
+# path leaves the top's flops' at the tree's root, so the common-path credit
+# is about 0.04 ns; the top alone finds one in its own units, which shares
+# the tree down to its last levels (0.10 to 0.15 ns), and whose clock comes
+# about 0.07 ns earlier. On the first routed 1.2 top, seg_data[8] kept
+# +0.23 ns of hold in the top and +0.047 ns in flat timing at the fast
+# corner; with the segment outputs repaired, cfg_rdata[24] kept +0.047 ns
+# flat in shift, where the register port's outputs are timed on clk_test.
+# Repair holds these outputs 0.20 ns beyond their minimum output delay, so
+# that flat timing keeps about 0.1 ns. Entries: mode, clock, extra hold in
+# ns, ports.
+set port_hold_extra {
+  {func  clk_main 0.20 {seg_valid seg_data*}}
+  {shift clk_test 0.20 {seg_valid seg_data* cfg_rdata* cfg_ack}}
+}
 
 # ----------------------------------------------------------------------------
 # Pins
