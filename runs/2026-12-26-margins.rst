@@ -231,3 +231,109 @@ mean-arrival register flat timing also finds inside an engine. Trial 3 had
 read +0.106 ns there on the router's extraction, which sign-off's
 fast-corner parasitics (0.88 times the nominal capacitance) do not give.
 Section 4 holds the change.
+
+4 The release top: trial 4
+==========================
+
+4.1 Change
+----------
+
+In shift, the repair also takes ``cfg_rdata`` and ``cfg_ack``, with 0.20 ns
+beyond their minimum output delay on ``clk_test`` (commit 3acff98). The
+setting became a list of entries: mode, clock, extra hold and ports. The
+top's layout ran again from its floorplan in a working tree with the
+engine of commit 40ea3fd. Placement and global route came out as in
+trial 3. The clock tree ended at +0.166 ns and +0.100 ns, and the routed
+layout at +0.381 ns and +0.103 ns, with 0 router violations, antennas and
+wiring faults.
+
+4.2 Sign-off
+------------
+
+The whole sign-off run with ``--record`` passed with 30 checks (excerpt
+``tf_top-margins-2026-12-26.txt``). Its figures are these:
+
+- setup +0.358 ns and hold +0.105 ns over every mode and corner
+- mutants 26 of 30
+- 384.4 mW
+- drop 0.74% VDD and 0.83% VSS
+- die 16.70 mm2
+
+A first start of this run was stopped at its LVS check. The working
+tree's build held the clean checkout's engine report, whose GDS differs
+from the working tree's engine GDS in the date fields of its headers.
+Sign-off then finds nothing that shows the engine clean (``lvs``: "nothing
+shows that this macro is clean"). The run was started again with the
+engine report of the record run of commit 40ea3fd, whose GDS is the one in
+the tree.
+
+A later run with ``--release`` on the same layout passed with 31 checks,
+comparing 21 of 21 figures with this record (excerpt
+``tf_top-margins-release-2026-12-26.txt``, 2,125 s).
+
+4.3 Flat timing and own checks
+------------------------------
+
+Flat timing on the run's netlists and parasitics passes 90 of 90 figures.
+Its figures are given in the following table.
+
+=======  ============  =============  ==============  ==============
+Corner   Mode          Setup (ns)     Hold (ns)       Worst hold at
+=======  ============  =============  ==============  ==============
+slow     func, mbist   +0.198         +0.313          TAP status
+                                                      synchronizer
+slow     shift         +10.153        +0.313          same
+fast     func, mbist   +2.070         +0.100          same
+fast     shift         +16.129        +0.100          same
+=======  ============  =============  ==============  ==============
+
+Insertion runs from 3.50 to 4.07 ns at the slow corner. Skew is 0.571 ns
+slow and 0.255 ns fast.
+
+The own checks on this layout all pass:
+
+- scan shift of the top's 20 chains
+- equivalence of the routed netlist to the RTL with its spare cells (122 s)
+- final-netlist runs with SDF at both corners, with the refusal cases (the
+  scan shifts took 2,605 s slow and 2,416 s fast)
+- strict antenna: 0 markers (5,076 s)
+- minimum area: every layer passes (smallest own piece 0.1657 um2)
+- own power at the slow corner: full load 259.5 mW, partial load 31.1%,
+  idle 8.3%
+- drop split: 0.711%
+- SRAM enables, clock gating 87.1%, TopMetal2 spacing, four-state reset
+- floorplan check: 39 passed, the top's rows as a whole open (57.4%,
+  listed); islands at most 69.7% after hold repair
+- stage checks
+
+The surviving mutants were not run again, as the RTL and the benches are
+those of the clean-checkout run. The engine's own checks are those of that
+run too.
+
+5 Trial of the kit's extra DRC rules on the top
+===============================================
+
+A copy of the top's sign-off configuration with ``decks.extra_rules =
+true`` ran ``--only drc`` with its own output folder. It ran at the lowest
+priority on copies of trial 3's GDS files, from 09:19 to 13:12 UTC
+(13,999 s). The check's run of the main and back-end rules passed. The
+deck of extra rules had not finished after 180 minutes, sign-off's limit,
+and the check reports an error, so the trial did not pass. The machine ran
+the clean checkout's ``make signoff`` and the whole runs of section 4
+beside it, which took every core. The extra rules on the release top
+therefore remain untried to the end.
+
+6 CI
+====
+
+The CI run of commit 6096110 failed. Every step passed but two:
+
+- ``ci-power``, which stopped on "No space left on device" while writing
+  the top's SPEF
+- ``ci-ir-split``, which needs ``ci-power``'s figures
+
+The run took 2,099 s of wall time, and its steps add up to 5,440 s. The
+longest step was ``ci-bench`` (1,504 s), on which ``ci-power`` waits. The
+machine's disk then held 103 GB of the working caches: old layouts, the
+clean-checkout build of release 1.1 and the simulators' caches. These were
+removed before this work, and again before landing.

@@ -77,6 +77,15 @@ Date        Level       Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DR
 2026-12-26  tf_top      groute      +0.315    0          --         3         --     --          2026-12-26-outline.rst
 2026-12-26  tf_top      cts         +0.267    0          +0.100     --        --     --          2026-12-26-outline.rst
 2026-12-26  tf_top      route       +0.167    0          +0.103     0         0      1.151       2026-12-26-outline.rst
+2026-12-26  tf_top      cts         +0.346    0          +0.099     --        --     --          2026-12-26-margins.rst
+2026-12-26  tf_top      route       +0.285    0          +0.109     1         0      1.161       2026-12-26-margins.rst
+2026-12-26  tf_top      route       +0.304    0          +0.107     0         0      1.162       2026-12-26-margins.rst
+2026-12-26  tf_top      place       +0.045    0          --         --        --     --          2026-12-26-margins.rst
+2026-12-26  tf_top      groute      +0.318    0          --         0         --     --          2026-12-26-margins.rst
+2026-12-26  tf_top      cts         +0.164    0          +0.100     --        --     --          2026-12-26-margins.rst
+2026-12-26  tf_top      route       +0.372    0          +0.103     1         0      1.149       2026-12-26-margins.rst
+2026-12-26  tf_top      cts         +0.166    0          +0.100     --        --     --          2026-12-26-margins.rst
+2026-12-26  tf_top      route       +0.381    0          +0.103     2         0      1.149       2026-12-26-margins.rst
 ==========  ==========  ==========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Synthesis slack is the synthesis tool's own estimate with wires; placement
@@ -99,4 +108,9 @@ DEF files and netlists of rows 44 and 51 bit for bit. Rows 54 to 65 are
 release 1.2: the engine at its 62% outline with spare cells, and the top's
 runs A, D, F, G and I of its new floorplan by units (record
 2026-12-26-outline.rst); rows 57 and 65 are the layouts that the whole
-sign-off runs of that record read.
+sign-off runs of that record read. Rows 66 to 74 are the top's trials 1 to
+4 of record 2026-12-26-margins.rst on the same engine: row 66 is the clock
+tree of trials 1 and 2, whose placement and global route are rows 62 and
+63, rows 67 and 68 their routes, rows 69 to 72 trial 3 (the layout of the
+clean-checkout run of commit cf65a46) and rows 73 and 74 trial 4, whose
+placement and global route are those of trial 3.
