@@ -26,7 +26,7 @@ Core            3563.04 x 4452.84 um, from (50.40, 52.92) to (3613.44, 4505.76) 
 Signal routing  Metal2 to TopMetal1, Metal1 inside the cells
 Supply grid     Metal1 rails, TopMetal1 and TopMetal2 straps, Metal5 over the SRAMs
 Core ring       inside the margin, TopMetal2 on the north and south sides, TopMetal1 on the others
-Signal pins     Metal3 on the west edge, Metal4 on the north and south edges, 0.20 x 0.72 um
+Signal pins     Metal3 on the west edge, Metal4 on the north and south edges, 0.20 x 0.84 um
 Supply taps     TopMetal2 (section 5)
 ==============  ===================================================================================
 
@@ -196,11 +196,12 @@ the inner rail, so it is only 11.62 x 30 um.
 5.2 Current and drop
 --------------------
 
-Full load reads 385.6 mW at the typical corner in the top's sign-off run
-(four engines at 89.6 mW each and the top's own cells), and 323.7 mW at the
-typical and 260.4 mW at the slow corner in the project's own power tables,
-which annotate every net of the routed netlists (run record
-2026-12-26-outline.rst). The grid is
+Full load reads 384.4 mW at the typical corner in the top's sign-off run
+(four engines at 89.6 mW each and the top's own cells), and 259.5 mW at the
+slow corner in the project's own power check, which annotates every net of
+the routed netlists (run record 2026-12-26-margins.rst). The typical corner
+of the own power table read 323.7 mW on the layouts of commit 40ea3fd (run
+record 2026-12-26-outline.rst). The grid is
 sized for 761 mW times 1.25, about 0.79 A a rail at 1.2 V. The static drop
 budget is counted from the taps, so the chip's own network must deliver the
 supply there. The split is given in the following table (datasheet, section
@@ -360,9 +361,9 @@ table.
 Analysis                           VDD         VSS         Limit    Source
 =================================  ==========  ==========  =======  ==============================
 Sign-off of the top, five          0.74%       0.83%       1.1%     run record
-TopMetal2 taps a rail, 385.6 mW                                     2026-12-26-outline.rst
+TopMetal2 taps a rail, 384.4 mW                                     2026-12-26-margins.rst
 Sign-off of the engine, 89.6 mW    0.06%       0.07%       0.5%     same record
-Own check of the top at 260.4 mW   0.445%      0.540%      1.1%     same record
+Own check of the top at 259.5 mW   0.436%      0.510%      1.1%     same record
 Own check of the engine at         0.054%      0.059%      0.5%     same record
 60.8 mW, fed where the top's
 straps reach it
@@ -377,11 +378,12 @@ The items that affect integration are listed below.
   section 5).
 - The sign-off leaves the kit's extra DRC rules out at this size. A trial
   with them on the engine's GDS of this release passed with no marker. The
-  engine still holds 16,832 Metal2 landings of stacked vias at exactly the
-  minimum area (M2.d, 0.144 um2), which a trial of release 1.1's top marked
-  three times (run record 2026-12-26-outline.rst, section 7). The block
-  carries no metal fill, and the density rules were not run, so the chip's
-  fill and its own DRC run must cover the block.
+  block's own metal on Metal2 to Metal5 is at least 10% over the minimum
+  area (``make min-area``; smallest piece 0.1657 um2 against 0.144 um2, run
+  record 2026-12-26-margins.rst, section 2). Pieces at exactly the minimum
+  area remain inside the kit's hit-buffer SRAMs, which are the macro's own
+  layout. The block carries no metal fill, and the density rules were not
+  run, so the chip's fill and its own DRC run must cover the block.
 - Only shift is timed among the test modes. Capture, with ``test_mode`` high
   and ``scan_en`` low, has no constraints of its own.
 - The IDCODE carries manufacturer code 0 (section 6.3).

@@ -8,9 +8,18 @@ Rakaposhi-TF: release notes
 Release 1.2 moves both levels to the starting utilization of 62% that the
 specification sets, with spare cells, and signs them off again. The RTL
 and the testbench are those of release 1.1. Release 1.1 stays buildable
-from its commit, 51e3332. The figures come from whole sign-off runs with
-``--record``, one level at a time, in the working tree on the layouts of
-commit 40ea3fd (record 2026-12-26-outline.rst, excerpts in runs/signoff/).
+from its commit, 51e3332.
+
+The figures come from these runs:
+
+- the engine: the whole sign-off run with ``--record`` of ``make signoff``
+  in a clean checkout of commit cf65a46, whose engine layout is that of
+  commit 40ea3fd bit for bit
+- the top: whole sign-off runs with ``--record`` and then ``--release``,
+  one at a time, in a working tree with the flow of commit 3acff98
+
+The records are 2026-12-26-outline.rst and 2026-12-26-margins.rst, with
+excerpts in runs/signoff/.
 
 The sign-off results are given in the following table.
 
@@ -24,9 +33,9 @@ tf_engine  SIGNOFF PASS, 29 checks, the record         none
            die 3.111 mm2
 tf_top     SIGNOFF PASS, 30 checks, the record         none
            written, and 31 in a run with --release;
-           setup +0.074 ns, hold +0.108 ns, mutants
+           setup +0.358 ns, hold +0.105 ns, mutants
            26 of 30, drop 0.74% VDD and 0.83% VSS at
-           385.6 mW, die 16.70 mm2
+           384.4 mW, die 16.70 mm2
 =========  ==========================================  ====
 
 The changes from release 1.1 are these:
@@ -51,14 +60,24 @@ The changes from release 1.1 are these:
   strip. The die is 3663.84 x 4557.42 um (16.70 mm2).
 - Spare cells at 1% of each level's cells, in clusters of 13 gates and
   flops with their inputs tied low (integration notes, section 8).
-- The routing stage asks for 15% over each thin layer's minimum area.
+- The routing stage asks for 15% over each thin layer's minimum area. A new
+  check, ``make min-area``, holds each level's own metal to 10% over it.
+  The top's pins are drawn 0.84 um long, since an unread pin without a wire
+  kept only the minimum area.
+- The calibration SRAMs' clocks hang three tree levels up. The top's
+  layout repairs the segment outputs, and in shift the register port's
+  outputs too, for 0.20 ns more hold than their constraints ask. Flat
+  timing reads those outputs against a register inside an engine, which
+  shares less of the clock tree with them than the top's own reference.
 - Every engine strap column of the top carries a row of cuts at each end,
   which sign-off's drop analysis needs to feed the south engines from the
   south.
 - The strict antenna check holds each rule's own limit, without the 1.1
   allowance.
 - CI runs its steps side by side on their own CPU sets and prints the time
-  of each, and the open items move to ``tb/pending``.
+  of each. ``make signoff`` runs the sign-off runs, the final-netlist
+  simulations and the two antenna checks side by side. The open items
+  move to ``tb/pending``.
 
 1.1 Open items
 --------------
@@ -69,17 +88,24 @@ given in the following table.
 =============================  =================================================================
 Item                           Figure and cause
 =============================  =================================================================
-Global-route overflow          engine 112 tracks at single gcell edges; top 3 tracks at the
-                               strip corners; 0 violations after detailed routing
+Engine global-route overflow   112 tracks at single gcell edges; 0 violations after detailed
+                               routing
 Top's rows as a whole          57.4% against 62%; the islands hold the reserve for repair, the
                                clock trunk and hold repair
-Metal2 minimum area at via     16,832 stacked-via landings of the engine at exactly 0.144 um2,
-stacks                         after one attempt
-Flat timing margins            setup +0.022 ns (slow), hold +0.056 ns (fast), below release
-                               1.1's +0.055 and +0.066 ns; not attempted
-Clean checkout                 a make signoff from a clean checkout was not made in this
-                               release's work
 =============================  =================================================================
+
+The following were not done in this release's work:
+
+- ``make signoff`` from a clean checkout ran at commit cf65a46 (8,766 s,
+  both levels SIGNOFF PASS), not at the release commit, whose top layout
+  also repairs the register port's outputs for hold in shift
+- CI of the parallel steps has not yet passed; its last run failed on a
+  full disk at the power step
+- the typical corner of the own power table was not run on the release
+  layouts
+- the top's trial of the kit's extra DRC rules stopped at sign-off's
+  180-minute limit before the extra rules had finished; the engine's trial
+  passed with 0 markers
 
 2 Release 1.1
 =============
