@@ -43,7 +43,7 @@ $(eval $(call synth_level,tf_top,tf_top,$(TOP_DESIGN),constraints/tf_top_func.sd
 CI_DIR     := build/ci
 CI_PENDING := tb/pending
 CI_JOBS    ?= 8
-CI_STEPS   := ci-bench ci-bench-engine ci-synth-engine ci-model ci-survivors \
+CI_STEPS   := ci-bench ci-unit ci-bench-engine ci-synth-engine ci-model ci-survivors \
               ci-layout-engine ci-equiv-engine ci-route-engine ci-early-engine ci-floorplan-engine ci-stage-engine \
               ci-synth-top ci-equiv-top ci-layout-top ci-route-top ci-early-top ci-floorplan-top ci-checks \
               ci-equiv-final-engine ci-flat ci-final-sim ci-power ci-equiv-final-top ci-ir-split ci-stage-top ci-scan
@@ -57,7 +57,7 @@ CI_STEPS   := ci-bench ci-bench-engine ci-synth-engine ci-model ci-survivors \
 #
 #   0-3     layout-engine, route-engine, layout-top, route-top, flat
 #   4-7     synth-engine, equiv-engine, synth-top, equiv-top, equiv-final-engine, equiv-final-top
-#   8-11    bench, power, ir-split
+#   8-11    bench, unit, power, ir-split
 #   12-14   bench-engine, survivors, final-sim
 #
 # The other steps take one or two threads and are not pinned.
@@ -66,6 +66,7 @@ CI_SIMULATION_CPUS := 12-14
 CI_SURVIVORS_CPUS  := 12-13
 
 #                                products                  CPU set
+CI_WAIT_ci-unit               :=                           ci-bench
 CI_WAIT_ci-survivors          :=                           ci-bench-engine
 CI_WAIT_ci-layout-engine      := ci-synth-engine
 CI_WAIT_ci-equiv-engine       := ci-synth-engine
@@ -84,7 +85,7 @@ CI_WAIT_ci-stage-top          := ci-route-top
 CI_WAIT_ci-equiv-final-engine := ci-route-engine           ci-equiv-top
 CI_WAIT_ci-equiv-final-top    := ci-route-top              ci-equiv-final-engine
 CI_WAIT_ci-scan               := ci-route-top
-CI_WAIT_ci-power              := ci-route-top              ci-bench
+CI_WAIT_ci-power              := ci-route-top              ci-unit
 CI_WAIT_ci-ir-split           := ci-power
 CI_WAIT_ci-final-sim          := ci-route-top              ci-survivors
 CI_WAIT_ci-flat               := ci-route-top
@@ -110,6 +111,8 @@ ci-model:
 
 ci-bench:
 	taskset -c $(CI_BENCH_CPUS) signoff run signoff/tf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
+
+ci-unit: unit
 
 ci-bench-engine:
 	taskset -c $(CI_SIMULATION_CPUS) signoff run signoff/tf_engine.toml --only bench,coverage --out $(CI_DIR)/bench-engine
@@ -242,3 +245,4 @@ include scripts/flat.mk
 include scripts/survivors.mk
 include scripts/antenna.mk
 include scripts/min_area.mk
+include scripts/unit.mk

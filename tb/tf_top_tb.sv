@@ -279,6 +279,8 @@ module tf_top_tb;
 
   bit          noise_on;
   bit          probe_on;
+  int          probe_spacing;
+  int          probe_gap;
   int          probe_stream;
   int          probe_words;
   logic [31:0] probe_word [64];
@@ -324,13 +326,19 @@ module tf_top_tb;
         player_on = 1'b0;
     end
 
+    // A probe hit every probe_spacing cycles
     if (probe_on && rst_main_n === 1'b1) begin
-      if (valid[probe_stream])
-        fail($sformatf("probe and stimulus meet on stream %0d", probe_stream));
-      valid[probe_stream] = 1'b1;
-      data[probe_stream]  = probe_word[probe_next];
-      probe_next = (probe_next + 1) % probe_words;
-      probe_sent++;
+      if (probe_gap > 0)
+        probe_gap--;
+      else begin
+        if (valid[probe_stream])
+          fail($sformatf("probe and stimulus meet on stream %0d", probe_stream));
+        valid[probe_stream] = 1'b1;
+        data[probe_stream]  = probe_word[probe_next];
+        probe_next = (probe_next + 1) % probe_words;
+        probe_sent++;
+        probe_gap = probe_spacing - 1;
+      end
     end
 
     if (rst_main_n === 1'b1 && main_count >= WINDOW_OFFSET)
@@ -610,10 +618,14 @@ module tf_top_tb;
     status = value[7:0];
   endtask
 
-  task automatic tap_bist_start();
+  task automatic tap_bist_level(input bit level);
     logic [63:0] value;
     tap_instruction(IR_BIST_START);
-    tap_shift(1'b0, 1, 64'h1, value);
+    tap_shift(1'b0, 1, {63'b0, level}, value);
+  endtask
+
+  task automatic tap_bist_start();
+    tap_bist_level(1'b1);
   endtask
 
   // The bypass register captures 0 and delays TDI by one cycle.
@@ -892,6 +904,29 @@ module tf_top_tb;
     end
     if (probe_words == 0)
       fail($sformatf("no calibrated wire on stream %0d for probe hits", stream));
+  endtask
+
+  // Probe words on wires of one stream that a phase leaves unwritten
+  task automatic probe_setup_unwritten(input int phase, input int stream);
+    logic [11:0] address;
+    bit          written [256];
+    for (int a = 0; a < 256; a++)
+      written[a] = 1'b0;
+    for (int i = write_first[phase]; i <= write_last[phase]; i++) begin
+      address = write_mem[i][43:32];
+      if (address >= REG_CALIB && int'((address - REG_CALIB) / 256) == stream)
+        written[address[7:0]] = 1'b1;
+    end
+    probe_words  = 0;
+    probe_next   = 0;
+    probe_stream = stream;
+    for (int a = 0; a < 256 && probe_words < 8; a++)
+      if (!written[a]) begin
+        probe_word[probe_words] = {4'h0, 20'(200 + 11 * probe_words), 8'(a)};
+        probe_words++;
+      end
+    if (probe_words == 0)
+      fail($sformatf("no unwritten wire on stream %0d for probe hits", stream));
   endtask
 
   // ==========================================================================
@@ -1794,6 +1829,133 @@ module tf_top_tb;
     check_slots_free("after traffic that follows BIST");
     check_hits_in("after BIST");
     check_link_count();
+
+    bist_under_traffic(through_tap);
+  endtask
+
+  // Hits have no back-pressure, so BIST must enter and end while they keep
+  // coming. A probe hit arrives every TRAFFIC_SPACING cycles from just
+  // before the start until a poll shows BIST done. The hits go to unwritten
+  // wires, so that those ahead of the start are masked and never reach an
+  // engine. Polling gives up after TRAFFIC_POLL_CYCLES, so that a BIST that
+  // never enters fails here and not at the watchdog.
+  localparam int TRAFFIC_SPACING     = 8;
+  localparam int TRAFFIC_POLL_CYCLES = 2 * (MARCH_CYCLES + ENGINE_WAIT + BIST_SLACK);
+
+  task automatic poll_bist(input bit through_tap, output bit done, output logic [31:0] status);
+    logic [7:0] tap_status;
+    if (through_tap) begin
+      tap_bist_status(tap_status);
+      status = {24'h0, tap_status};
+    end else
+      reg_read(REG_STATUS, status);
+    done = status[STATUS_BIST_BUSY] === 1'b0 && status[STATUS_BIST_DONE] === 1'b1;
+  endtask
+
+  task automatic bist_under_traffic(input bit through_tap);
+    logic [31:0] status;
+    logic [31:0] old_value [3];
+    logic [31:0] new_value [3];
+    real         first_request;
+    real         started_by;
+    real         busy_seen;
+    real         poll_from;
+    real         done_by;
+    real         longest;
+    real         shortest;
+    int          sent_by_start;
+    int          sent_before_poll;
+    int          sent_while_busy;
+    int          busy_polls;
+    bit          done;
+    string       how;
+
+    how = through_tap ? "through the TAP" : "through the register port";
+    if (through_tap)
+      reg_write(REG_CONTROL, 32'h0);
+    reg_read(REG_HITS_STOPPED, old_value[0]);
+    reg_read(REG_HITS_MASKED, old_value[1]);
+    reg_read(REG_HITS_IN, old_value[2]);
+    probe_setup_unwritten(1, 0);
+    probe_sent    = 0;
+    probe_gap     = 0;
+    probe_spacing = TRAFFIC_SPACING;
+
+    // The entry waits for quiet calibration units, and quiet cycles ahead of
+    // the start count, so the hits begin a little before the request.
+    probe_on = 1'b1;
+    if (through_tap) begin
+      tap_bist_level(1'b0);
+      first_request = $realtime;
+      tap_bist_level(1'b1);
+    end else begin
+      wait_main_cycles(2 * TRAFFIC_SPACING);
+      first_request = $realtime;
+      reg_write(REG_CONTROL, 32'h3);
+    end
+    started_by    = $realtime;
+    sent_by_start = probe_sent;
+    $display("[%0t] BIST under hit traffic started %s", $time, how);
+
+    busy_seen       = started_by;
+    sent_while_busy = 0;
+    busy_polls      = 0;
+    done            = 1'b0;
+    while (!done && $realtime - started_by < TRAFFIC_POLL_CYCLES * main_period_ns) begin
+      poll_from        = $realtime;
+      sent_before_poll = probe_sent;
+      poll_bist(through_tap, done, status);
+      if (status[STATUS_BIST_BUSY] === 1'b1) begin
+        busy_seen       = poll_from;
+        sent_while_busy = sent_before_poll - sent_by_start;
+        busy_polls++;
+      end
+      done = done && busy_polls > 0;
+    end
+    done_by  = $realtime;
+    probe_on = 1'b0;
+    check(done, $sformatf("BIST %s not done after %0d main cycles of hits, status %h",
+                          how, TRAFFIC_POLL_CYCLES, status));
+
+    // a BIST held off by the hits ends once they stop
+    while (!done && $realtime - done_by < (MARCH_CYCLES + ENGINE_WAIT + BIST_SLACK) * main_period_ns)
+      poll_bist(through_tap, done, status);
+    probe_spacing = 1;
+
+    longest  = (done_by - first_request) / main_period_ns;
+    shortest = (busy_seen - started_by) / main_period_ns;
+    $display("[%0t] BIST under hit traffic took between %0.0f and %0.0f main cycles, %0d hits, %0d while busy",
+             $time, shortest, longest, probe_sent, sent_while_busy);
+    check(longest >= real'(MARCH_CYCLES),
+          $sformatf("BIST under hit traffic done within %0.0f main cycles, shorter than March C- on 256 words", longest));
+    check(shortest <= real'(MARCH_CYCLES + BIST_SLACK),
+          $sformatf("BIST under hit traffic busy for at least %0.0f main cycles", shortest));
+
+    if (through_tap) begin
+      check(status[3:0] === 4'b1010, $sformatf("BIST_STATUS %b after BIST under hit traffic", status[7:0]));
+      check(status[7:4] === 4'h0, $sformatf("BIST_STATUS %b: engine failure under hit traffic", status[7:0]));
+      reg_read(REG_STATUS, status);
+    end
+    check_bist_result(status, "under hit traffic");
+
+    wait_main_cycles(40);
+    reg_read(REG_HITS_STOPPED, new_value[0]);
+    reg_read(REG_HITS_MASKED, new_value[1]);
+    reg_read(REG_HITS_IN, new_value[2]);
+    $display("[%0t] HITS_STOPPED +%0d, HITS_MASKED +%0d, HITS_IN[0] +%0d", $time,
+             new_value[0] - old_value[0], new_value[1] - old_value[1], new_value[2] - old_value[2]);
+    check_value(new_value[2] - old_value[2], 32'(probe_sent), "HITS_IN of hits during BIST");
+    check_value((new_value[0] - old_value[0]) + (new_value[1] - old_value[1]), 32'(probe_sent),
+                "hits during BIST counted as stopped or masked");
+    check(new_value[0] - old_value[0] >= 32'(sent_while_busy),
+          $sformatf("HITS_STOPPED grew by %0d, %0d hits came while BIST was busy",
+                    new_value[0] - old_value[0], sent_while_busy));
+
+    if (through_tap)
+      reg_write(REG_CONTROL, 32'h1);
+    check_slots_free("after BIST under hit traffic");
+    check_hits_in("after BIST under hit traffic");
+    check_link_count();
   endtask
 
   // ==========================================================================
@@ -1944,6 +2106,8 @@ module tf_top_tb;
     player_on          = 1'b0;
     noise_on           = 1'b0;
     probe_on           = 1'b0;
+    probe_spacing      = 1;
+    probe_gap          = 0;
     probe_words        = 1;
     probe_next         = 0;
     probe_stream       = 0;

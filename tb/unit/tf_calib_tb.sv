@@ -211,6 +211,11 @@ module tf_calib_tb;
     end
   endtask
 
+  int stopped_start;
+  int stopped_sent;
+  int busy_cycles;
+  int spacings [3] = '{1, 3, 8};
+
   task automatic send_hit(input logic [7:0] address, input logic [19:0] time_count);
     hit_valid = 1'b1;
     hit_data  = {4'hA, time_count, address};
@@ -267,6 +272,54 @@ module tf_calib_tb;
     send_hit(8'h85, 20'd900);
     intake_run = 1'b1;
     send_hit(8'h05, 20'd900);
+    repeat (6) @(negedge clk);
+
+    // Hits with intake stopped leave busy low and are counted as stopped
+    repeat (4) @(negedge clk);
+    if (busy) begin
+      $error("busy with no hit in the unit");
+      errors++;
+    end
+    intake_run    = 1'b0;
+    stopped_start = event_count_stopped;
+    stopped_sent  = 0;
+    busy_cycles   = 0;
+    foreach (spacings[i])
+      for (int n = 0; n < 48; n++) begin
+        hit_valid = n % spacings[i] == 0;
+        hit_data  = {4'h0, 20'($urandom), 8'($urandom_range(0, 255))};
+        if (hit_valid) stopped_sent++;
+        @(negedge clk);
+        if (busy) busy_cycles++;
+      end
+    hit_valid = 1'b0;
+    repeat (4) begin
+      @(negedge clk);
+      if (busy) busy_cycles++;
+    end
+    intake_run = 1'b1;
+    if (busy_cycles != 0) begin
+      $error("busy in %0d cycles of hits with intake stopped", busy_cycles);
+      errors++;
+    end
+    if (event_count_stopped - stopped_start != stopped_sent) begin
+      $error("%0d of %0d hits with intake stopped counted as stopped",
+             event_count_stopped - stopped_start, stopped_sent);
+      errors++;
+    end
+
+    // A hit with intake running raises busy
+    repeat (4) @(negedge clk);
+    send_hit(8'h05, 20'd2000);
+    busy_cycles = 0;
+    repeat (3) begin
+      if (busy) busy_cycles++;
+      @(negedge clk);
+    end
+    if (busy_cycles == 0) begin
+      $error("busy not raised by a hit with intake running");
+      errors++;
+    end
     repeat (6) @(negedge clk);
 
     // BIST exit clears every written flag

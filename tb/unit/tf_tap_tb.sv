@@ -88,6 +88,18 @@ module tf_tap_tb;
     captured = out[3:0];
   endtask
 
+  // BIST_STATUS must be loaded. The status is given time to pass the
+  // synchronizers before each capture.
+  task automatic settle();
+    repeat (6) @(negedge clk_test);
+  endtask
+
+  task automatic expect_status(input logic [7:0] expected, input string when);
+    logic [31:0] value;
+    scan(1'b0, 8, 32'h0, value);
+    if (value[7:0] !== expected) $error("BIST_STATUS %s gave %02h, expected %02h", when, value[7:0], expected);
+  endtask
+
   // ==========================================================================
   // Stimulus
   // ==========================================================================
@@ -185,15 +197,43 @@ module tf_tap_tb;
     logic_reset();
     if (bist_start_request !== 1'b0) $error("TMS reset left the BIST_START level set");
 
-    // BIST_STATUS captures the synchronized status
-    bist_status = 8'hA5;
+    // BIST_STATUS with no BIST since reset
     load_instruction(4'b0101, captured);
-    scan(1'b0, 8, 32'h0, out);
-    if (out[7:0] !== 8'hA5) $error("BIST_STATUS gave %02h", out[7:0]);
+    expect_status(8'h00, "with no BIST");
+
+    // Bits 7:2 read 0 while done is low
+    bist_status = 8'hA5;
+    settle();
+    expect_status(8'h01, "while BIST runs");
     bist_status = 8'h3C;
+    settle();
+    expect_status(8'h00, "with busy and done low");
+
+    // Result bits ahead of done, as the source drives them
+    bist_status = 8'hAD;
+    settle();
+    expect_status(8'h01, "with the result ahead of done");
+    bist_status = 8'hAE;
+    settle();
+    expect_status(8'hAE, "after a failing BIST");
+
+    // Bits 7:2 that change while done stays high are not taken
+    bist_status = 8'h56;
+    settle();
+    expect_status(8'hAE, "with bits 7:2 changed after done");
     repeat (3) step_tms(1'b0);
-    scan(1'b0, 8, 32'h0, out);
-    if (out[7:0] !== 8'h3C) $error("BIST_STATUS gave %02h", out[7:0]);
+    expect_status(8'hAE, "captured again from Run-Test/Idle");
+
+    // A new start, then a pass
+    bist_status = 8'h55;
+    settle();
+    expect_status(8'h01, "after a new start");
+    bist_status = 8'h09;
+    settle();
+    expect_status(8'h01, "with a passing result ahead of done");
+    bist_status = 8'h0A;
+    settle();
+    expect_status(8'h0A, "after a passing BIST");
 
     // Five TMS ones return to Test-Logic-Reset with IDCODE
     load_instruction(4'b1111, captured);
