@@ -118,7 +118,9 @@ set_false_path -hold -from [get_clocks clk_main] -to [get_clocks clk_cfg]
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk_test] -to [get_clocks clk_main]
 set_false_path -hold -from [get_clocks clk_test] -to [get_clocks clk_main]
 
-# The BIST status reaches the TAP through its clk_test synchronizer.
+# The BIST status reaches the TAP through its clk_test synchronizers. The
+# register file changes done only 16 clk_main cycles after the other bits,
+# so this bound keeps the skew between the bits well inside that hold.
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk_main] -to [get_clocks clk_test]
 set_false_path -hold -from [get_clocks clk_main] -to [get_clocks clk_test]
 

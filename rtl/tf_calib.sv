@@ -231,7 +231,8 @@ module tf_calib #(
     end
   end
 
-  assign busy = in_valid || read_valid || data_valid || out_valid || cal_req || (access_pipe != 2'b00);
+  // A hit that intake drops is only counted, so it leaves the unit idle.
+  assign busy = lookup || read_valid || data_valid || out_valid || cal_req || (access_pipe != 2'b00);
 
   // ==========================================================================
   // Checks

@@ -186,7 +186,6 @@ module tf_regs #(
       cleared          <= 1'b0;
       engine_fail      <= '0;
       engine_done_seen <= '0;
-      bist_status      <= '0;
     end else begin
       if (bist_start) begin
         cleared          <= 1'b0;
@@ -199,7 +198,51 @@ module tf_regs #(
                      | (engine_bist_done & engine_bist_fail)
                      | ({4{bist_clear}} & ~engine_done_seen);
       end
-      bist_status <= {engine_fail, cleared, bist_fail, bist_done, bist_busy};
+    end
+  end
+
+  // ==========================================================================
+  // Status for the TAP
+  // ==========================================================================
+
+  // The TAP takes each bit of bist_status through a synchronizer of its own
+  // and the result bits only with done, so the word changes one part at a
+  // time, each only after the previous change has stood for STATUS_HOLD
+  // cycles, longer than a clk_test synchronizer and the skew between the
+  // bits. At a start busy rises, then done falls, then the result bits
+  // follow; at the end the result bits change, then done rises, then busy
+  // falls. Bits: engine failures, cleared, fail, done, busy.
+  localparam int STATUS_HOLD = 16;
+
+  logic [7:0] status_now;
+  logic [7:0] status_next;
+  logic [4:0] status_age;
+
+  assign status_now = {engine_fail, cleared, bist_fail, bist_done, bist_busy};
+
+  always_comb begin
+    status_next = bist_status;
+    if (status_now[0] && !bist_status[0])
+      status_next[0] = 1'b1;
+    else if (!status_now[1] && bist_status[1] && bist_status[0])
+      status_next[1] = 1'b0;
+    else if (!bist_status[1] && bist_status[7:2] != status_now[7:2])
+      status_next[7:2] = status_now[7:2];
+    else if (status_now[1] && !bist_status[1])
+      status_next[1] = 1'b1;
+    else if (!status_now[0] && bist_status[0] && bist_status[1] == status_now[1])
+      status_next[0] = 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_status <= '0;
+      status_age  <= '0;
+    end else if (status_age != 5'(STATUS_HOLD)) begin
+      status_age <= status_age + 5'd1;
+    end else if (status_next != bist_status) begin
+      bist_status <= status_next;
+      status_age  <= '0;
     end
   end
 

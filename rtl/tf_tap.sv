@@ -111,11 +111,17 @@ module tf_tap #(
   // Data registers
   // ==========================================================================
 
-  // One shift register serves every data register. TDI enters at the top bit
-  // of the selected length, and all of them leave through bit 0.
-  logic [7:0]  status_sync;
-  logic [31:0] dr_shift;
-  logic [31:0] dr_shift_next;
+  // BIST status. The register file changes done only after the other bits
+  // have stood longer than this synchronizer and their skew, and changes
+  // them only while done is low. The result bits are therefore taken once,
+  // on the cycle after the synchronized done rises, and shown only while it
+  // stays high; otherwise the word shows busy alone. busy falls only after
+  // done has risen and rises before done falls, so busy reads high until
+  // the result is shown. Bits: engine failures, cleared, fail, done, busy.
+  logic [7:0] status_sync;
+  logic       done_seen;
+  logic [5:0] result;
+  logic [7:0] status_word;
 
   tf_sync #(
     .WIDTH (8)
@@ -126,12 +132,29 @@ module tf_tap #(
     .q     (status_sync)
   );
 
+  always_ff @(posedge clk_test or negedge rst_test_n) begin
+    if (!rst_test_n) begin
+      done_seen <= 1'b0;
+      result    <= '0;
+    end else begin
+      done_seen <= status_sync[1];
+      if (status_sync[1] && !done_seen) result <= status_sync[7:2];
+    end
+  end
+
+  assign status_word = done_seen ? {result, 2'b10} : {7'd0, status_sync[0] | status_sync[1]};
+
+  // One shift register serves every data register. TDI enters at the top bit
+  // of the selected length, and all of them leave through bit 0.
+  logic [31:0] dr_shift;
+  logic [31:0] dr_shift_next;
+
   always_comb begin
     dr_shift_next = dr_shift;
     if (state == TAP_CAPTURE_DR) begin
       case (instruction)
         INSTR_IDCODE:      dr_shift_next = IDCODE;
-        INSTR_BIST_STATUS: dr_shift_next = {24'd0, status_sync};
+        INSTR_BIST_STATUS: dr_shift_next = {24'd0, status_word};
         default:           dr_shift_next = 32'd0;
       endcase
     end else if (state == TAP_SHIFT_DR) begin

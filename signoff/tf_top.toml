@@ -161,7 +161,7 @@ reason = "the TAP's BIST_START level from clk_test, synchronized and edge-detect
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.bist_status"]
-reason = "BIST status levels from clk_main, read by the TAP at Capture-DR long after they settle"
+reason = "BIST status levels from clk_main, each through a two-flop synchronizer; the register file changes done only after the other bits have stood for 16 clk_main cycles and changes them only while done is low, and the TAP takes them only with the synchronized done"
 
 [[crossing]]
 scheme = "static"
