@@ -232,8 +232,13 @@ Memory BIST runs March C- at speed on ``clk_main`` over all 28 macros
 writing 1 to ``CONTROL.BIST_START``, or through the TAP, by loading 1 into
 the ``BIST_START`` data register (interface specification, sections 2
 and 3). Entry stops hit intake, and the hits that arrive are counted in
-``HITS_STOPPED``. The top waits at most 4096 cycles for the engines'
-results, so BIST always ends. The result is read in the following places.
+``HITS_STOPPED`` without delaying the entry. With idle engines BIST takes
+about 2,590 ``clk_main`` cycles from the acknowledge of its start. The top
+waits at most 4096 cycles for the engines' results, so BIST always ends
+once it has entered, at most 4,096 cycles later when an engine times out.
+The entry waits until the engines have finished their fits and the
+segment link has taken their segments. The result is read in
+the following places.
 
 =============================  ==================================================================================
 Register                       Content
@@ -241,6 +246,13 @@ Register                       Content
 ``STATUS``, register port      ``BIST_BUSY``, ``BIST_DONE``, ``BIST_FAIL``, ``CLEARED``, engine failures 11:8
 ``BIST_STATUS``, TAP           busy, done, fail, cleared, engine failures 7:4
 =============================  ==================================================================================
+
+A tester polls ``BIST_STATUS`` until done reads 1. Every capture reads
+0x00 (no BIST since ``rst_main_n``), 0x01 (BIST running) or the whole
+result of the last BIST, never a mix. The result appears at most 35
+``clk_main`` cycles and 4 ``clk_test`` cycles after ``STATUS.BIST_DONE`` is
+set, and the previous result stays until a new BIST shows 0x01, within the
+same time after ``STATUS.BIST_BUSY`` is set.
 
 BIST leaves every word at zero and clears all valid state, so the host must
 write the calibration words again before hits are sent. A ``rst_test_n``
@@ -261,9 +273,10 @@ are **from final layout**.
 6.3 Test access port
 --------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. It is
-clocked by ``clk_test`` (there is no separate TCK pin) and reset by
-``rst_test_n``. The instructions are given in the following table, and
+The TAP follows the IEEE 1149.1 state machine and a 4-bit instruction
+register. It has no boundary-scan register and no EXTEST or SAMPLE/PRELOAD,
+and ``tap_tdo`` changes after the rising edge. It is clocked by
+``clk_test`` (there is no separate TCK pin) and reset by ``rst_test_n``. The instructions are given in the following table, and
 their data registers in the interface specification, section 3.
 
 ======  ===============  ======================================================
@@ -391,3 +404,7 @@ The items that affect integration are listed below.
   event time through the window overlap, but fits within about 1 pu of a
   boundary can be sent by both windows or by neither, and the merge removes
   duplicates only within one window (datasheet, section 11).
+- A muon whose hits all lie in one wire column can be fitted as its mirror
+  track, and across a tick it is then sent by the wrong window, by both or
+  by neither (0.24% of muons drawn at default parameters; datasheet,
+  section 11).

@@ -68,7 +68,12 @@ stable and holds them until ``cfg_ack``, which is high for exactly one
 ``cfg_ack`` and holds until the next acknowledge. The host lowers ``cfg_req``
 in the cycle after ``cfg_ack`` and keeps it low for at least one cycle before
 the next request. The port crosses to ``clk_main`` with a four-phase
-handshake, so one access takes about 6 ``clk_cfg`` cycles.
+handshake. Counted from the first ``clk_cfg`` edge that sees ``cfg_req`` to
+``cfg_ack``, an access takes at most 10 ``clk_cfg`` cycles, an engine status
+word the longest. A request that is pending across ``rst_main_n`` or
+``rst_cfg_n``, or made while either is asserted, is acknowledged at most 11
+``clk_cfg`` cycles after the first ``clk_cfg`` edge at which both are
+released.
 
 Addresses are word addresses. An unmapped address reads 0, ignores writes
 and is acknowledged.
@@ -77,8 +82,10 @@ and is acknowledged.
 ===========
 
 The register map is given in the following table. All registers are 32 bits.
-RW registers reset to the value shown; counters reset to 0, wrap, and are
-cleared by ``CONTROL.COUNT_CLEAR``.
+RW registers reset to the value shown, and their undescribed bits read 0 and
+ignore writes. Counters reset to 0 and wrap. ``CONTROL.COUNT_CLEAR`` clears
+the counters at 0x008 to 0x012; the engine status words are cleared only by
+``rst_main_n``.
 
 ============  =================  ====  ========  ==============================
 Address       Name               Type  Reset     Description
@@ -98,11 +105,13 @@ Address       Name               Type  Reset     Description
                                                  taken by a register access
 0x00F         HITS_STOPPED       RO    0         dropped: intake stopped
 0x010         SEG_OUT            RO    0         segments sent on the link
-0x011         SEG_DUPLICATES     RO    0         duplicates removed
+0x011         SEG_DUPLICATES     RO    0         duplicates removed, a
+                                                 segment once
 0x012         SEG_DROPPED        RO    0         dropped: link buffer full
 0x020..0x02B  PARAM[n]           RW    below     fit parameters, bits 15:0
 0x080..0x0FF  ENGINE[k][n]       RO    --        engine k status word n at
-                                                 0x080 + 32k + n, bits 15:0
+                                                 0x080 + 32k + n, bits 15:0;
+                                                 n = 16 to 31 read 0
 0x400..0x7FF  CALIB[s][a]        RW    --        calibration word of stream
                                                  s, wire address a, at
                                                  0x400 + 256s + a
@@ -121,7 +130,8 @@ power-up and zero after BIST.
 
 The parameters are broadcast to all engines and the merge unit. They are
 static while hits flow. A parameter write is acknowledged only after it has
-reached every engine, and updates in progress may use either value. They are given in the following table.
+reached every engine, and updates in progress may use either value. All
+parameters are unsigned except P_XT. They are given in the following table.
 
 ===  ==========  =======  =====================================================
 n    Name        Reset    Meaning
@@ -150,7 +160,7 @@ They are given in the following table.
 n    Name           Meaning
 ===  =============  ==========================================================
 0    STATE          bit 0 busy, bit 1 BIST done, bit 2 BIST fail
-1    WINDOW         windows fitted
+1    WINDOW         window ticks received
 2    UPDATES_LO     updates issued, bits 15:0
 3    UPDATES_HI     updates issued, bits 31:16
 4    LANE_CYC_LO    lane cycles, bits 15:0
@@ -175,9 +185,10 @@ no update waits.
 3 Test access port
 ==================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, except that
-``tap_tdo`` changes after the rising edge of ``clk_test`` and holds for a
-whole period. The port budget of the test access port (half the
+The TAP follows the IEEE 1149.1 state machine and a 4-bit instruction
+register. It has no boundary-scan register and no EXTEST or SAMPLE/PRELOAD,
+and ``tap_tdo`` changes after the rising edge of ``clk_test`` and holds for
+a whole period. The port budget of the test access port (half the
 ``clk_test`` period each way, against the rising edge) leaves no time for a
 launch on the falling edge. A tester that samples on the rising edge reads
 the same bits. The instructions are given in the following table.
@@ -187,12 +198,28 @@ Code    Name         DR      Function
 ======  ===========  ======  ==================================================
 0001    IDCODE       32      10000001; manufacturer code assigned at integration
 0100    BIST_START   1       Update-DR loads the bit; a change from 0 to 1
-                             starts memory BIST, and the TAP reset clears it
+                             starts memory BIST. Test-Logic-Reset, from
+                             rst_test_n or from TMS, clears it
 0101    BIST_STATUS  8       capture: bits 0 busy, 1 done, 2 fail, 3 cleared,
-                             7:4 engine failure flags
+                             7:4 engine failure flags; bits 7:2 read 0
+                             while done is 0
 1111    BYPASS       1       bypass
 other   BYPASS       1       bypass
 ======  ===========  ======  ==================================================
+
+A capture of ``BIST_STATUS`` reads one of three words: 0x00 when no BIST
+has started since ``rst_main_n``, 0x01 while BIST runs, or the result of
+the last BIST, with done set and busy clear. It never mixes two of them.
+The status crosses from ``clk_main`` bit by bit, so the register file
+changes one part at a time, each only after the last change has stood for
+16 ``clk_main`` cycles. At a start busy rises, then done falls, then the
+result bits clear. At the end the result bits are set, then done rises,
+then busy falls. The TAP takes the result bits once, when it sees done
+rise. A change of ``STATUS`` can wait 17 cycles for the previous one, so
+the result appears at most 35 ``clk_main`` cycles and 4 ``clk_test``
+cycles after ``STATUS.BIST_DONE`` is set, and the previous result stays
+until 0x01 is shown, within the same time after ``STATUS.BIST_BUSY`` is
+set. A tester polls until done reads 1.
 
 4 Requests that meet
 ====================
@@ -209,6 +236,7 @@ Register write and read of a   Register accesses are serialized by the port;
 calibration word               a write is complete before its acknowledge.
 BIST start and traffic         Intake stops at once (hits counted in
                                HITS_STOPPED); BIST waits for idle engines.
+                               Hits that keep arriving do not delay it.
 BIST start through TAP and     Either starts BIST; a start while BIST runs is
 register port                  ignored.
 Register access during BIST    Served; a calibration access during BIST reads
@@ -242,7 +270,9 @@ Port                   Dir    Width  Function
 ``scan_in``            in     4      scan chain inputs
 ``scan_out``           out    4      scan chain outputs
 ``hit_valid``          in     1      hit or tick transfer
-``hit_tick``           in     1      with hit_valid: the window tick, no hit
+``hit_tick``           in     1      with hit_valid: the window tick, no hit;
+                                     not allowed before the fit's last
+                                     hit-bank read
 ``hit_layer``          in     3      layer
 ``hit_wire``           in     6      local wire j
 ``hit_time``           in     16     window-relative time td

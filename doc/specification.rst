@@ -37,7 +37,7 @@ Clocks                         ``clk_main`` 6.25 ns, ``clk_cfg`` 25 ns,
                                ``clk_test`` 40 ns, mutually asynchronous
 Resets, active low             ``rst_main_n``, ``rst_cfg_n``,
                                ``rst_test_n`` (TAP reset)
-Sizing parameter               ``LANES`` of ``tf_engine``, 1 to 3, set to 2
+Sizing parameter               ``LANES`` of ``tf_engine``, 2 or 3, set to 2
 =============================  ==============================================
 
 2 Chamber, hits and windows
@@ -71,8 +71,10 @@ Bits       Field     Meaning
 =========  ========  ==================================================
 
 Bits 7:0 form the stream-local wire address (0 to 255). Hit streams have no
-ready signal. Every hit that arrives while ``rst_main_n`` is released is
-either passed to the engines or counted in exactly one drop counter.
+ready signal. Hits presented in cycles 0 and 1 after the release of
+``rst_main_n`` (numbered as in the interface specification, section 1.1)
+are dropped uncounted. From cycle 2 every hit is either passed to the
+engines or counted in exactly one drop counter.
 
 2.3 Windows
 -----------
@@ -153,6 +155,7 @@ counts twice there.
 
 While hit intake is stopped (``CONTROL.RUN`` clear, or memory BIST from its
 entry to its exit) every valid hit is dropped and counted in ``HITS_STOPPED``.
+Intake restarts at once when ``RUN`` is set.
 While ``rst_main_n`` is asserted hits are dropped uncounted.
 
 5 Fitting engine
@@ -206,9 +209,8 @@ updates. After a reset, and after a window with nothing to fit, the fit's
 reads are over at once. Because the deadline
 comes 41 cycles before the earliest tick, the reads are always over by the
 tick, and at the tick the other bank becomes the filling bank with its
-copies in place. A tick that comes while the reads are still going on,
-which the dispatcher's tick spacing never gives, clears the map of the
-bank that starts filling, which then holds no copies.
+copies in place. A tick before the fit's last hit-bank read is not allowed
+at the engine's pins, and the top never gives one.
 
 Copies are ordinary hits for the fit. They seed candidates, suppress layer-1
 seeds and fill roads like any other hit. A hit of the new window on a wire
@@ -360,7 +362,8 @@ its hit count is at least ``MIN_HITS``. Otherwise the candidate ends without
 a segment and is counted in ``SEG_REJECTED``.
 
 Each window keeps only the muons whose event time lies in it, so that a
-muon fitted in two successive windows is sent once. With
+muon fitted in two successive windows is sent once, except as section 11
+lists. With
 T_LO = (-3 VDRIFT) >>> 7 and T_HI = (13 VDRIFT) >>> 7, the drift distances
 dm of the event times -768 and 3328 TDC counts (section 5.4), a retired
 survivor is sent as a segment only if T_LO <= t < T_HI (t signed, from the
@@ -444,14 +447,16 @@ until every engine has sent its end-of-window beat for that window. A segment
 of engine k and one of engine k+1 are duplicates when their x differ by at
 most ``DUP_DX`` and their s by at most ``DUP_DS``. Of a duplicate pair the one
 with the larger chi2 is removed (the one of engine k+1 on a tie) and counted
-in ``SEG_DUPLICATES``. Every pair is judged on the segments as sent, so the
-result does not depend on arrival order.
+in ``SEG_DUPLICATES``. A segment removed by two pairs counts once. Every
+pair is judged on the segments as sent, so the result does not depend on
+arrival order.
 
 The remaining segments are sorted by chi2, then x, then engine, then s, all
 ascending, and the first four (or fewer) are sent on the segment link in that
-order. A window with no segment sends nothing. The link buffer holds two
-windows. When a third window's segments are ready and both are still held, the
-new window's segments are dropped and counted in ``SEG_DROPPED``.
+order. A window with no segment sends nothing and takes no place in the
+link buffer, which holds two windows. When a third window's segments are
+ready and both are still held, the new window's segments are dropped and
+counted in ``SEG_DROPPED``, at most four a window.
 
 6.2 Segment word
 ----------------
@@ -469,7 +474,7 @@ Bits       Width   Field
 35:22      14      t, signed, pu of drift distance
 21:10      12      chi2, 1/4 a unit
 9:6        4       hits
-5:0        6       window number, low six bits
+5:0        6       window number of the fitted window, low six bits
 =========  ======  ====================================================
 
 7 Memory BIST
@@ -485,13 +490,25 @@ which also tests the four calibration SRAMs.
 BIST is started through the register port (``CONTROL.BIST_START``) or the TAP
 (instruction ``BIST_START``). Entry stops hit intake, waits until every
 engine is idle, and then holds every macro enable low for at least one cycle
-on each side of each ``BIST_EN`` change. BIST leaves every word at zero, so
-its exit clears every valid state (calibration written flags, occupancy maps,
-slot valid bits, candidate states), sets ``STATUS.CLEARED`` and restarts hit
-intake at the next tick. The top waits at most 4096 cycles for the
-engines' results; an engine that has not finished by then counts as failed,
-so BIST always ends. The result is in ``STATUS`` and in the TAP's
-``BIST_STATUS`` register.
+on each side of each ``BIST_EN`` change. Hits that arrive from the start on
+are counted in ``HITS_STOPPED`` and do not delay the entry. The window in
+which BIST starts is fitted only if its tick reaches the engines before
+their BIST begins; otherwise the exit clears its hits. BIST leaves every
+word at zero, so its exit clears every valid state (calibration written
+flags, occupancy maps, slot valid bits, candidate states), sets
+``STATUS.CLEARED`` and restarts hit intake at the next tick. The link
+buffer keeps its segments and sends them. The top waits at most 4096
+cycles for the engines' results; an engine that has not finished by then
+counts as failed, so BIST always ends once it has entered. The entry
+itself has no time limit: it needs the engines to finish their fits and
+the segment link to take their segments. The result is in ``STATUS`` and in
+the TAP's ``BIST_STATUS`` register.
+
+With idle engines BIST takes about 2,590 ``clk_main`` cycles from the
+acknowledge of its start to ``STATUS.BIST_DONE``: March C- makes ten
+accesses to each of 256 words, and entry and exit take a few tens of
+cycles. An engine that times out adds at most 4,096 cycles. With busy
+engines the entry first waits until they are idle.
 
 8 Clocks, resets and clock gating
 =================================
@@ -534,13 +551,18 @@ rst_main_n     100 ns      Clears the main domain: windows, buffers, store,
                            merge, counters, parameters, calibration written
                            flags and the main side of the register port. A
                            register request that is pending waits and is
-                           served after the release.
+                           served after the release. A request that the main
+                           side had completed before the reset is
+                           acknowledged and not repeated, and the reset
+                           clears what it wrote.
 rst_cfg_n      100 ns      Clears the clk_cfg side of the register port.
                            ``cfg_ack`` stays low. An access that the main
                            side had already taken is completed there and its
                            acknowledge is discarded; the host repeats it.
 rst_test_n     160 ns      Resets the TAP to Test-Logic-Reset with IDCODE
-                           selected. A running BIST goes on.
+                           selected. A running BIST goes on. The TAP follows
+                           TMS from the second rising edge of ``clk_test``
+                           after the release.
 =============  ==========  ====================================================
 
 100 ns is four ``clk_cfg`` periods and 16 ``clk_main`` periods, which covers
@@ -565,8 +587,10 @@ shift      1              1            clk_test on every flop
 mbist      0              0            as func, with BIST running
 =========  =============  ===========  ========================================
 
-The TAP follows IEEE 1149.1 on ``clk_test`` with ``rst_test_n`` as its reset.
-Its instructions are given in the interface specification.
+The TAP follows the IEEE 1149.1 state machine and instruction register on
+``clk_test``, with ``rst_test_n`` as its reset. It has no boundary-scan
+register and no EXTEST or SAMPLE/PRELOAD, and ``tap_tdo`` changes after the
+rising edge. Its instructions are given in the interface specification.
 
 10 Floorplan and budgets
 ========================
@@ -778,7 +802,12 @@ with it, and were derived again for release 1.2 from the measured areas at
 and a new run of every level. One change followed: the window overlap of
 section 5.1 and the event-time rule of section 5.5, whose reason is case S2
 of the design review (a muon that straddles a tick is split). It adds 622
-flops and about 4,800 cells to an engine, within the frozen outline.
+flops and about 4,800 cells to an engine, within the frozen outline. A
+second change, to the top alone, mends two faults of memory BIST: hits
+dropped while intake is stopped no longer keep the calibration units busy,
+so BIST enters under any hit traffic, and the BIST status crosses to the
+TAP in the order that the interface specification, section 3, gives, so
+that every capture is coherent.
 
 11 Open items
 =============
@@ -792,3 +821,14 @@ or by neither. Fits near a boundary that differ between the two windows (a
 partial fit, other neighbours in a road, or two engines that hold an
 overlap wire's copy differently) can also be sent twice or not at all, and
 the merge removes duplicates only within one window.
+
+A muon whose hits all lie in one wire column (a slope under about 36 pu a
+layer, with lateralities that alternate with the stagger) fits its mirror
+track as well as its own: reflected about the column, with s negated and t
+shifted by about 256 pu. Retirement keeps whichever the key order favours,
+and the event-time rule then acts on the mirror's t. Across a tick such a
+muon can be sent by the wrong window, by both windows or by neither (6 of
+2,455 drawn, 0.24%, at default parameters with a front-end latency of 19 to
+24 cycles). Away from a tick about 1.5% of muons with slopes up to 40 pu a
+layer get a fit 110 to 260 pu off in x and t. The fit is the one that
+section 5.4 specifies, and the requirements set no target for this case.
