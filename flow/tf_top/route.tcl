@@ -148,6 +148,54 @@ repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 # The faster strip nets took hold from +0.10 to +0.02 ns, so hold is
 # repaired once more to its margin.
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair takes out the buffers of the paths that it rebuilds, and in
+# one run took the input buffer of rst_test_n, so that the port met the
+# TAP's reset synchronizer directly. Sign-off wants a buffer or pad at each
+# port that switches. Every input port other than a clock that still meets
+# a cell other than a buffer, inverter, delay cell or diode gets a buffer in
+# front of those cells, on the site of the first of them.
+set port_buffer_master sg13g2_buf_2
+
+proc restore_port_buffers {master_name clock_ports} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count  0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv|dlygate|antenna)} $cell]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master port_buffer_$count]
+    set out    [odb::dbNet_create $block port_buffer_net_$count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "route: port $name buffered by [$buffer getName] in front of [llength $loads] cells"
+    incr count
+  }
+  global_connect
+  return $count
+}
+
+puts "route: [restore_port_buffers $port_buffer_master {clk_main clk_cfg clk_test}] port buffers restored"
 detailed_placement
 global_route -end_incremental
 
