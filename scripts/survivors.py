@@ -33,9 +33,10 @@ PERIOD_CLOCK = "clk_main"
 # the others with equal traces.
 BIST_RUNS = ("idle", "bist_reg", "bist_tap")
 
-# The bench starts one BIST in each of these runs and none in the others. A
-# second start during bist_reg and bist_tap is ignored by the design.
-BIST_STARTS = {name: 1 for name in BIST_RUNS}
+# BISTs that the bench runs in each of these runs, and none in the others.
+# bist_reg and bist_tap end with a second BIST under hit traffic; the start
+# that each sends while its first BIST runs is ignored by the design.
+BIST_STARTS = {"idle": 1, "bist_reg": 2, "bist_tap": 2}
 
 MUTANTS = {
     8: {
