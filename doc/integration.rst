@@ -196,12 +196,11 @@ the inner rail, so it is only 11.62 x 30 um.
 5.2 Current and drop
 --------------------
 
-Full load reads 384.4 mW at the typical corner in the top's sign-off run
-(four engines at 89.6 mW each and the top's own cells), and 259.5 mW at the
+Full load reads 385.0 mW at the typical corner in the top's sign-off run
+(four engines at 89.6 mW each and the top's own cells), and 259.9 mW at the
 slow corner in the project's own power check, which annotates every net of
-the routed netlists (run record 2026-12-26-margins.rst). The typical corner
-of the own power table read 323.7 mW on the layouts of commit 40ea3fd (run
-record 2026-12-26-outline.rst). The grid is
+the routed netlists (run record 2026-12-27-bist.rst). The typical corner
+of the own power table reads 323.0 mW on the same layouts. The grid is
 sized for 761 mW times 1.25, about 0.79 A a rail at 1.2 V. The static drop
 budget is counted from the taps, so the chip's own network must deliver the
 supply there. The split is given in the following table (datasheet, section
@@ -374,9 +373,9 @@ table.
 Analysis                           VDD         VSS         Limit    Source
 =================================  ==========  ==========  =======  ==============================
 Sign-off of the top, five          0.74%       0.83%       1.1%     run record
-TopMetal2 taps a rail, 384.4 mW                                     2026-12-26-margins.rst
+TopMetal2 taps a rail, 385.0 mW                                     2026-12-27-bist.rst
 Sign-off of the engine, 89.6 mW    0.06%       0.07%       0.5%     same record
-Own check of the top at 259.5 mW   0.436%      0.510%      1.1%     same record
+Own check of the top at 259.9 mW   0.470%      0.492%      1.1%     same record
 Own check of the engine at         0.054%      0.059%      0.5%     same record
 60.8 mW, fed where the top's
 straps reach it

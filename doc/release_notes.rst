@@ -2,7 +2,79 @@
 Rakaposhi-TF: release notes
 ===============================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 mends two faults of memory BIST in the top's RTL and signs the
+top off again. The engine's RTL, flow and layout are those of release 1.2.
+The figures come from a clean checkout whose build folder started empty:
+the engine's whole sign-off run with ``--record`` of ``make signoff`` at
+commit ca33c90, and the top's whole runs with ``--record`` and then
+``--release`` and its own checks at commit 5b6ede0 in the same checkout (record 2026-12-27-bist.rst,
+excerpts in runs/signoff/).
+
+The sign-off results are given in the following table.
+
+=========  ==========================================  ====
+Level      Whole run                                   Open
+=========  ==========================================  ====
+tf_engine  SIGNOFF PASS, 29 checks, the record         none
+           written; setup +0.235 ns, hold +0.129 ns,
+           mutants 26 of 30, drop 0.066% at 89.6 mW,
+           die 3.111 mm2
+tf_top     SIGNOFF PASS, 30 checks, the record         none
+           written, and 31 in a run with --release;
+           setup +0.401 ns, hold +0.117 ns,
+           mutants 26 of 30, drop 0.74% VDD and 0.83%
+           VSS at 385.0 mW, die 16.70 mm2
+=========  ==========================================  ====
+
+The changes from release 1.2 are these:
+
+- Memory BIST enters under any hit traffic. A hit dropped while intake was
+  stopped kept its calibration unit busy, and the top waits for 12 quiet
+  cycles, so a hit every 12 cycles or more often held BIST at its entry.
+- ``BIST_STATUS`` reads 0x00, 0x01 or a whole result, never a mix. The
+  register file changes the status one part at a time, 16 cycles apart,
+  and the TAP takes the result bits with the synchronized done (interface
+  specification, section 3). A tester polling through the TAP could read
+  done and passed for a failing part before.
+- The route stage puts a buffer back at any input port that setup repair
+  has left meeting logic directly (on this top, ``rst_test_n``).
+- Runs bist_reg and bist_tap end with a BIST under hit traffic. ``make
+  unit`` runs the unit benches of calibration, the TAP and BIST, and a new
+  bench of the status crossing with skewed wires. It is a CI step.
+- The datasheet, interface specification and integration notes correct
+  false statements (straddling muons, hits right after reset, IEEE 1149.1,
+  the range of ``LANES``) and close gaps found in them, among them the
+  register access time, the BIST length and the capture rule of
+  ``BIST_STATUS``.
+
+1.1 Open items
+--------------
+
+The open items are those of release 1.2 (section 2.1), with their figures
+unchanged. The following were not done in this release's work:
+
+- ``make signoff`` did not run whole at the release commit: it ran at
+  commit ca33c90 until the top's port-buffer item failed, and the top's
+  runs at commit 5b6ede0 were made one by one in the same checkout
+- the engine had no run with ``--release`` on this release's bench; its
+  layout and figures are those of release 1.2
+- CI has not yet run the new step ``ci-unit``; CI passed on the landing
+  of release 1.2 (commit 3598b06) in 2,532 s
+- the top's trial of the kit's extra DRC rules was not tried again
+
+The weaknesses found in this release's work are these:
+
+- BIST entry has no time limit: it waits for the engines to finish their
+  fits and for the segment link to take their segments
+- a BIST started within about 10 cycles of the previous end can report an
+  engine failure of the previous run
+- the BIST tests use one hit stream at a spacing of 8, and the unit bench
+  of the status crossing has no metastability model and one clock ratio
+
+2 Release 1.2
 =============
 
 Release 1.2 moves both levels to the starting utilization of 62% that the
@@ -79,7 +151,7 @@ The changes from release 1.1 are these:
   simulations and the two antenna checks side by side. The open items
   move to ``tb/pending``.
 
-1.1 Open items
+2.1 Open items
 --------------
 
 Every open item is listed in ``tb/pending``, with its figure. They are
@@ -107,7 +179,7 @@ The following were not done in this release's work:
   180-minute limit before the extra rules had finished; the engine's trial
   passed with 0 markers
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is signed off at both levels. Its RTL is that of release 1.0.
@@ -149,7 +221,7 @@ The changes from release 1.0 are these:
   every bench run, and ``make antenna`` runs a strict antenna deck on both
   GDS files (records 2026-12-25-survivors.rst and 2026-12-25-antenna.rst).
 
-2.1 Open items
+3.1 Open items
 --------------
 
 Every open item is listed in ``signoff/pending``, with its figure. They are
@@ -163,7 +235,7 @@ Global-route overflow          engine 38 tracks, scattered; top 191 tracks, 166 
 Top's own rows                 43%, 43% and 5% full against 62%, strips sized by crossing nets
 =============================  =================================================================
 
-2.2 Known limits
+3.2 Known limits
 ----------------
 
 Full load reads 386.4 mW at the typical corner in sign-off and 324.3 mW in
@@ -179,7 +251,7 @@ project's SRAM models have no timing, so the SDF runs use the kit's models.
 Both levels also passed a run with ``--release`` (top 31 checks, engine
 30).
 
-2.3 Clean checkout
+3.3 Clean checkout
 ------------------
 
 One ``make -k signoff`` from a clean checkout of commit 79d07bd, with an
@@ -188,7 +260,7 @@ netlists as the runs above, ended SIGNOFF PASS for the engine (30 checks)
 and the top (31 checks), and passed every own script that it runs, the
 strict antenna check included (record 2026-12-25-clean-signoff.rst).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 of the track fitter holds the RTL with the window overlap for
@@ -213,7 +285,7 @@ tf_top     SIGNOFF OPEN, 30 checks pass; setup         mutants 25 of 30 against 
            DRC, LVS, levels, goals
 =========  ==========================================  ==========================================
 
-3.1 Open items of release 1.0
+4.1 Open items of release 1.0
 -----------------------------
 
 Every open item is listed in ``signoff/pending``, with its figure. They are
@@ -230,7 +302,7 @@ Global-route overflow          engine 469 tracks, top 249; 0 violations after de
 Top's own rows                 43%, 44% and 5% full against 62%, strips sized by crossing nets
 =============================  =================================================================
 
-3.2 Known limits of release 1.0
+4.2 Known limits of release 1.0
 -------------------------------
 
 Full load reads 384 mW at the typical corner in sign-off and 321.6 mW in

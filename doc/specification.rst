@@ -783,7 +783,7 @@ the grid came from register activity carried through the logic. With every
 net of the routed netlists annotated, full load is 323.7 mW at the typical
 corner (385.6 mW in sign-off) on the layouts of commit 40ea3fd, within the
 planned 250 to 400 mW (run record 2026-12-26-outline.rst); the release
-layouts read 384.4 mW in sign-off (run record 2026-12-26-margins.rst).
+layouts read 385.0 mW in sign-off (run record 2026-12-27-bist.rst).
 
 Standard-cell power must stay at most 15% of full load when idle and at
 most 40% under partial load. Full load is the sustained workload at peak

@@ -86,6 +86,10 @@ Date        Level       Stage       WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DR
 2026-12-26  tf_top      route       +0.372    0          +0.103     1         0      1.149       2026-12-26-margins.rst
 2026-12-26  tf_top      cts         +0.166    0          +0.100     --        --     --          2026-12-26-margins.rst
 2026-12-26  tf_top      route       +0.381    0          +0.103     2         0      1.149       2026-12-26-margins.rst
+2026-12-27  tf_top      place       +0.050    0          --         --        --     1.035       2026-12-27-bist.rst
+2026-12-27  tf_top      groute      +0.316    0          --         0         --     1.035       2026-12-27-bist.rst
+2026-12-27  tf_top      cts         +0.001    0          +0.100     --        --     1.134       2026-12-27-bist.rst
+2026-12-27  tf_top      route       +0.222    0          +0.104     1         0      1.147       2026-12-27-bist.rst
 ==========  ==========  ==========  ========  =========  =========  ========  =====  ==========  ===================================
 
 Synthesis slack is the synthesis tool's own estimate with wires; placement
@@ -113,4 +117,6 @@ sign-off runs of that record read. Rows 66 to 74 are the top's trials 1 to
 tree of trials 1 and 2, whose placement and global route are rows 62 and
 63, rows 67 and 68 their routes, rows 69 to 72 trial 3 (the layout of the
 clean-checkout run of commit cf65a46) and rows 73 and 74 trial 4, whose
-placement and global route are those of trial 3.
+placement and global route are those of trial 3. Rows 75 to 78 are the top of
+release 1.3, laid out from the RTL of commit 454edd8; the route of commit
+5b6ede0, which puts a buffer back at ``rst_test_n``, reads the same.

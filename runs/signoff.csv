@@ -24,16 +24,16 @@ tf_top,bench_lane_update_interval,4
 tf_top,bench_power_from_ns,45061
 tf_top,bench_power_to_ns,57861
 tf_top,bench_windows_late,0
-tf_top,cell_area_um2,1.14852e+06
+tf_top,cell_area_um2,1.14623e+06
 tf_top,core_area_um2,1.58656e+07
 tf_top,die_area_um2,1.66977e+07
-tf_top,excepted_endpoints,5814
+tf_top,excepted_endpoints,5838
 tf_top,exceptions,24
-tf_top,hold_slack_ns,0.104545
+tf_top,hold_slack_ns,0.117079
 tf_top,max_delays_ns,112.5
 tf_top,period_ns,6.25
-tf_top,power_mw,384.408
-tf_top,setup_slack_ns,0.357715
-tf_top,synth_cells,33234
-tf_top,timed_endpoints,83205
-tf_top,wire_length_um,4.52023e+06
+tf_top,power_mw,384.952
+tf_top,setup_slack_ns,0.400637
+tf_top,synth_cells,33298
+tf_top,timed_endpoints,83301
+tf_top,wire_length_um,4.49161e+06
